@@ -1,0 +1,144 @@
+Implementation plan
+===================
+
+The block is hardened flat in ASAP7 with OpenROAD-flow-scripts and the
+project's own hooks under ``flow/``. This note gives the floorplan, clocking,
+power grid and scan structure, and derives the main sizes and margins. Figures
+measured by a run name that run in ``runs/``.
+
+Clocks and budgets
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Functional
+     - Shift
+     - Setup / hold uncertainty
+   * - ``core_clk``
+     - 1.176 ns (850 MHz)
+     - 10 ns
+     - 35 ps / 8 ps
+   * - ``ring_clk``
+     - 5.0 ns (200 MHz), asynchronous to ``core_clk``
+     - 10 ns, same tester edge as ``core_clk``
+     - 35 ps / 8 ps
+
+Timing is signed off at SS (0.63 V, 100 C) for setup and at SS and FF for
+hold, with 5 % OCV derates on cells and nets, early and late.
+
+Port budgets count from the mean clock arrival at the registers, as the
+limits require. What is left inside the block at the slow corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Outside
+     - Left inside (1,176 ps less outside and 35 ps)
+     - Consequence
+   * - LLR input
+     - 530 ps
+     - 611 ps
+     - inputs go straight into the skid buffer flops, ``llr_in_ready`` from a flop
+   * - DCI output
+     - 590 ps
+     - 551 ps
+     - outputs from flops, ``dci_out_ready`` steers one level of muxing
+   * - Register ring
+     - 2,000 ps of 5,000
+     - 2,965 ps
+     - no pressure
+
+The two clocks cross only through the ring handshake, whose request and
+acknowledge pass two-stage synchronizers and whose data is held while the
+other side samples it. The SDC bounds those paths with ``set_max_delay
+-ignore_clock_latency`` of one ``core_clk`` period and removes their hold
+check, so that the held data settles before the synchronized strobe that
+qualifies it.
+
+Cycle-level margins inside the core:
+
+* The stage macros have 218 ps clock-to-output and 50 ps setup. Their read
+  data is registered before the crossbar and element array, so a macro read
+  path has about 860 ps for routing over the 40 um band between the columns.
+* The list decision has three cycles: children metrics and the 120 compares,
+  then ranks and slot assignment, then the writes into pointers, syndromes,
+  decision bits and partial sums. Each stage fits one period at SS.
+
+Floorplan
+---------
+
+The outline is set once from the scan-inserted netlist, so that standard
+cells plus macros fill 54 % of the core at a width-to-height ratio of 1.25.
+The macros take 10,273 um2:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Count
+     - Size (um)
+     - Area (um2)
+   * - fakeram7_64x256
+     - 6
+     - 33.25 x 46.80
+     - 9,336.6
+   * - fakeram_256x64
+     - 1
+     - 16.72 x 42.00
+     - 702.2
+   * - fakeregfile_64x64
+     - 1
+     - 8.36 x 28.00
+     - 234.1
+
+Macro placement follows the data flow:
+
+* ``u_chan_lo`` and ``u_chan_hi`` sit flush in the north-west and south-west
+  corners, mirrored so that their pins face east. The LLR input pins use the
+  west edge between them, with the loader behind.
+* The four stage macros stand in two columns, flush with the north and south
+  edges, the 256-LLR stage at the north and the 128-LLR stage at the south.
+  The ``_lo`` halves form the west column, mirrored with pins east, and the
+  ``_hi`` halves the east column with pins west. Each stage computation reads
+  a facing pair across the band between the columns, where the element array
+  and stage registers sit.
+* The middle band holds the list unit, syndromes and decision store east of
+  the array, and the output unit at the east edge.
+* ``u_table`` sits at the north edge beside the ring node and ``u_psum`` at
+  the south edge under the element array.
+* Every macro pin edge keeps a channel of about 8 um for hold buffers. No
+  macro is rotated, because their pins are on M4.
+
+Pins follow the neighbours: LLR input west, DCI output east, ring and scan
+north, ``core_clk`` at the middle of the south edge with ``core_rst_n``
+beside it.
+
+Power grid
+----------
+
+M1 and M2 carry the rails. Straps on M5 to M7 are sized from the 3 % static
+drop limit with the macro powers of the requirements (4.0 mW for each 64 x 256,
+2.5 mW for the 256 x 64 and 1.5 mW for the 64 x 64). A mesh on M8 and M9 sits
+above, and its M9 straps are the block's supply pins. Macros join the grid
+from M5 straps over their M4 rails. Signals route on M1 to M7.
+
+Clock tree
+----------
+
+Clock gates are ICG cells behind ``clock_gate``, with the test enable on
+``scan_en``. Unit gates sit near the root and register-group gates of 16 to
+64 flops below them. The insertion budget at SS is 260 ps for the trunk and
+leaf buffers, 35 ps for the unit gate, 45 ps for the group gate and 10 ps of
+margin, within the 350 ps target. The macros' clock pins join the register
+tree after CTS, so that they are not clocked early.
+
+Scan
+----
+
+Every flop but the reset synchronizers is a scan flop from the first placed
+run. Sixteen chains of balanced length are stitched by location, with a DLLx1
+lockup latch where a chain passes from ``ring_clk`` to ``core_clk`` flops.
+Scan pins are on the north edge.

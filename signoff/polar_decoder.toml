@@ -1,0 +1,34 @@
+include = "signoff/polar_decoder.limits.toml"
+design = "design.json"
+patience = 3
+
+[files]
+synth = "build/flow/results/asap7/polar_decoder/base/1_2_yosys.v"
+odb = "build/flow/results/asap7/polar_decoder/base/6_final.odb"
+gds = "build/flow/results/asap7/polar_decoder/base/6_final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["flow/constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/constraints/shift.sdc"]
+
+# MACROS
+[[macro]]
+name = "fakeram7_64x256"
+model = ["models/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["models/fakeregfile_64x64.sv"]
+
+# POWER
+[power]
+workload = "test=full_load"
