@@ -1,0 +1,97 @@
+// Processing elements of the eight paths with their operand crossbar.
+module element_array (
+  input  logic                 clk,
+  input  logic                 reset,
+  input  logic                 scan_en,
+  input  logic [7:0][55:0]     flop_operand,
+  input  logic [7:0][55:0]     macro_operand,
+  input  logic [191:0]         chan_rd_lo,
+  input  logic [191:0]         chan_rd_hi,
+  input  logic                 source_flops,
+  input  logic                 source_macro,
+  input  logic                 source_channel,
+  input  logic                 running_next,
+  input  logic [2:0]           chunk_next,
+  input  logic [7:0][7:0]      read_select,
+  input  logic [7:0][3:0]      partial_sum,
+  input  logic                 operation_g,
+  input  logic [3:0]           lane_active,
+  input  logic [7:0]           slot_active,
+  output logic [7:0][3:0][6:0] result
+);
+
+  // CHANNEL LLRS
+  // The four LLR pairs of the next chunk are taken from the held channel word and converted from
+  // two's complement to sign-magnitude one cycle ahead, off the element path.
+  logic [55:0] channel_next;
+  logic [55:0] channel_operand;
+  logic        channel_enable;
+  logic        channel_clk;
+
+  for (genvar e = 0; e < 4; e++) begin : g_channel
+    logic [5:0] first_raw;
+    logic [5:0] second_raw;
+
+    assign first_raw = chan_rd_lo[24*chunk_next + 6*e +: 6];
+    assign second_raw = chan_rd_hi[24*chunk_next + 6*e +: 6];
+    assign channel_next[7*e +: 7] = {first_raw[5], first_raw[5] ? (~first_raw + 6'd1) : first_raw};
+    assign channel_next[28 + 7*e +: 7] = {second_raw[5], second_raw[5] ? (~second_raw + 6'd1) : second_raw};
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      channel_enable <= 1'b0;
+    end else begin
+      channel_enable <= running_next;
+    end
+  end
+
+  clock_gate u_channel_gate (
+    .clk       (clk),
+    .enable    (channel_enable),
+    .reset     (reset),
+    .scan_en   (scan_en),
+    .gated_clk (channel_clk)
+  );
+
+  always_ff @(posedge channel_clk) begin
+    if (reset) begin
+      channel_operand <= '0;
+    end else begin
+      channel_operand <= channel_next;
+    end
+  end
+
+  // SOURCE PER SLOT
+  logic [7:0][55:0] slot_operand;
+
+  for (genvar q = 0; q < 8; q++) begin : g_slot
+    assign slot_operand[q] = (flop_operand[q] & {56{source_flops}})
+                           | (macro_operand[q] & {56{source_macro}})
+                           | (channel_operand & {56{source_channel}});
+  end
+
+  // CROSSBAR AND ELEMENTS
+  // Dead paths and unused lanes see zero operands, so their elements do not toggle.
+  for (genvar l = 0; l < 8; l++) begin : g_path
+    logic [55:0] operand;
+
+    always_comb begin
+      operand = '0;
+      for (int q = 0; q < 8; q++) begin
+        operand = operand | (slot_operand[q] & {56{read_select[l][q] & slot_active[l]}});
+      end
+    end
+
+    for (genvar e = 0; e < 4; e++) begin : g_element
+      processing_element u_element (
+        .first       (operand[7*e +: 7] & {7{lane_active[e]}}),
+        .second      (operand[28 + 7*e +: 7] & {7{lane_active[e]}}),
+        .partial_sum (partial_sum[l][e]),
+        .operation_g (operation_g),
+        .result      (result[l][e])
+      );
+    end
+  end
+
+endmodule

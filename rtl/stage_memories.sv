@@ -1,0 +1,101 @@
+// LLR stages of 256 and 128 in four macros, with a registered read word pair.
+module stage_memories (
+  input  logic                 clk,
+  input  logic                 reset,
+  input  logic                 scan_en,
+  input  logic                 read_256,
+  input  logic                 read_128,
+  input  logic [4:0]           read_address,
+  input  logic                 write_256_lo,
+  input  logic                 write_256_hi,
+  input  logic                 write_128_lo,
+  input  logic                 write_128_hi,
+  input  logic [4:0]           write_address,
+  input  logic [7:0][3:0][6:0] result,
+  output logic [7:0][55:0]     macro_operand   // per slot: four LLRs of the lo word, then four of the hi word
+);
+
+  // Slot l, LLR q of a word sits in bits [28l + 7q +: 7]. Bits 255:224 are written as zero.
+  logic [255:0] write_word;
+  logic [255:0] word_256_lo;
+  logic [255:0] word_256_hi;
+  logic [255:0] word_128_lo;
+  logic [255:0] word_128_hi;
+
+  assign write_word = {32'd0, result};
+
+  // MACROS
+  sram_64x256 u_llr256_lo (
+    .clk        (clk),
+    .enable     (read_256 | write_256_lo),
+    .write      (write_256_lo),
+    .address    (write_256_lo ? {1'b0, write_address} : {1'b0, read_address}),
+    .write_data (write_word),
+    .read_data  (word_256_lo)
+  );
+
+  sram_64x256 u_llr256_hi (
+    .clk        (clk),
+    .enable     (read_256 | write_256_hi),
+    .write      (write_256_hi),
+    .address    (write_256_hi ? {1'b0, write_address} : {1'b0, read_address}),
+    .write_data (write_word),
+    .read_data  (word_256_hi)
+  );
+
+  sram_64x256 u_llr128_lo (
+    .clk        (clk),
+    .enable     (read_128 | write_128_lo),
+    .write      (write_128_lo),
+    .address    (write_128_lo ? {1'b0, write_address} : {1'b0, read_address}),
+    .write_data (write_word),
+    .read_data  (word_128_lo)
+  );
+
+  sram_64x256 u_llr128_hi (
+    .clk        (clk),
+    .enable     (read_128 | write_128_hi),
+    .write      (write_128_hi),
+    .address    (write_128_hi ? {1'b0, write_address} : {1'b0, read_address}),
+    .write_data (write_word),
+    .read_data  (word_128_hi)
+  );
+
+  // READ WORD PAIR
+  // Registered before the element array, because the macro clock-to-output leaves too little of the cycle.
+  logic read_pending;
+  logic read_was_256;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      read_pending <= 1'b0;
+      read_was_256 <= 1'b0;
+    end else begin
+      read_pending <= read_256 | read_128;
+      read_was_256 <= read_256;
+    end
+  end
+
+  for (genvar l = 0; l < 8; l++) begin : g_slot
+    logic slot_clk;
+
+    clock_gate u_gate (
+      .clk       (clk),
+      .enable    (read_pending),
+      .reset     (reset),
+      .scan_en   (scan_en),
+      .gated_clk (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      if (reset) begin
+        macro_operand[l] <= '0;
+      end else if (read_was_256) begin
+        macro_operand[l] <= {word_256_hi[28*l +: 28], word_256_lo[28*l +: 28]};
+      end else begin
+        macro_operand[l] <= {word_128_hi[28*l +: 28], word_128_lo[28*l +: 28]};
+      end
+    end
+  end
+
+endmodule

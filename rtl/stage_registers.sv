@@ -1,0 +1,206 @@
+// LLR stages of 64 down to 2 for the eight slots, and the leaf LLR register.
+module stage_registers (
+  input  logic                 clk,
+  input  logic                 reset,
+  input  logic                 scan_en,
+  input  logic [7:0][3:0][6:0] result,        // element outputs, sign-magnitude
+  input  logic                 running_next,
+  input  logic [3:0]           read_stage_next,
+  input  logic                 write_next,
+  input  logic [3:0]           write_stage_next,
+  input  logic [5:0]           chunk_next,
+  output logic [7:0][55:0]     flop_operand,  // per slot: four first-half LLRs, then four second-half LLRs
+  output logic [55:0]          leaf_llr       // two's complement, slot l in [7l +: 7]
+);
+
+  // Stage s of slot l, LLR i, sits in llr[l][2^s - 2 + i].
+  logic [7:0][125:0][6:0] llr;
+
+  // WRITE ENABLES
+  // One enable per stage and chunk. Writes to dead slots are harmless and kept for fewer enables.
+  logic [6:1][15:0] chunk_enable;
+  logic             leaf_enable;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      chunk_enable <= '0;
+      leaf_enable <= 1'b0;
+    end else begin
+      for (int s = 1; s <= 6; s++) begin
+        for (int c = 0; c < 16; c++) begin
+          chunk_enable[s][c] <= write_next & (write_stage_next == 4'(s)) & (chunk_next == 6'(c));
+        end
+      end
+      leaf_enable <= write_next & (write_stage_next == 4'd0);
+    end
+  end
+
+  // STAGE 1
+  for (genvar group = 0; group < 2; group++) begin : g_stage1
+    logic group_clk;
+
+    clock_gate u_gate (
+      .clk       (clk),
+      .enable    (chunk_enable[1][0]),
+      .reset     (reset),
+      .scan_en   (scan_en),
+      .gated_clk (group_clk)
+    );
+
+    for (genvar slot = 0; slot < 4; slot++) begin : g_slot
+      localparam int L = 4 * group + slot;
+
+      always_ff @(posedge group_clk) begin
+        if (reset) begin
+          llr[L][0] <= '0;
+          llr[L][1] <= '0;
+        end else begin
+          llr[L][0] <= result[L][0];
+          llr[L][1] <= result[L][1];
+        end
+      end
+    end
+  end
+
+  // STAGES 2 TO 6
+  for (genvar s = 2; s <= 6; s++) begin : g_stage
+    localparam int Base = (1 << s) - 2;
+    localparam int Chunks = 1 << (s - 2);
+
+    for (genvar c = 0; c < Chunks; c++) begin : g_chunk
+      for (genvar pair = 0; pair < 4; pair++) begin : g_pair
+        logic pair_clk;
+
+        clock_gate u_gate (
+          .clk       (clk),
+          .enable    (chunk_enable[s][c]),
+          .reset     (reset),
+          .scan_en   (scan_en),
+          .gated_clk (pair_clk)
+        );
+
+        for (genvar half = 0; half < 2; half++) begin : g_slot
+          localparam int L = 2 * pair + half;
+
+          always_ff @(posedge pair_clk) begin
+            if (reset) begin
+              for (int e = 0; e < 4; e++) begin
+                llr[L][Base + 4 * c + e] <= '0;
+              end
+            end else begin
+              for (int e = 0; e < 4; e++) begin
+                llr[L][Base + 4 * c + e] <= result[L][e];
+              end
+            end
+          end
+        end
+      end
+    end
+  end
+
+  // LEAF
+  logic leaf_clk;
+
+  clock_gate u_leaf_gate (
+    .clk       (clk),
+    .enable    (leaf_enable),
+    .reset     (reset),
+    .scan_en   (scan_en),
+    .gated_clk (leaf_clk)
+  );
+
+  for (genvar l = 0; l < 8; l++) begin : g_leaf
+    logic [6:0] magnitude;
+
+    assign magnitude = {1'b0, result[l][0][5:0]};
+
+    always_ff @(posedge leaf_clk) begin
+      if (reset) begin
+        leaf_llr[7*l +: 7] <= '0;
+      end else begin
+        leaf_llr[7*l +: 7] <= result[l][0][6] ? (~magnitude + 7'd1) : magnitude;
+      end
+    end
+  end
+
+  // READ
+  // One-hot choice of stage and chunk for the next cycle, the same for every slot.
+  logic [16:0] choice;
+  logic [16:0] choice_next;
+  logic        choice_enable;
+  logic        choice_clk;
+
+  always_comb begin
+    choice_next = '0;
+    choice_next[0] = (read_stage_next == 4'd1);
+    choice_next[1] = (read_stage_next == 4'd2);
+    choice_next[2] = (read_stage_next == 4'd3);
+    for (int c = 0; c < 2; c++) begin
+      choice_next[3 + c] = (read_stage_next == 4'd4) & (chunk_next == 6'(c));
+    end
+    for (int c = 0; c < 4; c++) begin
+      choice_next[5 + c] = (read_stage_next == 4'd5) & (chunk_next == 6'(c));
+    end
+    for (int c = 0; c < 8; c++) begin
+      choice_next[9 + c] = (read_stage_next == 4'd6) & (chunk_next == 6'(c));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      choice_enable <= 1'b0;
+    end else begin
+      choice_enable <= running_next;
+    end
+  end
+
+  clock_gate u_choice_gate (
+    .clk       (clk),
+    .enable    (choice_enable),
+    .reset     (reset),
+    .scan_en   (scan_en),
+    .gated_clk (choice_clk)
+  );
+
+  always_ff @(posedge choice_clk) begin
+    if (reset) begin
+      choice <= '0;
+    end else begin
+      choice <= choice_next;
+    end
+  end
+
+  for (genvar l = 0; l < 8; l++) begin : g_read
+    logic [16:0][55:0] candidate;
+
+    // stage 1
+    assign candidate[0] = {21'd0, llr[l][1], 21'd0, llr[l][0]};
+    // stage 2
+    assign candidate[1] = {14'd0, llr[l][5], llr[l][4], 14'd0, llr[l][3], llr[l][2]};
+    // stage 3
+    assign candidate[2] = {llr[l][13], llr[l][12], llr[l][11], llr[l][10],
+                           llr[l][9], llr[l][8], llr[l][7], llr[l][6]};
+
+    // stages 4 to 6
+    for (genvar s = 4; s <= 6; s++) begin : g_stage
+      localparam int Base = (1 << s) - 2;
+      localparam int Half = 1 << (s - 1);
+      localparam int First = (1 << (s - 3)) - 1;
+
+      for (genvar c = 0; c < (1 << (s - 3)); c++) begin : g_chunk
+        for (genvar e = 0; e < 4; e++) begin : g_element
+          assign candidate[2 + First + c][7*e +: 7] = llr[l][Base + 4 * c + e];
+          assign candidate[2 + First + c][28 + 7*e +: 7] = llr[l][Base + Half + 4 * c + e];
+        end
+      end
+    end
+
+    always_comb begin
+      flop_operand[l] = '0;
+      for (int k = 0; k < 17; k++) begin
+        flop_operand[l] = flop_operand[l] | (candidate[k] & {56{choice[k]}});
+      end
+    end
+  end
+
+endmodule
