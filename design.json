@@ -50,7 +50,8 @@
       "+test=errors",
       "+test=ring",
       "+test=resets",
-      "+test=reset_random"
+      "+test=reset_random",
+      "+test=queue"
     ]
   },
   "spec": "doc/interface.rst",

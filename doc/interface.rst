@@ -193,7 +193,8 @@ Framing
   N/16 LLR beats ends that candidate with error code 6 (short candidate). The
   new descriptor is then checked as usual.
 * An LLR beat that arrives when no candidate is open, or after a candidate has
-  all its beats, is accepted, discarded and counted in ``FRAMING_ERRORS``.
+  all its beats, is accepted, discarded and counted in ``FRAMING_ERRORS``. The
+  beats that follow a rejected descriptor are not counted.
 * ``llr_in_ready`` is low during a core reset, while the queue holds eight
   candidates and a new descriptor waits, and in some cycles in which the
   channel buffer is busy. A sender must hold a beat until it is taken.
@@ -215,7 +216,8 @@ through ``llr_in_ready``.
 DCI output
 ----------
 
-Results leave in the order in which their descriptors were accepted. Each
+Results leave in the order in which their descriptors were accepted. An
+offered beat keeps its data and flags unchanged until it is taken. Each
 result begins with a status beat (``dci_out_first`` set). A passing result is
 followed by ceil(A/64) payload beats. ``dci_out_last`` marks the final beat,
 so a failing or rejected result is a single beat with both flags set.

@@ -32,3 +32,10 @@ model = ["models/fakeregfile_64x64.sv"]
 # POWER
 [power]
 workload = "test=full_load"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched into chains by the flow after synthesis"

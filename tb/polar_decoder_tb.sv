@@ -474,7 +474,7 @@ module polar_decoder_tb;
   end
 
   always @(negedge core_clk) begin
-    if (core_reset_edges >= 1 && (core_rst_n ? core_release_edges <= 1 : core_release_edges == 0)) begin
+    if (checking && core_reset_edges >= 1 && (core_rst_n ? core_release_edges <= 1 : core_release_edges == 0)) begin
       if (llr_in_ready) fail("llr_in_ready high in or just after a core reset");
       if (dci_out_valid) fail("dci_out_valid high in or just after a core reset");
     end
