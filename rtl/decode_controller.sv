@@ -1,4 +1,4 @@
-// Runs one candidate: mask check, successive-cancellation schedule, list steps and result.
+// Runs the mask check, the successive-cancellation schedule and the result of each candidate.
 module decode_controller (
   input  logic         clk,
   input  logic         reset,
@@ -88,7 +88,6 @@ module decode_controller (
   output logic         write_next,
   output logic [3:0]   write_stage_next,
   output logic [5:0]   chunk_next,
-  output logic [7:0]   slot_enable_next,
   output logic         update_next,
   output logic         update_info_next,
   output logic         update_payload_next,
@@ -421,7 +420,8 @@ module decode_controller (
   logic       leaf_llr_cycle;
   logic       advance;
   logic       advance_info;
-  logic [3:0] leaf_ones;
+  logic [3:0] leaf_ones;                 // trailing ones of the leaf, kept with it
+  logic       leaf_last;
   logic       next_leaf_information;
   logic [511:0] mask_flat;
   logic [511:0] mask_shifted;
@@ -439,7 +439,6 @@ module decode_controller (
 
   assign this_last_phase = (phase == this_latency + chunk_count(stage) - 7'd1);
   assign leaf_llr_cycle = (mode == RunCompute) & (stage == 4'd1) & this_last_phase;
-  assign leaf_ones = trailing_ones(leaf);
   assign mask_flat = mask;
   assign mask_shifted = {1'b0, mask_flat[511:1]};
   assign next_leaf_information = mask_shifted[leaf];
@@ -509,7 +508,7 @@ module decode_controller (
     endcase
 
     if (advance) begin
-      if (leaf == last_leaf) begin
+      if (leaf_last) begin
         mode_d = RunEnd;
         end_count_d = 2'd3;
       end else begin
@@ -523,7 +522,7 @@ module decode_controller (
       end
     end
 
-    // Every path dropped at a CRC bit: the step issued for this cycle runs to no effect.
+    // When a CRC bit drops every path, the step issued for this cycle runs to no effect.
     if (finish_early) begin
       mode_d = RunIdle;
       finish = 1'b1;
@@ -576,6 +575,8 @@ module decode_controller (
   assign update_level_next = update_level_d;
 
   // LIVE SLOTS
+  logic [7:0] slot_enable_next;
+
   always_comb begin
     if (begin_d) begin
       slot_enable_next = 8'h01;
@@ -593,6 +594,8 @@ module decode_controller (
     if (reset) begin
       mode <= RunIdle;
       leaf <= '0;
+      leaf_ones <= '0;
+      leaf_last <= 1'b0;
       stage <= '0;
       phase <= '0;
       operation <= 1'b0;
@@ -607,6 +610,8 @@ module decode_controller (
     end else begin
       mode <= mode_d;
       leaf <= leaf_d;
+      leaf_ones <= trailing_ones(leaf_d);
+      leaf_last <= (leaf_d == last_leaf);
       stage <= stage_d;
       phase <= phase_d;
       operation <= operation_d;

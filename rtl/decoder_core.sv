@@ -80,7 +80,6 @@ module decoder_core #(
   logic         write_next;
   logic [3:0]   write_stage_next;
   logic [5:0]   chunk_next;
-  logic [7:0]   slot_enable_next;
   logic         update_next;
   logic         update_info_next;
   logic         update_payload_next;
@@ -194,7 +193,6 @@ module decoder_core #(
     .write_next          (write_next),
     .write_stage_next    (write_stage_next),
     .chunk_next          (chunk_next),
-    .slot_enable_next    (slot_enable_next),
     .update_next         (update_next),
     .update_info_next    (update_info_next),
     .update_payload_next (update_payload_next),
@@ -316,7 +314,6 @@ module decoder_core #(
     .chunk_next          (chunk_next),
     .saved_use_next      (saved_use_next),
     .update_next         (update_next),
-    .update_info_next    (update_info_next),
     .update_level_next   (update_level_next),
     .partial_sum         (partial_sum)
   );

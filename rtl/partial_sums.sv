@@ -1,4 +1,4 @@
-// Partial sums of every path: flops for the codewords of 64 bits and below, a register file above.
+// Partial sums of every path, in flops up to 64-bit codewords and in a register file above.
 module partial_sums (
   input  logic            clk,
   input  logic            reset,
@@ -24,30 +24,48 @@ module partial_sums (
   input  logic [5:0]      chunk_next,
   input  logic            saved_use_next,
   input  logic            update_next,
-  input  logic            update_info_next,
   input  logic [2:0]      update_level_next,
   output logic [7:0][3:0] partial_sum       // left-child bit per path and element
 );
 
   // Level k (0 to 6) of slot l is held in sums[l][2^k - 1 +: 2^k], the last decided bit in bit 127.
+  // Levels 0 to 5 are copied on a split. Level 6 is written by every path at once and only read
+  // in chunks, so a split copies its slot pointer instead.
   logic [7:0][127:0] sums;
   logic [7:0][127:0] source;
   logic [7:0][127:0] sums_next;
   logic [7:0]        bit_value;
 
+  logic [7:0][2:0]   level6_pointer;
+  logic [7:0][2:0]   level6_pointer_next;
+
   // PARENT OF EACH PATH
   for (genvar l = 0; l < 8; l++) begin : g_source
-    logic [127:0] copied;
+    logic [62:0] copied;
+    logic [2:0]  copied_pointer;
 
     always_comb begin
       copied = '0;
+      copied_pointer = '0;
       for (int q = 0; q < 8; q++) begin
-        copied = copied | (sums[q] & {128{decision_parent[3*l +: 3] == 3'(q)}});
+        copied = copied | (sums[q][62:0] & {63{decision_parent[3*l +: 3] == 3'(q)}});
+        copied_pointer = copied_pointer | (level6_pointer[q] & {3{decision_parent[3*l +: 3] == 3'(q)}});
       end
     end
 
-    assign source[l] = update_info ? copied : sums[l];
+    assign source[l][62:0] = update_info ? copied : sums[l][62:0];
+    assign source[l][127:63] = sums[l][127:63];
     assign bit_value[l] = update_info & decision_bit[l];
+
+    always_comb begin
+      if (update && (update_level == 3'd6)) begin
+        level6_pointer_next[l] = 3'(l);
+      end else if (update_info) begin
+        level6_pointer_next[l] = copied_pointer;
+      end else begin
+        level6_pointer_next[l] = level6_pointer[l];
+      end
+    end
   end
 
   // LEAF UPDATE
@@ -91,7 +109,7 @@ module partial_sums (
       enable_high <= 1'b0;
     end else begin
       enable_low <= begin_next | update_next;
-      enable_high <= begin_next | update_info_next | (update_next & (update_level_next == 3'd6));
+      enable_high <= begin_next | (update_next & (update_level_next == 3'd6));
     end
   end
 
@@ -131,6 +149,26 @@ module partial_sums (
       end else begin
         sums[l][126:63] <= sums_next[l][126:63];
       end
+    end
+  end
+
+  logic pointer_clk;
+
+  clock_gate u_pointer_gate (
+    .clk       (clk),
+    .enable    (enable_low),
+    .reset     (reset),
+    .scan_en   (scan_en),
+    .gated_clk (pointer_clk)
+  );
+
+  always_ff @(posedge pointer_clk) begin
+    if (reset) begin
+      for (int l = 0; l < 8; l++) begin
+        level6_pointer[l] <= 3'(l);
+      end
+    end else begin
+      level6_pointer <= level6_pointer_next;
     end
   end
 
@@ -209,6 +247,15 @@ module partial_sums (
   // G PARTIAL SUMS FOR THE NEXT CYCLE
   // Prepared from the next register values, so that only the bypass and the isolation stay
   // in front of the elements.
+  logic [7:0][3:0] level6_chunk;
+
+  for (genvar q = 0; q < 8; q++) begin : g_level6
+    logic [15:0][3:0] level_bits;
+
+    assign level_bits = sums_next[q][126:63];
+    assign level6_chunk[q] = level_bits[chunk_next[3:0]];
+  end
+
   for (genvar l = 0; l < 8; l++) begin : g_prepare
     logic [6:2][3:0] level_chunk;
     logic [3:0]      level7;
@@ -217,7 +264,14 @@ module partial_sums (
     logic [7:0]      saved_byte;
 
     // chunk (c mod 2^(k-2)) of level k
-    for (genvar k = 2; k < 7; k++) begin : g_chunk
+    always_comb begin
+      level_chunk[6] = '0;
+      for (int q = 0; q < 8; q++) begin
+        level_chunk[6] = level_chunk[6] | (level6_chunk[q] & {4{level6_pointer_next[l] == 3'(q)}});
+      end
+    end
+
+    for (genvar k = 2; k < 6; k++) begin : g_chunk
       localparam int Chunks = 1 << (k - 2);
       logic [Chunks-1:0][3:0] level_bits;
 

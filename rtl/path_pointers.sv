@@ -1,4 +1,4 @@
-// Lazy-copy pointers: the slot whose LLRs each path reads, per stage.
+// Lazy-copy pointers that name, per stage, the slot whose LLRs each path reads.
 module path_pointers (
   input  logic            clk,
   input  logic            reset,
