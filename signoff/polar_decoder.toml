@@ -39,3 +39,18 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched into chains by the flow after synthesis"
+
+# SCAN PORT BUDGETS
+# Functional mode: the chain pins are timed against core_clk like any port.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.39]
+output_ns = [0.0, 0.39]
+
+# Shift mode: the tester drives and samples every port at 100 MHz.
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
