@@ -1,0 +1,91 @@
+# DESIGN
+FLOW_DIR              := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
+export DESIGN_ROOT    ?= $(abspath $(FLOW_DIR)/..)
+
+export DESIGN_NAME     = polar_decoder
+export PLATFORM        = asap7
+
+export VERILOG_FILES  ?= $(sort $(wildcard $(DESIGN_ROOT)/rtl/*.sv))
+export SDC_FILE        = $(FLOW_DIR)/constraints/func.sdc
+
+# The flow leaves scan_en free in func.sdc, so that placement and hold repair
+# also see the shift paths. The hook after the tree reads the SDC again.
+export SCAN_ENABLE_FREE = 1
+export DESIGN_SDC_FILE  = $(SDC_FILE)
+
+# MACROS
+MACRO_NAMES            = fakeram7_64x256 fakeram_256x64 fakeregfile_64x64
+export ADDITIONAL_LEFS = $(foreach name,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(name).lef)
+export ADDITIONAL_LIBS = $(foreach name,$(MACRO_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(name).lib)
+
+# The fakeregfile ships no layout at all.
+export GDS_ALLOW_EMPTY = fake.*
+
+# CORNERS
+# Synthesis maps at the slow corner. Placement and repair see both corners, with
+# the macros' only (typical) view in each list.
+export CORNER          = WC
+export CORNERS         = slow fast
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# LVT gives the flops and clock buffers, SLVT is there for repair.
+export ASAP7_USE_VT    = LVT SLVT
+
+# SYNTHESIS
+export SYNTH_HDL_FRONTEND     = slang
+export ABC_CLOCK_PERIOD_IN_PS = 1176
+
+# The stock adder map (FAx1, HAxp5) gives slow carry chains at this clock.
+export ADDER_MAP_FILE  =
+export SYNTH_ARGS      = -noabc
+
+# Units stay modules, so that cells can be counted and placed by unit.
+export SYNTH_HIERARCHICAL      = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 400
+
+# FLOORPLAN
+# The outline is fixed by flow/outline.mk, written by flow/scripts/outline.tcl.
+# Before that exists the flow sizes the core from the same target.
+export OUTLINE_FILE ?= $(FLOW_DIR)/outline.mk
+-include $(OUTLINE_FILE)
+ifeq ($(CORE_AREA),)
+export CORE_UTILIZATION  = 54
+export CORE_ASPECT_RATIO = 0.8
+export CORE_MARGIN       = 1.08
+endif
+
+export PRE_FLOORPLAN_TCL    = $(FLOW_DIR)/scripts/scan_swap.tcl
+export MACRO_PLACEMENT_TCL  = $(FLOW_DIR)/scripts/floorplan.tcl
+export PDN_TCL              = $(FLOW_DIR)/scripts/pdn.tcl
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/scripts/layer_rc.tcl
+
+# Rows stop 1 um short of every macro as its keep-out. The pin channels are
+# kept free of macros by the floorplan script. Partial blockages over them
+# stopped the detailed placer (DPL-0036), so cells may use them freely.
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 1.08
+
+# PLACEMENT
+export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/scripts/pins.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/scan_stitch.tcl
+export PLACE_DENSITY     = 0.60
+
+# Routability mode inflated cells by 220 % around the macro pin edges and then
+# diverged (GPL-0305). Congestion is left to the pin channels and the router.
+export GPL_ROUTABILITY_DRIVEN = 0
+
+# ROUTING
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# CLOCK TREE
+# Repair after the tree runs in the hook, once the SDC has been read again with
+# the tree built, so that port budgets count from the mean clock arrival.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL      = $(FLOW_DIR)/scripts/post_cts.tcl
+export HOLD_SLACK_MARGIN = 10
+
+# REPORTS
+# Every stage's metrics report costs about half a minute at this size.
+export SKIP_REPORT_METRICS = 1

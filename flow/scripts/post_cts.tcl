@@ -1,0 +1,14 @@
+# Reading the SDC again with the tree built moves every port budget onto the
+# mean clock arrival (a reference pin) and propagates the clocks.
+set ::clock_tree_built 1
+read_sdc $::env(DESIGN_SDC_FILE)
+estimate_parasitics -placement
+
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+report_worst_slack -max
+report_worst_slack -min
+report_tns
