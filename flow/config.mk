@@ -69,6 +69,9 @@ export MACRO_ROWS_HALO_Y = 1.08
 # PLACEMENT
 export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/scripts/pins.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/scan_stitch.tcl
+
+# Repair adds buffers, which ORFS would leave off the supplies until the final report.
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/scripts/connect_supplies.tcl
 export PLACE_DENSITY     = 0.60
 
 # Routability mode inflated cells by 220 % around the macro pin edges and then

@@ -115,6 +115,33 @@ def check_macros(block, macros):
             check(not overlap, f"{pattern}: {other.getName()} lies in its {PIN_CHANNEL:g} um pin channel")
 
 
+def check_macro_legality(block, macros):
+    die = block.getDieArea()
+    grid = block.getTech().getManufacturingGrid()
+    placed = list(macros.values())
+    for index, inst in enumerate(placed):
+        box = inst.getBBox()
+        check(die.xMin() <= box.xMin() and box.xMax() <= die.xMax() and die.yMin() <= box.yMin() and box.yMax() <= die.yMax(),
+              f"{inst.getName()}: outside the die")
+        check(box.xMin() % grid == 0 and box.yMin() % grid == 0, f"{inst.getName()}: off the manufacturing grid")
+        for other in placed[index + 1:]:
+            other_box = other.getBBox()
+            overlap = (min(box.xMax(), other_box.xMax()) > max(box.xMin(), other_box.xMin())
+                       and min(box.yMax(), other_box.yMax()) > max(box.yMin(), other_box.yMin()))
+            check(not overlap, f"{inst.getName()}: overlaps {other.getName()}")
+
+
+def check_supply_pins(block):
+    unconnected = []
+    for inst in block.getInsts():
+        for iterm in inst.getITerms():
+            if iterm.getSigType() in ("POWER", "GROUND"):
+                net = iterm.getNet()
+                if net is None or net.getSigType() not in ("POWER", "GROUND"):
+                    unconnected.append(f"{inst.getName()}/{iterm.getMTerm().getName()}")
+    check(not unconnected, f"{len(unconnected)} supply pins on no supply net, first {unconnected[:3]}")
+
+
 def overlaps_keep_out(box, other, margin):
     return (other.xMax() > box.xMin() - margin and other.xMin() < box.xMax() + margin
             and other.yMax() > box.yMin() - margin and other.yMin() < box.yMax() + margin)
@@ -305,6 +332,8 @@ def main():
     placed = load(sys.argv[2])
     macros = find_macros(placed)
     check_macros(placed, macros)
+    check_macro_legality(placed, macros)
+    check_supply_pins(placed)
     check_keep_out(placed, macros)
     check_pins(placed)
     lengths = check_scan(placed)

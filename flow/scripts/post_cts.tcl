@@ -6,6 +6,7 @@ estimate_parasitics -placement
 
 repair_timing_helper
 detailed_placement
+global_connect
 check_placement -verbose
 estimate_parasitics -placement
 

@@ -180,3 +180,7 @@ foreach inst [$block getInsts] {
 
 utl::report "Scan chains: $chain_count chains of [lindex $lengths end] to [lindex $lengths 0] flops,\
   [llength $core_flops] on core_clk and [llength $ring_flops] on ring_clk."
+
+# Cells added by the placer and repair get their supplies here, because ORFS connects
+# them only in the final report.
+global_connect
