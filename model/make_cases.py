@@ -1,5 +1,6 @@
 import shutil
 import sys
+from dataclasses import replace
 from pathlib import Path
 
 import numpy as np
@@ -8,7 +9,11 @@ ROOT = Path(__file__).resolve().parent.parent
 sys.path.insert(0, str(ROOT))
 
 from model.decoder import (  # noqa: E402
+    CRC_LENGTH,
     Descriptor,
+    EarlyEnd,
+    ListDecoder,
+    as_view,
     candidate_beats,
     decode_candidate,
     noise,
@@ -17,17 +22,25 @@ from model.decoder import (  # noqa: E402
     transmit,
 )
 from model.tables import (  # noqa: E402
+    CRC_EXPONENTS,
     SHAPE_CONFIG_BASE,
     SIZE_CONFIG_BASE,
     VALID_BIT,
     build_table,
+    reliability_sequence,
+    subblock_index,
 )
 
 CASES = ROOT / "tests" / "cases"
 RNTI = 0x4A3C
 GOOD_SNR_DB = 6.0
+MODERATE_SNR_DB = 0.0
 MIX_SNR_DB = 4.0
+FULL_LOAD_SNR_DB = (-2.0, -1.0, None, 0.0, GOOD_SNR_DB, -1.0, None, 1.0)   # None for two competing codewords
 START_INTERVAL = 2000
+DRAW_LIMIT = 100
+LATE_NOISE_ROUNDS = 10
+MOVED_INFORMATION = 16
 
 # Blind-decode mix: (size, shape) per candidate, shape 0 to 2 being AL1, AL2 and AL4
 MIX = [(1, 0), (1, 0), (1, 1), (1, 1), (1, 2), (2, 0), (2, 0), (2, 1), (2, 1), (2, 2)]
@@ -88,6 +101,85 @@ class Builder:
     def noise(self, size, shape):
         self.add(self.descriptor(size, shape), noise(self.table, size, shape, self.rng))
 
+    # A draw that fails to decode is replaced by the next one, so that every candidate passes.
+    def moderate(self, size, shape, snr_db=MODERATE_SNR_DB):
+        descriptor = self.descriptor(size, shape)
+        for _ in range(DRAW_LIMIT):
+            payload = [int(b) for b in self.rng.integers(0, 2, self.table.sizes[size].a)]
+            llrs = transmit(self.table, size, shape, payload, RNTI, snr_db, self.rng)
+            result = decode_candidate(self.table, descriptor, llrs)
+            if result.passed and result.payload == payload:
+                break
+        else:
+            raise AssertionError("no passing draw for size %d shape %d at %.1f dB" % (size, shape, snr_db))
+        self.add(descriptor, llrs, payload)
+        return final_paths(self.table, descriptor, llrs)
+
+    def competing(self, size, shape):
+        descriptor = self.descriptor(size, shape)
+        for _ in range(DRAW_LIMIT):
+            llrs, payloads = competing_llrs(self.table, size, shape, self.rng)
+            paths = final_paths(self.table, descriptor, llrs)
+            if paths is None or len(paths.live) < 2 or paths.slot == 0 or min(paths.metrics) == 0:
+                continue
+            if len(set(paths.metrics)) == len(paths.metrics) and paths.payload in payloads:
+                break
+        else:
+            raise AssertionError("no competing codewords found for size %d shape %d" % (size, shape))
+        self.add(descriptor, llrs, paths.payload)
+        return paths
+
+
+class FinalPaths:
+    def __init__(self, decoder):
+        self.live = [int(l) for l in np.flatnonzero(decoder.live)]
+        self.metrics = [int(decoder.metric[l]) for l in self.live]
+        self.slot = decoder.best_slot()
+        self.metric = int(decoder.metric[self.slot])
+        self.payload = [int(b) for b in decoder.bits[self.slot]]
+
+
+def final_paths(table, descriptor, llrs):
+    view = as_view(table)
+    size = view.size_config(descriptor.size)
+    shape = view.shape_config(descriptor.size, descriptor.shape)
+    length = 1 << descriptor.log2_n
+    mask = view.mask(shape.mask_base, length)
+    information = [i for i in range(length) if mask[i]]
+    columns = {d: view.column(d) for d in range(CRC_LENGTH, size.a + CRC_LENGTH)}
+    decoder = ListDecoder(llrs, descriptor.log2_n, information, view.order(descriptor.size, size.k), size.a,
+                          size.initial_syndrome, columns, descriptor.rnti)
+    try:
+        decoder.run()
+    except EarlyEnd:
+        return None
+    return FinalPaths(decoder)
+
+
+# Two payloads that differ by a multiple of the CRC polynomial carry the same CRC, so both paths
+# can pass every CRC bit. The codeword bits where they differ get small LLRs and the others strong
+# ones, which keeps both in the list to the last leaf with different metrics.
+def competing_llrs(table, size, shape, rng):
+    size_entry = table.sizes[size]
+    shape_entry = table.shapes[(size, shape)]
+    payload = [int(b) for b in rng.integers(0, 2, size_entry.a)]
+    shift = int(rng.integers(0, size_entry.a - CRC_LENGTH))
+    other = list(payload)
+    for exponent in CRC_EXPONENTS:
+        other[shift + CRC_LENGTH - exponent] ^= 1
+    codewords = [polar_encode(p, RNTI, size_entry.order, shape_entry.information, shape_entry.log2_n)
+                 for p in (payload, other)]
+    length = 1 << shape_entry.log2_n
+    strong = (1 - 2 * codewords[0].astype(np.int32)) * rng.integers(6, 32, length)
+    weak = rng.integers(-3, 4, length)
+    return np.where(codewords[0] != codewords[1], weak, strong), (payload, other)
+
+
+def check_competition(name, paths):
+    assert all(p.metric > 0 for p in paths), name
+    assert len({p.slot for p in paths}) > 2, name
+    assert sum(len(p.live) > 1 for p in paths) >= 2, name
+
 
 def check_payloads(name, stream, payloads):
     for result, payload in zip(stream.results, payloads):
@@ -98,12 +190,18 @@ def check_payloads(name, stream, payloads):
 # CASES
 def full_load(table):
     builder = Builder(table, 101)
-    for _ in range(6):
-        builder.dci(0, 2)
+    paths = []
+    for snr_db in FULL_LOAD_SNR_DB:
+        if snr_db is None:
+            paths.append(builder.competing(0, 2))
+        else:
+            paths.append(builder.moderate(0, 2, snr_db))
     stream = write_case("full_load", table, builder.beats,
-                        "six back-to-back N = 512, A = 140 candidates (size 0, AL8) that pass")
+                        "eight back-to-back N = 512, A = 140 candidates (size 0, AL8) that pass, from 6 dB down to"
+                        " -2 dB and two with competing codewords")
     check_payloads("full_load", stream, builder.payloads)
     assert all(r.passed for r in stream.results)
+    check_competition("full_load", [p for p, snr_db in zip(paths, FULL_LOAD_SNR_DB) if snr_db != GOOD_SNR_DB])
 
 
 def partial_load(table):
@@ -129,25 +227,36 @@ def partial_load(table):
 
 def sizes(table):
     builder = Builder(table, 303)
+    paths = []
     for size, shape in sorted(table.shapes):
         if table.sizes[size].k > (1 << table.shapes[(size, shape)].log2_n):
             builder.noise(size, shape)
         else:
-            builder.dci(size, shape)
+            paths.append(builder.moderate(size, shape))
+    paths.append(builder.competing(1, 1))
+    paths.append(builder.competing(2, 2))
     stream = write_case("sizes", table, builder.beats,
-                        "every size and shape of the table, N = 32 rejected with code 5")
+                        "every size and shape of the table at 0 dB, N = 32 rejected with code 5, and competing"
+                        " codewords at N = 256 and N = 512")
     check_payloads("sizes", stream, builder.payloads)
     codes = [r.error_code for r in stream.results]
-    assert codes.count(5) == 1 and codes.count(0) == 11, codes
+    assert codes.count(5) == 1 and codes.count(0) == 13, codes
+    check_competition("sizes", paths)
 
 
 def shapes(table):
     builder = Builder(table, 404)
-    for shape in (0, 1, 2, 2, 1, 0):
-        builder.dci(0, shape)
-    stream = write_case("shapes", table, builder.beats, "size 0 (A = 140) at AL2, AL4 and AL8, all passing")
+    paths = []
+    for shape, snr_db in ((0, 1.0), (1, 0.0), (2, -1.0), (2, -2.0), (1, -1.0), (0, 0.5)):
+        paths.append(builder.moderate(0, shape, snr_db))
+    paths.append(builder.competing(0, 1))
+    paths.append(builder.competing(0, 2))
+    stream = write_case("shapes", table, builder.beats,
+                        "size 0 (A = 140) at AL2, AL4 and AL8 from 1 dB down to -2 dB, and competing codewords"
+                        " at AL4 and AL8, all passing")
     check_payloads("shapes", stream, builder.payloads)
     assert all(r.passed for r in stream.results)
+    check_competition("shapes", paths)
 
 
 def early(table):
@@ -170,10 +279,19 @@ def early(table):
     builder.dci(0, 2, sent_rnti=RNTI ^ 0x0001)
     builder.dci(1, 1, sent_rnti=RNTI ^ 0x8000)
     builder.dci(2, 0, sent_rnti=0xFFFF)
+
+    # Noise at N = 512 runs to the last CRC bits with eight paths in play, and its early-end metric is
+    # the lowest of every live path, so a fault on any path can show.
+    for _ in range(LATE_NOISE_ROUNDS):
+        for size, shape in ((0, 2), (0, 1), (2, 2), (1, 2)):
+            builder.noise(size, shape)
     stream = write_case("early", table, builder.beats,
-                        "noise candidates that end early at ten different CRC bits, and DCIs sent to other RNTIs")
-    assert all(r.early_end and not r.passed for r in stream.results)
-    assert len({r.fail_index for r in stream.results}) >= 10
+                        "noise candidates that end early at ten different CRC bits, DCIs sent to other RNTIs and"
+                        " noise at N = 512 that ends in the last half")
+    results = stream.results
+    assert all(r.early_end and not r.passed for r in results)
+    assert len({r.fail_index for r in results}) >= 10
+    assert all(r.fail_index >= 256 for r in results[-4 * LATE_NOISE_ROUNDS:])
 
 
 def saturating_llrs(table, size, shape, seed, limit=20000):
@@ -220,6 +338,24 @@ def ties(table):
     assert all(r.saturations for r in results[4:])
 
 
+# The standard masks at N = 512 leave the first quarter frozen except leaf 127, so the saved first
+# codeword is all zeros or all ones. Moving the weakest information bits there makes it vary.
+def move_information(table, size, shape, count):
+    entry = table.shapes[(size, shape)]
+    length = 1 << entry.log2_n
+    punctured = {subblock_index(entry.log2_n, j) for j in range(max(0, length - entry.e))}
+    usable = [i for i in reliability_sequence(entry.log2_n) if i not in punctured]
+    k = table.sizes[size].k
+    first = [i for i in usable if i < length // 4][-count:]
+    rest = [i for i in usable if i >= length // 4][-(k - count):]
+    information = tuple(sorted(first + rest))
+    for word in range(length // 64):
+        table.words[entry.mask_base + word] = 0
+    for i in information:
+        table.words[entry.mask_base + i // 64] |= 1 << (i % 64)
+    table.shapes[(size, shape)] = replace(entry, information=information)
+
+
 def errors():
     # Size 2 is marked not valid and the AL1 mask of size 1 carries one extra information bit.
     table = build_table()
@@ -228,6 +364,7 @@ def errors():
     frozen = next(i for i in range(128) if i not in table.shapes[(1, 0)].information)
     table.words[mask_base + frozen // 64] |= 1 << (frozen % 64)
     assert table.words[SHAPE_CONFIG_BASE + 3] >> 8 & 0xFF == mask_base
+    move_information(table, 1, 2, MOVED_INFORMATION)
 
     builder = Builder(table, 707)
     beats = builder.beats
@@ -263,11 +400,16 @@ def errors():
     rejected(1, 2, 8, 1)
     builder.dci(0, 1)
 
+    # size 1 AL8 with the moved mask
+    for snr_db in (1.0, 2.0, 0.5, 1.5):
+        builder.moderate(1, 2, snr_db)
+
     stream = write_case("errors", table, beats,
                         "error codes 1 to 7 between good candidates, two stray beats (FRAMING_ERRORS 2 discarded,"
-                        " 2 short), size 2 not valid and one extra information bit in the size 1 AL1 mask")
+                        " 2 short), size 2 not valid, one extra information bit in the size 1 AL1 mask, and"
+                        " size 1 AL8 candidates whose mask has information bits in the first quarter")
     codes = [r.error_code for r in stream.results]
-    expected = [0, 1, 2, 3, 4, 0, 5, 7, 6, 6, 0, 1, 2, 3, 4, 0]
+    expected = [0, 1, 2, 3, 4, 0, 5, 7, 6, 6, 0, 1, 2, 3, 4, 0, 0, 0, 0, 0]
     assert codes == expected, codes
     assert stream.discarded_beats == 2 and stream.short_candidates == 2
     for result in stream.results:
