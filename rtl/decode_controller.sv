@@ -46,12 +46,11 @@ module decode_controller (
   output logic         begin_decode,
   output logic         compute,
   output logic         operation_g,
-  output logic         source_flops,
-  output logic         source_macro,
-  output logic         source_channel,
+  output logic [7:0]   source_flops,      // one copy per source slot
+  output logic [7:0]   source_macro,
+  output logic [7:0]   source_channel,
   output logic [3:0]   read_stage,
   output logic [5:0]   chunk,
-  output logic [3:0]   lane_active,
   output logic [7:0]   slot_active,
   output logic         zero_sum,
   output logic         sum_bypass,
@@ -59,6 +58,8 @@ module decode_controller (
   output logic         macro_read_256,
   output logic         macro_read_128,
   output logic [4:0]   macro_read_address,
+  output logic         macro_write_256,
+  output logic         macro_write_128,
   output logic         macro_write_256_lo,
   output logic         macro_write_256_hi,
   output logic         macro_write_128_lo,
@@ -70,7 +71,8 @@ module decode_controller (
   output logic         saved_read,
   output logic [3:0]   saved_read_address,
   output logic         update,
-  output logic         update_info,
+  output logic         update_info_sums,   // update_info, copied for the partial sums and the pointers
+  output logic         update_info_pointers,
   output logic         update_payload,
   output logic [2:0]   update_level,
   output logic [7:0]   update_position,
@@ -158,6 +160,7 @@ module decode_controller (
   logic [4:0] control_clk;
   logic       finish;
   logic       finish_early;
+  logic       update_info;
   logic       check_complete;
   logic       active_crc;
   logic       update_crc;
@@ -166,13 +169,25 @@ module decode_controller (
   logic       saved_valid;
 
   // CANDIDATE CONSTANTS
-  logic [3:0] log2n;
-  logic [8:0] last_leaf;
+  // The head reaches the controller through the loader's entry muxes, so the schedule works from
+  // copies taken in the check state.
   logic [3:0] mask_words;
+  logic [3:0] log2n;
+  logic [7:0] information_length;
+  logic [8:0] last_leaf;
 
-  assign log2n = cand_log2n;
+  assign mask_words = 4'(5'd1 << (cand_log2n - 4'd6));
   assign last_leaf = 9'((10'd1 << log2n) - 10'd1);
-  assign mask_words = 4'(5'd1 << (log2n - 4'd6));
+
+  always_ff @(posedge control_clk[2]) begin
+    if (reset) begin
+      log2n <= '0;
+      information_length <= '0;
+    end else if (state == StateCheck) begin
+      log2n <= cand_log2n;
+      information_length <= cand_k;
+    end
+  end
 
   // CANDIDATE STATE MACHINE
   logic start_candidate;
@@ -255,6 +270,7 @@ module decode_controller (
   logic             check_nonzero;
   logic [5:0]       check_first_bit;
   logic [9:0]       information_count;
+  logic [9:0]       information_total;
   logic [8:0]       first_information;
   logic             first_found;
 
@@ -293,14 +309,19 @@ module decode_controller (
     end
   end
 
+  assign information_total = information_count + 10'(check_partial[0]) + 10'(check_partial[1])
+                           + 10'(check_partial[2]) + 10'(check_partial[3]);
+
+  // The count is compared as it is summed, so that the start of the schedule sees a flop.
   always_ff @(posedge control_clk[1]) begin
     if (reset || state == StateGap) begin
       information_count <= '0;
+      mask_mismatch <= 1'b0;
       first_information <= '0;
       first_found <= 1'b0;
     end else if (check_sum_valid) begin
-      information_count <= information_count + 10'(check_partial[0]) + 10'(check_partial[1])
-                         + 10'(check_partial[2]) + 10'(check_partial[3]);
+      information_count <= information_total;
+      mask_mismatch <= (information_total != {2'd0, information_length});
       if (!first_found && check_nonzero) begin
         first_found <= 1'b1;
         first_information <= {check_sum_index, check_first_bit};
@@ -309,7 +330,6 @@ module decode_controller (
   end
 
   assign check_complete = check_sum_valid & ({1'b0, check_sum_index} == mask_words - 4'd1);
-  assign mask_mismatch = (information_count != {2'd0, cand_k});
 
   // MASK WORDS
   logic [7:0]       mask_load;
@@ -388,10 +408,16 @@ module decode_controller (
   assign table_rd_addr = check_read ? check_address : queue_address;
 
   // SCHEDULE STATE
+  // The offset counts the chunks of a stage. It starts at minus the read latency on a channel or
+  // macro stage, so that the chunk and the compute flag come straight from it.
+  localparam logic [6:0] ReadLatency = 7'd3;
+
   logic [1:0] mode;
   logic [8:0] leaf;
   logic [3:0] stage;
   logic [6:0] phase;
+  logic [6:0] offset;
+  logic       last_phase;
   logic       operation;
   logic       skip;
   logic       leaf_information;
@@ -401,7 +427,9 @@ module decode_controller (
   logic [1:0] mode_d;
   logic [8:0] leaf_d;
   logic [3:0] stage_d;
+  logic [3:0] stage_below_d;
   logic [6:0] phase_d;
+  logic [6:0] offset_d;
   logic       operation_d;
   logic       skip_d;
   logic       leaf_information_d;
@@ -415,30 +443,22 @@ module decode_controller (
   logic       update_crc_d;
   logic [2:0] update_level_d;
 
-  logic [6:0] this_latency;
-  logic       this_last_phase;
   logic       leaf_llr_cycle;
   logic       advance;
   logic       advance_info;
   logic [3:0] leaf_ones;                 // trailing ones of the leaf, kept with it
+  logic [3:0] advance_stage;             // first stage of the next leaf
+  logic       advance_latency;
   logic       leaf_last;
   logic       next_leaf_information;
   logic [511:0] mask_flat;
   logic [511:0] mask_shifted;
 
-  // Channel words are converted into a register before use, which costs one more cycle than a macro.
-  always_comb begin
-    if (stage == log2n) begin
-      this_latency = 7'd3;
-    end else if ((stage == 4'd7) || (stage == 4'd8)) begin
-      this_latency = 7'd2;
-    end else begin
-      this_latency = 7'd0;
-    end
-  end
+  function automatic logic read_latency(input logic [3:0] stage_value, input logic [3:0] code_log2n);
+    return (stage_value == code_log2n) | (stage_value == 4'd7) | (stage_value == 4'd8);
+  endfunction
 
-  assign this_last_phase = (phase == this_latency + chunk_count(stage) - 7'd1);
-  assign leaf_llr_cycle = (mode == RunCompute) & (stage == 4'd1) & this_last_phase;
+  assign leaf_llr_cycle = (mode == RunCompute) & (stage == 4'd1) & last_phase;
   assign mask_flat = mask;
   assign mask_shifted = {1'b0, mask_flat[511:1]};
   assign next_leaf_information = mask_shifted[leaf];
@@ -448,7 +468,9 @@ module decode_controller (
     mode_d = mode;
     leaf_d = leaf;
     stage_d = stage;
+    stage_below_d = stage - 4'd1;
     phase_d = phase;
+    offset_d = offset;
     operation_d = operation;
     skip_d = skip;
     leaf_information_d = leaf_information;
@@ -466,18 +488,23 @@ module decode_controller (
           mode_d = RunCompute;
           leaf_d = first_information;
           stage_d = log2n;
+          stage_below_d = log2n - 4'd1;
           phase_d = '0;
+          offset_d = -ReadLatency;
           operation_d = first_information[log2n - 4'd1];
           skip_d = 1'b1;
           leaf_information_d = 1'b1;
         end
       end
       RunCompute: begin
-        if (!this_last_phase) begin
+        if (!last_phase) begin
           phase_d = phase + 7'd1;
+          offset_d = offset + 7'd1;
         end else if (stage != 4'd1) begin
           stage_d = stage - 4'd1;
+          stage_below_d = stage - 4'd2;
           phase_d = '0;
+          offset_d = ((stage == 4'd8) || (stage == 4'd9)) ? -ReadLatency : 7'd0;
           operation_d = leaf[stage - 4'd2];
         end else begin
           step_d = 1'b1;
@@ -514,8 +541,10 @@ module decode_controller (
       end else begin
         mode_d = RunCompute;
         leaf_d = leaf + 9'd1;
-        stage_d = leaf_ones + 4'd1;
+        stage_d = advance_stage;
+        stage_below_d = leaf_ones;
         phase_d = '0;
+        offset_d = advance_latency ? -ReadLatency : 7'd0;
         operation_d = 1'b1;
         skip_d = 1'b0;
         leaf_information_d = next_leaf_information;
@@ -542,8 +571,7 @@ module decode_controller (
   logic       channel_d;
   logic       macro_d;
   logic       latency_d;
-  logic [6:0] latency_cycles_d;
-  logic [6:0] channel_chunk_d;
+  logic [6:0] read_chunk_d;
   logic [6:0] chunks_d;
   logic       compute_d;
   logic [5:0] chunk_d;
@@ -555,19 +583,18 @@ module decode_controller (
   assign macro_d = running_d & ((stage_d == 4'd7) | (stage_d == 4'd8)) & (stage_d != log2n);
   assign latency_d = channel_d | macro_d;
   assign chunks_d = chunk_count(stage_d);
-  assign latency_cycles_d = channel_d ? 7'd3 : (macro_d ? 7'd2 : 7'd0);
-  assign compute_d = running_d & (phase_d >= latency_cycles_d);
-  assign chunk_d = 6'(phase_d - latency_cycles_d);
-  assign channel_chunk_d = phase_d - 7'd1;
+  assign compute_d = running_d & ~offset_d[6];
+  assign chunk_d = offset_d[5:0];
+  assign read_chunk_d = phase_d - 7'd1;
 
   assign begin_next = begin_d;
   assign compute_next = compute_d;
   assign running_next = (mode_d != RunIdle);
   assign read_stage_next = stage_d;
-  assign sum_level_next = stage_d - 4'd1;
+  assign sum_level_next = stage_below_d;
   assign saved_use_next = compute_d & operation_d & (stage_d == 4'd9) & ~skip_d & (chunk_d < 6'd32) & saved_valid;
   assign write_next = compute_d & (stage_d <= 4'd7);
-  assign write_stage_next = stage_d - 4'd1;
+  assign write_stage_next = stage_below_d;
   assign chunk_next = chunk_d;
   assign update_next = update_d;
   assign update_info_next = update_info_d;
@@ -595,9 +622,13 @@ module decode_controller (
       mode <= RunIdle;
       leaf <= '0;
       leaf_ones <= '0;
+      advance_stage <= '0;
+      advance_latency <= 1'b0;
       leaf_last <= 1'b0;
       stage <= '0;
       phase <= '0;
+      offset <= '0;
+      last_phase <= 1'b0;
       operation <= 1'b0;
       skip <= 1'b0;
       leaf_information <= 1'b0;
@@ -611,9 +642,13 @@ module decode_controller (
       mode <= mode_d;
       leaf <= leaf_d;
       leaf_ones <= trailing_ones(leaf_d);
+      advance_stage <= trailing_ones(leaf_d) + 4'd1;
+      advance_latency <= read_latency(trailing_ones(leaf_d) + 4'd1, log2n);
       leaf_last <= (leaf_d == last_leaf);
       stage <= stage_d;
       phase <= phase_d;
+      offset <= offset_d;
+      last_phase <= (offset_d == chunks_d - 7'd1);
       operation <= operation_d;
       skip <= skip_d;
       leaf_information <= leaf_information_d;
@@ -642,12 +677,8 @@ module decode_controller (
       begin_decode <= 1'b0;
       compute <= 1'b0;
       operation_g <= 1'b0;
-      source_flops <= 1'b0;
-      source_macro <= 1'b0;
-      source_channel <= 1'b0;
       read_stage <= '0;
       chunk <= '0;
-      lane_active <= '0;
       slot_active <= '0;
       zero_sum <= 1'b0;
       sum_bypass <= 1'b0;
@@ -661,34 +692,40 @@ module decode_controller (
       begin_decode <= begin_d;
       compute <= compute_d;
       operation_g <= operation_d;
-      source_flops <= compute_d & ~latency_d;
-      source_macro <= compute_d & macro_d;
-      source_channel <= compute_d & channel_d;
       read_stage <= stage_d;
       chunk <= chunk_d;
-      if (!compute_d) begin
-        lane_active <= 4'b0000;
-      end else if (stage_d == 4'd1) begin
-        lane_active <= 4'b0001;
-      end else if (stage_d == 4'd2) begin
-        lane_active <= 4'b0011;
-      end else begin
-        lane_active <= 4'b1111;
-      end
       slot_active <= slot_enable_next;
       zero_sum <= skip_d;
       sum_bypass <= update_d & compute_d & ~latency_d & (phase_d == 7'd0);
-      sum_level <= stage_d - 4'd1;
+      sum_level <= stage_below_d;
       chan_rd_valid <= channel_d & (phase_d[2:0] == 3'd0) & (phase_d < chunks_d);
       chan_rd_word <= phase_d[5:3];
-      macro_read_256 <= macro_d & (stage_d == 4'd8) & (phase_d < chunks_d);
-      macro_read_128 <= macro_d & (stage_d == 4'd7) & (phase_d < chunks_d);
-      macro_read_address <= phase_d[4:0];
+      macro_read_256 <= macro_d & (stage_d == 4'd8) & (read_chunk_d < chunks_d);
+      macro_read_128 <= macro_d & (stage_d == 4'd7) & (read_chunk_d < chunks_d);
+      macro_read_address <= read_chunk_d[4:0];
+    end
+  end
+
+  // Each source select drives the operands of one slot only.
+  for (genvar q = 0; q < 8; q++) begin : g_source
+    (* keep *)
+    always_ff @(posedge control_clk[3]) begin
+      if (reset) begin
+        source_flops[q] <= 1'b0;
+        source_macro[q] <= 1'b0;
+        source_channel[q] <= 1'b0;
+      end else begin
+        source_flops[q] <= compute_d & ~latency_d;
+        source_macro[q] <= compute_d & macro_d;
+        source_channel[q] <= compute_d & channel_d;
+      end
     end
   end
 
   always_ff @(posedge control_clk[4]) begin
     if (reset) begin
+      macro_write_256 <= 1'b0;
+      macro_write_128 <= 1'b0;
       macro_write_256_lo <= 1'b0;
       macro_write_256_hi <= 1'b0;
       macro_write_128_lo <= 1'b0;
@@ -706,6 +743,8 @@ module decode_controller (
       step_valid <= 1'b0;
       step_kind <= '0;
     end else begin
+      macro_write_256 <= compute_d & (stage_d == 4'd9);
+      macro_write_128 <= compute_d & (stage_d == 4'd8);
       macro_write_256_lo <= compute_d & (stage_d == 4'd9) & ~chunk_d[5];
       macro_write_256_hi <= compute_d & (stage_d == 4'd9) & chunk_d[5];
       macro_write_128_lo <= compute_d & (stage_d == 4'd8) & ~chunk_d[4];
@@ -714,14 +753,34 @@ module decode_controller (
       saved_write <= compute_d & operation_d & (stage_d == 4'd8) & (log2n == 4'd9) & ~leaf_d[8] & ~skip_d;
       saved_write_address <= chunk_d[4:1];
       saved_write_nibble <= chunk_d[0];
-      saved_read <= running_d & operation_d & (stage_d == 4'd9) & ~skip_d & (channel_chunk_d < 7'd32) & phase_d[0];
-      saved_read_address <= channel_chunk_d[4:1];
+      saved_read <= running_d & operation_d & (stage_d == 4'd9) & ~skip_d & (read_chunk_d < 7'd32) & phase_d[0];
+      saved_read_address <= read_chunk_d[4:1];
       update <= update_d;
       update_info <= update_info_d;
       update_payload <= update_info_d & ~active_crc;
       update_level <= update_level_d;
       step_valid <= step_d;
       step_kind <= step_kind_d;
+    end
+  end
+
+  // The partial sums and the pointers each get their own copy of update_info, because it selects
+  // the parent's state in several hundred places.
+  (* keep *)
+  always_ff @(posedge control_clk[4]) begin
+    if (reset) begin
+      update_info_sums <= 1'b0;
+    end else begin
+      update_info_sums <= update_info_d;
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge control_clk[4]) begin
+    if (reset) begin
+      update_info_pointers <= 1'b0;
+    end else begin
+      update_info_pointers <= update_info_d;
     end
   end
 

@@ -39,12 +39,11 @@ module decoder_core #(
   logic         begin_decode;
   logic         compute;
   logic         operation_g;
-  logic         source_flops;
-  logic         source_macro;
-  logic         source_channel;
+  logic [7:0]   source_flops;
+  logic [7:0]   source_macro;
+  logic [7:0]   source_channel;
   logic [3:0]   read_stage;
   logic [5:0]   chunk;
-  logic [3:0]   lane_active;
   logic [7:0]   slot_active;
   logic         zero_sum;
   logic         sum_bypass;
@@ -52,6 +51,8 @@ module decoder_core #(
   logic         macro_read_256;
   logic         macro_read_128;
   logic [4:0]   macro_read_address;
+  logic         macro_write_256;
+  logic         macro_write_128;
   logic         macro_write_256_lo;
   logic         macro_write_256_hi;
   logic         macro_write_128_lo;
@@ -65,7 +66,8 @@ module decoder_core #(
   logic         saved_use_next;
   logic [3:0]   sum_level_next;
   logic         update;
-  logic         update_info;
+  logic         update_info_sums;
+  logic         update_info_pointers;
   logic         update_payload;
   logic [2:0]   update_level;
   logic [7:0]   update_position;
@@ -157,7 +159,6 @@ module decoder_core #(
     .source_channel      (source_channel),
     .read_stage          (read_stage),
     .chunk               (chunk),
-    .lane_active         (lane_active),
     .slot_active         (slot_active),
     .zero_sum            (zero_sum),
     .sum_bypass          (sum_bypass),
@@ -165,6 +166,8 @@ module decoder_core #(
     .macro_read_256      (macro_read_256),
     .macro_read_128      (macro_read_128),
     .macro_read_address  (macro_read_address),
+    .macro_write_256     (macro_write_256),
+    .macro_write_128     (macro_write_128),
     .macro_write_256_lo  (macro_write_256_lo),
     .macro_write_256_hi  (macro_write_256_hi),
     .macro_write_128_lo  (macro_write_128_lo),
@@ -176,7 +179,8 @@ module decoder_core #(
     .saved_read          (saved_read),
     .saved_read_address  (saved_read_address),
     .update              (update),
-    .update_info         (update_info),
+    .update_info_sums    (update_info_sums),
+    .update_info_pointers (update_info_pointers),
     .update_payload      (update_payload),
     .update_level        (update_level),
     .update_position     (update_position),
@@ -235,7 +239,6 @@ module decoder_core #(
     .read_select    (read_select),
     .partial_sum    (partial_sum),
     .operation_g    (operation_g),
-    .lane_active    (lane_active),
     .slot_active    (slot_active),
     .result         (result)
   );
@@ -261,6 +264,8 @@ module decoder_core #(
     .read_256      (macro_read_256),
     .read_128      (macro_read_128),
     .read_address  (macro_read_address),
+    .write_256     (macro_write_256),
+    .write_128     (macro_write_128),
     .write_256_lo  (macro_write_256_lo),
     .write_256_hi  (macro_write_256_hi),
     .write_128_lo  (macro_write_128_lo),
@@ -278,7 +283,7 @@ module decoder_core #(
     .read_stage       (read_stage),
     .chunk            (chunk),
     .saved_write      (saved_write),
-    .update_info      (update_info),
+    .update_info      (update_info_pointers),
     .decision_parent  (decision_parent[0]),
     .compute_next     (compute_next),
     .running_next     (running_next),
@@ -295,7 +300,7 @@ module decoder_core #(
     .scan_en             (scan_en),
     .begin_decode        (begin_decode),
     .update              (update),
-    .update_info         (update_info),
+    .update_info         (update_info_sums),
     .update_level        (update_level),
     .decision_parent     (decision_parent[1]),
     .decision_bit        (decision_bit[1]),

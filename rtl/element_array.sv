@@ -7,15 +7,14 @@ module element_array (
   input  logic [7:0][55:0]     macro_operand,
   input  logic [191:0]         chan_rd_lo,
   input  logic [191:0]         chan_rd_hi,
-  input  logic                 source_flops,
-  input  logic                 source_macro,
-  input  logic                 source_channel,
+  input  logic [7:0]           source_flops,    // one copy per source slot
+  input  logic [7:0]           source_macro,
+  input  logic [7:0]           source_channel,
   input  logic                 running_next,
   input  logic [2:0]           chunk_next,
   input  logic [7:0][7:0]      read_select,
   input  logic [7:0][3:0]      partial_sum,
   input  logic                 operation_g,
-  input  logic [3:0]           lane_active,
   input  logic [7:0]           slot_active,
   output logic [7:0][3:0][6:0] result
 );
@@ -66,13 +65,14 @@ module element_array (
   logic [7:0][55:0] slot_operand;
 
   for (genvar q = 0; q < 8; q++) begin : g_slot
-    assign slot_operand[q] = (flop_operand[q] & {56{source_flops}})
-                           | (macro_operand[q] & {56{source_macro}})
-                           | (channel_operand & {56{source_channel}});
+    assign slot_operand[q] = (flop_operand[q] & {56{source_flops[q]}})
+                           | (macro_operand[q] & {56{source_macro[q]}})
+                           | (channel_operand & {56{source_channel[q]}});
   end
 
   // CROSSBAR AND ELEMENTS
-  // Dead paths and unused lanes see zero operands, so their elements do not toggle.
+  // Dead paths see zero operands, so their elements do not toggle. Unused lanes need no isolation,
+  // because every source is zero outside compute cycles and the stage 1 and 2 words are zero there.
   for (genvar l = 0; l < 8; l++) begin : g_path
     logic [55:0] operand;
 
@@ -85,8 +85,8 @@ module element_array (
 
     for (genvar e = 0; e < 4; e++) begin : g_element
       processing_element u_element (
-        .first       (operand[7*e +: 7] & {7{lane_active[e]}}),
-        .second      (operand[28 + 7*e +: 7] & {7{lane_active[e]}}),
+        .first       (operand[7*e +: 7]),
+        .second      (operand[28 + 7*e +: 7]),
         .partial_sum (partial_sum[l][e]),
         .operation_g (operation_g),
         .result      (result[l][e])

@@ -6,7 +6,7 @@ module list_unit (
   input  logic             start,
   input  logic             step_valid,
   input  logic [1:0]       step_kind,          // 0 frozen, 1 payload, 2 CRC
-  input  logic [55:0]      leaf_llr,
+  input  logic [55:0]      leaf_llr,           // sign-magnitude, slot l in [7l +: 7]
   input  logic [7:0]       crc_expect,
   output logic             decision_valid,
   output logic [3:0][23:0] decision_parent,    // copy per destination group
@@ -103,14 +103,13 @@ module list_unit (
   logic [7:0]  unsaturated;
   logic [79:0] worse_metric;
 
+  // The elements never give a negative zero, so the sign is the hard decision.
   for (genvar l = 0; l < 8; l++) begin : g_adder
-    logic [6:0]  llr;
-    logic [6:0]  magnitude;
+    logic [5:0]  magnitude;
     logic [10:0] total;
 
-    assign llr = leaf_llr[7*l +: 7];
-    assign hard_bit[l] = llr[6];
-    assign magnitude = llr[6] ? 7'(-llr) : llr;
+    assign hard_bit[l] = leaf_llr[7*l + 6];
+    assign magnitude = leaf_llr[7*l +: 6];
     assign total = 11'(metrics[10*l +: 10]) + 11'(magnitude);
     assign worse_metric[10*l +: 10] = total[10] ? 10'd1023 : total[9:0];
     assign unsaturated[l] = metrics[10*l +: 10] != 10'd1023;

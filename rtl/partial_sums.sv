@@ -334,20 +334,36 @@ module partial_sums (
   end
 
   // G PARTIAL SUMS
-  for (genvar l = 0; l < 8; l++) begin : g_sum
-    logic [3:0] bypass;
+  // The bypass gives the first chunk of the codeword that the leaf update in this cycle writes. Each
+  // slot's own share is formed from its registers, so the list decision only picks a parent's share
+  // and adds the decided bit.
+  logic [7:0][3:0] own_share;
 
-    // first chunk of the codeword that the leaf update in this cycle writes
+  for (genvar q = 0; q < 8; q++) begin : g_share
     always_comb begin
       for (int e = 0; e < 4; e++) begin
-        bypass[e] = bit_value[l];
+        own_share[q][e] = 1'b0;
         for (int k = 0; k < 6; k++) begin
           if ((4'(k) < sum_level) && ((e >> k) % 2 == 0)) begin
-            bypass[e] = bypass[e] ^ source[l][(1 << k) - 1 + (e % (1 << k))];
+            own_share[q][e] = own_share[q][e] ^ sums[q][(1 << k) - 1 + (e % (1 << k))];
           end
         end
       end
     end
+  end
+
+  for (genvar l = 0; l < 8; l++) begin : g_sum
+    logic [3:0] parent_share;
+    logic [3:0] bypass;
+
+    always_comb begin
+      parent_share = '0;
+      for (int q = 0; q < 8; q++) begin
+        parent_share = parent_share | (own_share[q] & {4{decision_parent[3*l +: 3] == 3'(q)}});
+      end
+    end
+
+    assign bypass = update_info ? (parent_share ^ {4{decision_bit[l]}}) : own_share[l];
 
     always_comb begin
       if (zero_sum) begin

@@ -10,7 +10,7 @@ module stage_registers (
   input  logic [3:0]           write_stage_next,
   input  logic [5:0]           chunk_next,
   output logic [7:0][55:0]     flop_operand,  // per slot: four first-half LLRs, then four second-half LLRs
-  output logic [55:0]          leaf_llr       // two's complement, slot l in [7l +: 7]
+  output logic [55:0]          leaf_llr       // sign-magnitude, slot l in [7l +: 7]
 );
 
   // Stage s of slot l, LLR i, sits in llr[l][2^s - 2 + i].
@@ -109,26 +109,22 @@ module stage_registers (
     .gated_clk (leaf_clk)
   );
 
-  for (genvar l = 0; l < 8; l++) begin : g_leaf
-    logic [6:0] magnitude;
-
-    assign magnitude = {1'b0, result[l][0][5:0]};
-
-    always_ff @(posedge leaf_clk) begin
-      if (reset) begin
-        leaf_llr[7*l +: 7] <= '0;
-      end else begin
-        leaf_llr[7*l +: 7] <= result[l][0][6] ? (~magnitude + 7'd1) : magnitude;
+  always_ff @(posedge leaf_clk) begin
+    if (reset) begin
+      leaf_llr <= '0;
+    end else begin
+      for (int l = 0; l < 8; l++) begin
+        leaf_llr[7*l +: 7] <= result[l][0];
       end
     end
   end
 
   // READ
-  // One-hot choice of stage and chunk for the next cycle, the same for every slot.
-  logic [16:0] choice;
-  logic [16:0] choice_next;
-  logic        choice_enable;
-  logic        choice_clk;
+  // One-hot choice of stage and chunk for the next cycle, the same for every slot. Each slot has
+  // its own copy, because one copy would drive the 448 operand gates of all slots.
+  logic [7:0][16:0] choice;
+  logic [16:0]      choice_next;
+  logic             choice_enable;
 
   always_comb begin
     choice_next = '0;
@@ -154,19 +150,26 @@ module stage_registers (
     end
   end
 
-  clock_gate u_choice_gate (
-    .clk       (clk),
-    .enable    (choice_enable),
-    .reset     (reset),
-    .scan_en   (scan_en),
-    .gated_clk (choice_clk)
-  );
+  for (genvar pair = 0; pair < 4; pair++) begin : g_choice
+    logic choice_clk;
 
-  always_ff @(posedge choice_clk) begin
-    if (reset) begin
-      choice <= '0;
-    end else begin
-      choice <= choice_next;
+    clock_gate u_gate (
+      .clk       (clk),
+      .enable    (choice_enable),
+      .reset     (reset),
+      .scan_en   (scan_en),
+      .gated_clk (choice_clk)
+    );
+
+    for (genvar half = 0; half < 2; half++) begin : g_slot
+      (* keep *)
+      always_ff @(posedge choice_clk) begin
+        if (reset) begin
+          choice[2 * pair + half] <= '0;
+        end else begin
+          choice[2 * pair + half] <= choice_next;
+        end
+      end
     end
   end
 
@@ -198,7 +201,7 @@ module stage_registers (
     always_comb begin
       flop_operand[l] = '0;
       for (int k = 0; k < 17; k++) begin
-        flop_operand[l] = flop_operand[l] | (candidate[k] & {56{choice[k]}});
+        flop_operand[l] = flop_operand[l] | (candidate[k] & {56{choice[l][k]}});
       end
     end
   end
