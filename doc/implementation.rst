@@ -142,3 +142,87 @@ Every flop but the reset synchronizers is a scan flop from the first placed
 run. Sixteen chains of balanced length are stitched by location, with a DLLx1
 lockup latch where a chain passes from ``ring_clk`` to ``core_clk`` flops.
 Scan pins are on the north edge.
+
+Size
+----
+
+The plan counted about 51,700 cells at four elements per path. The first
+synthesis of the full RTL gave 111,626 cells (run P1), and the RTL of run P3
+gives 98,467, of which these units hold the most:
+
+.. list-table:: Cells by unit at synthesis, run P3
+   :header-rows: 1
+
+   * - Unit
+     - Plan
+     - Cells
+     - Area (um2)
+   * - decision store
+     - 6,500
+     - 18,957
+     - 2,157
+   * - partial sums
+     - 4,500
+     - 17,669
+     - 2,030
+   * - stage registers
+     - 16,000
+     - 13,420
+     - 2,980
+   * - list unit
+     - 5,000
+     - 10,903
+     - 1,251
+   * - element array
+     - 9,000
+     - 9,663
+     - 1,053
+   * - loader
+     - 3,000
+     - 5,747
+     - 749
+   * - decode controller, with its information queue
+     - 2,000
+     - 5,924
+     - 802
+   * - path pointers
+     - 800
+     - 4,614
+     - 508
+   * - stage memory control
+     - (in the array)
+     - 3,631
+     - 472
+   * - CRC syndromes
+     - 1,500
+     - 3,280
+     - 392
+   * - channel buffer, output unit, ring node and registers
+     - 3,700
+     - 4,659
+     - 669
+   * - total
+     - 51,700
+     - 98,467
+     - 13,063
+
+The decision store and the partial sums are three to four times the plan,
+because every one of their flops has a copy-on-split multiplexer and a
+synchronous reset gate, which ASAP7 builds from several cells. The count is
+inside the limits' ceiling of 100,000 planned cells with the synthesis margin
+of 1.5, but it is twice the requirement's estimate of 50,000.
+
+``ELEMENTS_PER_PATH`` stays at 4. Two elements would save about a tenth of the
+element array and stage muxes, far from the 50,000 mark, and would take the
+candidate to about 2,500 cycles, beyond the 2,000-cycle limit. The RTL
+supports only the value 4 so far, and this is listed as a gap.
+
+Changes against the architecture
+--------------------------------
+
+* ``u_psum`` holds 16 words, the left codeword of 128 bits per path for the
+  g steps of a 512-LLR root, rather than the planned 48. The other upper-stage
+  partial sums are formed from the flop partial sums when they are used,
+  because no leaf decision falls between their creation and their use.
+* Stage LLRs are held in sign-magnitude form, seven bits, so the list unit
+  reads the hard decision and the penalty without a negation.

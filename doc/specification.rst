@@ -303,6 +303,11 @@ The AL4 mask, with its first information bit at u189, gives 1,483. The limit
 is 2,000 cycles. The bench measures the real figure as ``FIGURE
 candidate_cycles`` in the full-load run.
 
+The RTL spends three cycles on each channel or macro read where the estimate
+counts one, so the bench measures 1,734 cycles for the full-load candidate
+(commit 60224de) against the estimate of 1,690. Both are within the limit of
+2,000.
+
 Power ratios
 ------------
 

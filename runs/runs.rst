@@ -1,0 +1,83 @@
+Runs
+====
+
+Every run that decided something, in order. Slack is at the slow corner for
+setup and at the worse of SS and FF for hold, with ideal clocks before the
+tree. Area is the standard-cell area of the placed design without macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Cells
+     - Area (um2)
+   * - P1
+     - ca8ce43
+     - detailed placement
+     - -248
+     - -1,296
+     - -14.8
+     - not routed
+     - not routed
+     - 109,221
+     - 15,008
+   * - P2
+     - 336f20b
+     - detailed placement
+     - -525
+     - -127
+     - -6.9
+     - not routed
+     - not routed
+     - 99,119
+     - 14,373
+   * - E1
+     - 336f20b
+     - detailed placement, ``ABC_AREA = 1``
+     - -504
+     - -92
+     - -14.8
+     - not routed
+     - not routed
+     - 116,587
+     - 15,906
+   * - P3
+     - 60224de
+     - detailed placement
+     - -3.6
+     - -0.004
+     - -15.0
+     - not routed
+     - not routed
+     - 94,920
+     - 14,140
+
+Hold before the tree is read with ideal clocks and is repaired after CTS, so
+the hold column only shows that nothing is far out. The flow's IR-drop
+session on P2 read 1.75 % on VDD at SS with the specified macro powers; this
+is an estimate, since the macros are models.
+
+.. list-table:: Exploration past placement
+   :header-rows: 1
+
+   * - Run
+     - RTL commit
+     - Stage reached
+     - WNS (ps)
+     - Hold WNS (ps)
+     - Hold buffers
+     - Note
+   * - E2
+     - 336f20b
+     - clock tree with repair
+     - -0.09
+     - -50.2
+     - 11,524
+     - stock tree settings, macros on the tree builder's macro net
