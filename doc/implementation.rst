@@ -226,3 +226,45 @@ Changes against the architecture
   because no leaf decision falls between their creation and their use.
 * Stage LLRs are held in sign-magnitude form, seven bits, so the list unit
   reads the hard decision and the penalty without a negation.
+
+Ungated flops
+-------------
+
+Of 15,018 flops in the placed netlist of run P3, 14,843 (98.8 %) sit behind a
+clock gate (``scripts/gated_flop_share.tcl``). The 175 that do not are the ones
+that must see every edge, or that decide whether a gate opens:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Flops
+     - Why ungated
+   * - reset synchronizers (``reset_sync``)
+     - 4
+     - release the domain's reset
+   * - crossing synchronizers (``sync_cell``)
+     - 8
+     - request, acknowledge and the other domain's reset, each way
+   * - clock-gate enable registers in the core units
+     - about 75
+     - each gate's enable comes straight from one of these
+   * - controller state, result handshake and mask load strobes
+     - about 25
+     - run in every cycle of a candidate
+   * - loader skid-buffer control and ``llr_in_ready``
+     - about 18
+     - take a beat in any cycle
+   * - output unit capture and handshake
+     - 5
+     - follow ``dci_out_ready`` in any cycle
+   * - core register handshake and strobes
+     - about 17
+     - serve a ring request in any cycle
+   * - ring node output and frame position
+     - about 26
+     - pass a ring byte in any cycle
+
+The figure comes from a query of the placed database, so it includes the
+lockup latches' neighbours but not the latches, which are not flops. It will
+be measured again on the routed netlist.
