@@ -265,6 +265,6 @@ that must see every edge, or that decide whether a gate opens:
      - about 26
      - pass a ring byte in any cycle
 
-The figure comes from a query of the placed database, so it includes the
-lockup latches' neighbours but not the latches, which are not flops. It will
-be measured again on the routed netlist.
+The group counts are read from the script's list (``LIST=1``) and rounded
+where a group spans several units. Lockup latches are not counted as flops.
+The share will be measured again on the routed netlist.
