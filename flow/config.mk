@@ -83,11 +83,18 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
 # CLOCK TREE
-# Repair after the tree runs in the hook, once the SDC has been read again with
-# the tree built, so that port budgets count from the mean clock arrival.
+# The macros' clock pins leave the tree builder's view and join the register
+# tree after it (pre_cts.tcl, macro_clocks.tcl). Repair after the tree runs in
+# the hook, once the SDC has been read again with the tree built, so that port
+# budgets count from the mean clock arrival.
+export PRE_CTS_TCL       = $(FLOW_DIR)/scripts/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL      = $(FLOW_DIR)/scripts/post_cts.tcl
-export HOLD_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 8
+# The trunk and leaves use strong buffers, and clock nets are routed on M5 to
+# M7, whose resistance the estimate (layer_rc.tcl) also takes.
+export CTS_BUF_LIST      = BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+export MIN_CLK_ROUTING_LAYER = M5
 
 # REPORTS
 # Every stage's metrics report costs about half a minute at this size.

@@ -15,7 +15,7 @@ SYNTH_DONT_USE = $(FLOW_DONT_USE) SDF* *_ASAP7_75t_SL
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(FLOW_ROOT)/config.mk WORK_HOME=$(FLOW_WORK) NUM_CORES=$(FLOW_CORES) $(FLOW_ARGS)
 
-.PHONY: synth floorplan gpl place outline flow-report
+.PHONY: synth floorplan gpl place cts grt route finish outline flow-report
 
 # STAGES
 # ORFS keeps a database after every step, so each target restarts from the
@@ -31,6 +31,18 @@ gpl: floorplan
 
 place: floorplan
 	$(ORFS) DONT_USE_CELLS='$(FLOW_DONT_USE)' place
+
+cts: place
+	$(ORFS) DONT_USE_CELLS='$(FLOW_DONT_USE)' cts
+
+grt: cts
+	$(ORFS) DONT_USE_CELLS='$(FLOW_DONT_USE)' $(FLOW_RESULTS)/5_1_grt.odb
+
+route: grt
+	$(ORFS) DONT_USE_CELLS='$(FLOW_DONT_USE)' route
+
+finish: route
+	$(ORFS) DONT_USE_CELLS='$(FLOW_DONT_USE)' finish
 
 # OUTLINE
 # Run once at RTL freeze, after a floorplan, to fix the die and core. The old

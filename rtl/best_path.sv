@@ -34,10 +34,11 @@ module best_path (
   end
 
   // ENCODE
-  localparam logic [2:0][7:0] SlotBit = {8'b1111_0000, 8'b1100_1100, 8'b1010_1010};
+  // Bit k of a slot number, for each of the eight slots, eight bits per k.
+  localparam logic [23:0] SlotBit = {8'b1111_0000, 8'b1100_1100, 8'b1010_1010};
 
   for (genvar k = 0; k < 3; k++) begin : g_slot_bit
-    assign slot[k] = |(wins & SlotBit[k]);
+    assign slot[k] = |(wins & SlotBit[8*k +: 8]);
   end
 
   always_comb begin

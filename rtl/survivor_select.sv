@@ -116,14 +116,15 @@ module survivor_select (
   end
 
   // SLOT ASSIGNMENT
-  localparam logic [2:0][7:0] SlotBit = {8'b1111_0000, 8'b1100_1100, 8'b1010_1010};
+  // Bit k of a slot number, for each of the eight slots, eight bits per k.
+  localparam logic [23:0] SlotBit = {8'b1111_0000, 8'b1100_1100, 8'b1010_1010};
 
   logic [7:0][2:0] source;
   logic [7:0]      taken;
 
   for (genvar f = 0; f < 8; f++) begin : g_assign
     for (genvar k = 0; k < 3; k++) begin : g_source_bit
-      assign source[f][k] = |(match[f] & SlotBit[k]);
+      assign source[f][k] = |(match[f] & SlotBit[8*k +: 8]);
     end
 
     assign taken[f] = |match[f];

@@ -1,3 +1,6 @@
+# The macros' clock pins join the register tree first (see pre_cts.tcl).
+source [file join [file dirname [info script]] macro_clocks.tcl]
+
 # Reading the SDC again with the tree built moves every port budget onto the
 # mean clock arrival (a reference pin) and propagates the clocks.
 set ::clock_tree_built 1

@@ -1,6 +1,7 @@
-# The core_clk flops come first and the ring_clk flops last, so that only one
-# chain passes between the clocks, through a DLLx1 lockup latch on the core
-# clock. Within each clock the flops go in vertical strips, snaking up and down.
+# The ring_clk flops come first and the core_clk flops after them, so that only
+# one chain passes between the clocks, from ring_clk to core_clk, through a
+# DLLx1 lockup latch on the ring clock. The latch is open while that clock is
+# low, so the core flop after it takes the ring flop's bit half a cycle late. Within each clock the flops go in vertical strips, snaking up and down.
 set chain_count 16
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -84,7 +85,7 @@ set strip_length [lindex $lengths 0]
 
 set order {}
 set descending 0
-foreach flops [list $core_flops $ring_flops] {
+foreach flops [list $ring_flops $core_flops] {
   set flops [lsort -integer -index 1 $flops]
   for {set index 0} {$index < [llength $flops]} {incr index $strip_length} {
     set strip [lrange $flops $index [expr {$index + $strip_length - 1}]]
@@ -122,7 +123,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   set previous_clock ""
   foreach flop $flops {
     set clock [dict get $clock_of [[[$flop findITerm CLK] getNet] getName]]
-    if {$previous_clock eq "core_clk" && $clock eq "ring_clk"} {
+    if {$previous_clock eq "ring_clk" && $clock eq "core_clk"} {
       set latch [odb::dbInst_create $block $latch_master "scan_lockup_$chain"]
       set latch_net [odb::dbNet_create $block "scan_lockup_${chain}_q"]
       [$latch findITerm D] connect $previous
