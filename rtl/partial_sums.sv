@@ -40,6 +40,10 @@ module partial_sums (
   logic [7:0][2:0]   level6_pointer_next;
 
   // PARENT OF EACH PATH
+  logic [1023:0] sums_bits;            // sums[q][b] in bit 128 * q + b
+
+  assign sums_bits = sums;
+
   for (genvar l = 0; l < 8; l++) begin : g_source
     logic [62:0] copied;
     logic [2:0]  copied_pointer;
@@ -48,7 +52,7 @@ module partial_sums (
       copied = '0;
       copied_pointer = '0;
       for (int q = 0; q < 8; q++) begin
-        copied = copied | (sums[q][62:0] & {63{decision_parent[3*l +: 3] == 3'(q)}});
+        copied = copied | (sums_bits[128*q +: 63] & {63{decision_parent[3*l +: 3] == 3'(q)}});
         copied_pointer = copied_pointer | (level6_pointer[q] & {3{decision_parent[3*l +: 3] == 3'(q)}});
       end
     end
@@ -258,6 +262,8 @@ module partial_sums (
 
   for (genvar l = 0; l < 8; l++) begin : g_prepare
     logic [6:2][3:0] level_chunk;
+    logic [19:0]     chunk_bits;         // level_chunk[k][e] in bit 4 * (k - 2) + e
+    logic [3:0]      pointed_chunk;
     logic [3:0]      level7;
     logic [3:0]      stored;
     logic [3:0]      saved_nibble;
@@ -265,11 +271,14 @@ module partial_sums (
 
     // chunk (c mod 2^(k-2)) of level k
     always_comb begin
-      level_chunk[6] = '0;
+      pointed_chunk = '0;
       for (int q = 0; q < 8; q++) begin
-        level_chunk[6] = level_chunk[6] | (level6_chunk[q] & {4{level6_pointer_next[l] == 3'(q)}});
+        pointed_chunk = pointed_chunk | (level6_chunk[q] & {4{level6_pointer_next[l] == 3'(q)}});
       end
     end
+
+    assign level_chunk[6] = pointed_chunk;
+    assign chunk_bits = level_chunk;
 
     for (genvar k = 2; k < 6; k++) begin : g_chunk
       localparam int Chunks = 1 << (k - 2);
@@ -295,7 +304,7 @@ module partial_sums (
         end
         for (int k = 2; k < 7; k++) begin
           if (!chunk_next[k-2]) begin
-            level7[e] = level7[e] ^ level_chunk[k][e];
+            level7[e] = level7[e] ^ chunk_bits[4*(k-2) + e];
           end
         end
       end

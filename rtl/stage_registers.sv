@@ -19,18 +19,23 @@ module stage_registers (
   // WRITE ENABLES
   // One enable per stage and chunk. Writes to dead slots are harmless and kept for fewer enables.
   logic [6:1][15:0] chunk_enable;
+  logic [95:0]      chunk_select;      // chunk_enable[s][c] in bit 16 * (s - 1) + c
   logic             leaf_enable;
+
+  always_comb begin
+    for (int s = 1; s <= 6; s++) begin
+      for (int c = 0; c < 16; c++) begin
+        chunk_select[16 * (s - 1) + c] = write_next & (write_stage_next == 4'(s)) & (chunk_next == 6'(c));
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
       chunk_enable <= '0;
       leaf_enable <= 1'b0;
     end else begin
-      for (int s = 1; s <= 6; s++) begin
-        for (int c = 0; c < 16; c++) begin
-          chunk_enable[s][c] <= write_next & (write_stage_next == 4'(s)) & (chunk_next == 6'(c));
-        end
-      end
+      chunk_enable <= chunk_select;
       leaf_enable <= write_next & (write_stage_next == 4'd0);
     end
   end
@@ -109,12 +114,16 @@ module stage_registers (
     .gated_clk (leaf_clk)
   );
 
+  logic [223:0] result_bits;           // result[l][e] in bits 28 * l + 7 * e
+
+  assign result_bits = result;
+
   always_ff @(posedge leaf_clk) begin
     if (reset) begin
       leaf_llr <= '0;
     end else begin
       for (int l = 0; l < 8; l++) begin
-        leaf_llr[7*l +: 7] <= result[l][0];
+        leaf_llr[7*l +: 7] <= result_bits[28*l +: 7];
       end
     end
   end

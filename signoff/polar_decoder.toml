@@ -32,6 +32,8 @@ model = ["models/fakeregfile_64x64.sv"]
 # POWER
 [power]
 workload = "test=full_load"
+from_ns = "full_load_from_ns"
+to_ns = "full_load_to_ns"
 
 # SCAN
 [[inserted]]
@@ -54,3 +56,54 @@ name = "*"
 modes = ["shift"]
 input_ns = [0.0, 3.0]
 output_ns = [0.0, 3.0]
+
+# CLOCK DOMAIN CROSSINGS
+# Ring requests reach the core registers, and their answers return, by a
+# four-phase request and acknowledge handshake. Each level is held until the
+# other side has answered it.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.request", "u_registers.acknowledge"]
+reason = "handshake levels, each into a two-stage sync_cell of the other domain"
+
+# Each domain's synchronized reset tells the other domain that it is in reset.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_reset.stage2_n", "u_ring_reset.stage2_n"]
+reason = "synchronized reset levels, each into a two-stage sync_cell of the other domain"
+
+# The request fields stay in the ring node from the frame's end until the
+# acknowledge returns. The core registers load them only after the synchronized
+# request, and the ring node takes the answer only after the synchronized
+# acknowledge, so both loads see settled data.
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.command", "u_ring.request_address", "u_ring.request_data"]
+reason = "request fields held through the handshake, loaded by the core behind u_registers.u_request_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_registers.response_status", "u_registers.held_data_low", "u_registers.held_data_high"]
+reason = "answer held through the handshake, loaded by the ring node behind u_ring.u_acknowledge_sync"
+
+# The raw reset pins reach only the clear pins of their reset synchronizers.
+# Shift mode times both clocks together and needs no entry.
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset.stage1_n", "u_core_reset.stage2_n"]
+modes = ["func"]
+reason = "asynchronous assertion, release through two core_clk stages"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_ring_reset.stage1_n", "u_ring_reset.stage2_n"]
+modes = ["func"]
+reason = "asynchronous assertion, release through two ring_clk stages"
+
+# STRUCTURE
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "DLLx1 lockup latch where a scan chain passes from ring_clk to core_clk flops"
