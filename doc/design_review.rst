@@ -7,6 +7,10 @@ against the plan, and the plan was fixed before the RTL was written. The last
 column names the bench run or flow run that covers the fix. Bench runs are
 ``+test=NAME`` runs of ``tb/polar_decoder_tb.sv``.
 
+Items R1 and R2 come from a second pass over the plan during design work.
+Their fixes are not in the RTL yet, so the checks that cover them fail until
+they are.
+
 .. list-table::
    :header-rows: 1
    :widths: 6 34 8 30 22
@@ -107,3 +111,28 @@ column names the bench run or flow run that covers the fix. Bench runs are
      - One basis, as in the flow's floorplan step: scan-inserted standard
        cells plus macros over the core.
      - ``scripts/floorplan_check.py`` in CI
+   * - R1
+     - A DCI beat is offered when ``core_rst_n`` falls just before a
+       ``core_clk`` edge. The synchronizer's asynchronous clear drives the
+       synchronous resets and, through the reset OR of ``clock_gate``, the ICG
+       enables within the cycle, so ``dci_out_valid`` can miss the edge that
+       clears the data, and a gate latch can give a runt pulse. Neither RTL
+       simulation nor STA with clear arcs off shows it.
+     - high
+     - The reset pin is sampled by the two synchronizer flops only, with no
+       asynchronous clear, so the logic enters reset on a clock edge. The
+       ports see it from the third edge.
+     - ``scripts/reset_paths.tcl`` on the synthesized netlist, and the reset
+       checks of every bench run
+   * - R2
+     - A core reset in mid-traffic leaves ``DECODE_ENABLE`` at 0 while the
+       sender goes on. The loader queues the descriptors, which cannot start,
+       so ``IDLE`` never rises and the configuration cannot be loaded again.
+       With the input open, a descriptor can also arrive between a read of
+       ``IDLE`` and the table writes.
+     - high
+     - With ``DECODE_ENABLE`` at 0 the loader queues no descriptor and holds
+       the next one at the input, and queued candidates still decode, so
+       ``IDLE`` rises and holds whatever the sender does.
+     - ``queue`` (disable and core reset with the sender offering, table load
+       under traffic), ``ring`` (disable with three candidates queued)

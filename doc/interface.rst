@@ -185,10 +185,10 @@ punctured bits carry 0 and shortened bits a large positive value.
 Framing
 ~~~~~~~
 
-* A descriptor is checked against the configuration registers (see Tables).
-  A rejected descriptor still takes a queue slot and gives a one-beat error
-  result in order. The beats that follow it, up to the next descriptor, are
-  accepted and discarded.
+* A descriptor is checked against the configuration registers (see Tables)
+  when the loader queues it. A rejected descriptor still takes a queue slot
+  and gives a one-beat error result in order. The beats that follow it, up to
+  the next descriptor, are accepted and discarded.
 * A descriptor that arrives before the previous accepted candidate has all its
   N/16 LLR beats ends that candidate with error code 6 (short candidate). The
   new descriptor is then checked as usual.
@@ -196,8 +196,9 @@ Framing
   all its beats, is accepted, discarded and counted in ``FRAMING_ERRORS``. The
   beats that follow a rejected descriptor are not counted.
 * ``llr_in_ready`` is low during a core reset, while the queue holds eight
-  candidates and a new descriptor waits, and in some cycles in which the
-  channel buffer is busy. A sender must hold a beat until it is taken.
+  candidates and a new descriptor waits, while decoding is disabled and a new
+  descriptor waits (see Registers), and in some cycles in which the channel
+  buffer is busy. A sender must hold a beat until it is taken.
 
 Queue and channel buffer
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -333,7 +334,13 @@ request outstanding on the whole ring.
 A node that receives a request with hop count 0 consumes it and sends its
 response frame on ``ring_out``. A request with a hop count above 0 is passed
 on with the count reduced by one, and a response is passed on unchanged. A
-passed byte leaves one ``ring_clk`` cycle after it arrives.
+passed byte leaves one ``ring_clk`` cycle after it arrives, so a frame that
+was cut short upstream (by a ring reset, for example) is passed on as short
+as it came.
+
+A request frame that ends before the last byte that its command needs (byte 2
+of a read, byte 10 of a write) is dropped with no response and changes
+nothing. Bytes after that last byte are ignored.
 
 .. list-table:: Response status
    :header-rows: 1
@@ -387,8 +394,14 @@ reset returns every register to its reset value.
      - bits 15:0 discarded beats, bits 31:16 short candidates, both saturating
 
 ``IDLE`` is set when ``DECODE_ENABLE`` is 0, the queue is empty and no
-candidate is in flight. With ``DECODE_ENABLE`` at 0 the loader still queues
-candidates and a candidate in flight completes, but no new one starts.
+candidate is in flight. While ``DECODE_ENABLE`` is 0 the loader queues no new
+candidate, and every candidate already queued is decoded and its result
+delivered. The loader still takes the LLR beats of a queued candidate and
+stray beats. It takes the next descriptor and at most one beat after it, and
+then holds ``llr_in_ready`` low until ``DECODE_ENABLE`` is set again. That
+descriptor is queued and checked only then, against the configuration of that
+moment. ``IDLE`` therefore rises while the sender keeps offering beats, and it
+stays set until software sets ``DECODE_ENABLE``.
 
 Tables
 ~~~~~~
@@ -454,14 +467,20 @@ Resets
      - stops the ring node, which passes nothing and drives ``ring_out_valid``
        low. The decoder goes on.
 
-Both resets are asserted asynchronously and released through a two-stage
-synchronizer in their own domain. The length covers the synchronizer, the
-reset pipeline and three cycles of the other clock to see it.
+Each reset pin is sampled by a two-stage synchronizer in its own clock
+domain, and no other flop or clock gate sees the pin. Assertion and release
+therefore both take effect on clock edges of that domain. The length covers
+the synchronizer and three cycles of the other clock to see it.
 
-* ``llr_in_ready`` and ``dci_out_valid`` are low from the first
-  ``core_clk`` edge after ``core_rst_n`` falls until at least two edges after
-  it rises. A beat offered in the first cycle after the reset ends waits until
-  it is taken.
+* ``llr_in_ready`` and ``dci_out_valid`` are low from the third ``core_clk``
+  edge after ``core_rst_n`` falls until at least two edges after it rises. A
+  beat offered in the first cycle after the reset ends waits until it is
+  taken.
+* ``ring_out_valid`` is low from the third ``ring_clk`` edge after
+  ``ring_rst_n`` falls until the reset ends.
+* A core reset leaves ``DECODE_ENABLE`` at 0, so the loader holds the first
+  descriptor that arrives after it until software has loaded the
+  configuration and set ``DECODE_ENABLE``.
 * After a ring reset ends, the ring node ignores bytes until it sees
   ``ring_in_valid`` low in a cycle after its own reset has been released.
   A frame that starts in the first three ``ring_clk`` cycles after
@@ -495,8 +514,9 @@ Ordering
      - ring request during a core reset
      - status 1
    * - ``CONTROL``
-     - clearing ``DECODE_ENABLE`` with a candidate in flight
-     - the candidate completes, the next does not start
+     - clearing ``DECODE_ENABLE`` with candidates queued
+     - every queued candidate completes and is delivered, the next descriptor
+       waits at the input
    * - DCI output
      - two results ready
      - delivered in descriptor order

@@ -193,7 +193,7 @@ module decode_controller (
   logic start_candidate;
   logic mask_mismatch;
 
-  assign start_candidate = (state == StateIdle) & cand_valid & decode_enable;
+  assign start_candidate = (state == StateIdle) & cand_valid;
 
   always_comb begin
     state_next = state;

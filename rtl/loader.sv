@@ -3,6 +3,7 @@ module loader (
   input  logic         clk,
   input  logic         reset,
   input  logic         scan_en,
+  input  logic         decode_enable,
   input  logic         llr_in_valid,
   output logic         llr_in_ready,
   input  logic         llr_in_first,
@@ -280,7 +281,7 @@ module loader (
   assign is_descriptor = head_present & head_first;
   assign is_beat = head_present & ~head_first;
   assign close_short = is_descriptor & open;
-  assign allocate = is_descriptor & ~count[3];
+  assign allocate = is_descriptor & ~count[3] & decode_enable;
   assign word_done = beat[0] | (open_log2n == 4'd5);
   assign write_word = is_beat & open & word_done;
   assign take_beat = is_beat & (~write_word | chan_wr_ready);

@@ -44,6 +44,7 @@ module polar_decoder #(
   assign scan_out = 16'd0;
 
   // LOADER
+  logic         decode_enable;
   logic         config_write;
   logic [3:0]   config_index;
   logic [63:0]  config_data;
@@ -77,6 +78,7 @@ module polar_decoder #(
     .clk                (core_clk),
     .reset              (core_reset),
     .scan_en            (scan_en),
+    .decode_enable      (decode_enable),
     .llr_in_valid       (llr_in_valid),
     .llr_in_ready       (llr_in_ready),
     .llr_in_first       (llr_in_first),
@@ -136,7 +138,6 @@ module polar_decoder #(
   );
 
   // DECODER
-  logic         decode_enable;
   logic         busy;
   logic         table_rd_valid;
   logic [7:0]   table_rd_addr;

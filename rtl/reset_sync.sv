@@ -1,22 +1,17 @@
-// Reset synchronizer: asynchronous assertion, two-stage release.
+// Reset synchronizer: assertion and release both on clock edges.
 module reset_sync (
   input  logic clk,
   input  logic rst_n,      // raw reset pin, active low
   output logic reset       // synchronized reset, active high
 );
 
-  // The only flops with an asynchronous clear, kept out of the scan chains.
+  // Kept out of the scan chains.
   logic stage1_n;
   logic stage2_n;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      stage1_n <= 1'b0;
-      stage2_n <= 1'b0;
-    end else begin
-      stage1_n <= 1'b1;
-      stage2_n <= stage1_n;
-    end
+  always_ff @(posedge clk) begin
+    stage1_n <= rst_n;
+    stage2_n <= stage1_n;
   end
 
   assign reset = ~stage2_n;

@@ -86,21 +86,21 @@ scheme = "qualified"
 from = ["u_registers.response_status", "u_registers.held_data_low", "u_registers.held_data_high"]
 reason = "answer held through the handshake, loaded by the ring node behind u_ring.u_acknowledge_sync"
 
-# The raw reset pins reach only the clear pins of their reset synchronizers.
+# The raw reset pins reach only the first stage of their reset synchronizers.
 # Shift mode times both clocks together and needs no entry.
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n"]
-to = ["u_core_reset.stage1_n", "u_core_reset.stage2_n"]
+to = ["u_core_reset.stage1_n"]
 modes = ["func"]
-reason = "asynchronous assertion, release through two core_clk stages"
+reason = "sampled by two core_clk stages, assertion and release alike"
 
 [[crossing]]
 scheme = "reset"
 from = ["ring_rst_n"]
-to = ["u_ring_reset.stage1_n", "u_ring_reset.stage2_n"]
+to = ["u_ring_reset.stage1_n"]
 modes = ["func"]
-reason = "asynchronous assertion, release through two ring_clk stages"
+reason = "sampled by two ring_clk stages, assertion and release alike"
 
 # STRUCTURE
 [[allow]]

@@ -49,12 +49,14 @@ set_output_delay {*}$ring_side -max 3000 $ring_outputs
 set_output_delay {*}$ring_side -min 0 $ring_outputs
 
 # RESETS
-# Each reset pin reaches only the clear pins of its own reset synchronizer. The
-# bound keeps it a short buffered net, as in the functional mode.
+# Each reset pin reaches only the first flop of its own reset synchronizer,
+# which samples it on the clock edge, so the rest of the logic sees assertion
+# and release both in step with the clock. The pin is bounded to one core
+# period so that it stays a short buffered net.
 set_max_delay 1176 -ignore_clock_latency -from [get_ports core_rst_n]
-# Assertion is asynchronous, so the reset pin has no hold check.
+# The pin changes at any time against the clock, so it has no hold check.
 set_false_path -hold -from [get_ports core_rst_n]
 # Same bound as the core reset, for the ring reset synchronizer.
 set_max_delay 1176 -ignore_clock_latency -from [get_ports ring_rst_n]
-# Assertion is asynchronous, so the reset pin has no hold check.
+# The pin changes at any time against the clock, so it has no hold check.
 set_false_path -hold -from [get_ports ring_rst_n]

@@ -1,6 +1,8 @@
-# Joins each macro clock pin that pre_cts.tcl disconnected to the leaf net of
-# the built tree whose driver is nearest to the pin, among the leaves below the
-# pin's old driver (buffers and inverters followed, clock gates not).
+# Each macro clock pin that pre_cts.tcl disconnected gets a clock buffer of
+# its own beside the pin. The buffer is driven from the net that feeds the leaf
+# buffer nearest to the pin, among the leaves below the pin's old driver
+# (buffers followed, clock gates not), so that the macro is clocked one buffer
+# below that branch point, as the registers of that leaf are.
 proc clock_leaves {net} {
   set leaves {}
   set register_load 0
@@ -8,14 +10,13 @@ proc clock_leaves {net} {
     if {[$iterm isOutputSignal]} {
       continue
     }
-    set master [[$iterm getInst] getMaster]
-    set name [$master getName]
-    if {[string match BUF* $name] || [string match CLKBUF* $name]} {
+    set name [[[$iterm getInst] getMaster] getName]
+    if {[string match BUF* $name]} {
       set output [[$iterm getInst] findITerm Y]
       if {[$output getNet] ne "NULL"} {
         lappend leaves {*}[clock_leaves [$output getNet]]
       }
-    } elseif {[string match *DFF* $name] || [string match SDF* $name] || [string match DLL* $name]} {
+    } elseif {[string match *DFF* $name] || [string match SDF* $name]} {
       set register_load 1
     }
   }
@@ -30,20 +31,18 @@ proc pin_location {iterm} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-proc net_driver_location {net} {
+proc net_driver {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
-      return [pin_location $iterm]
+      return $iterm
     }
   }
-  foreach bterm [$net getBTerms] {
-    set box [$bterm getBBox]
-    return [list [$box xMin] [$box yMin]]
-  }
-  utl::error FLW 946 "Clock net [$net getName] has no driver."
+  return ""
 }
 
 set block [ord::get_db_block]
+set core [$block getCoreArea]
+set index 0
 foreach entry $::macro_clock_pins {
   lassign $entry inst_name pin driver
   lassign $driver driver_inst driver_pin
@@ -52,23 +51,44 @@ foreach entry $::macro_clock_pins {
   } else {
     set root [[[$block findInst $driver_inst] findITerm $driver_pin] getNet]
   }
-  set leaves [clock_leaves $root]
-  if {[llength $leaves] == 0} {
-    utl::error FLW 944 "No register leaf below $driver for $inst_name/$pin."
-  }
-  set iterm [[$block findInst $inst_name] findITerm $pin]
-  lassign [pin_location $iterm] px py
+  set macro_pin [[$block findInst $inst_name] findITerm $pin]
+  lassign [pin_location $macro_pin] px py
+
+  # NEAREST LEAF BUFFER
   set best ""
   set best_distance 0
-  foreach leaf $leaves {
-    lassign [net_driver_location $leaf] x y
+  foreach leaf [clock_leaves $root] {
+    set leaf_driver [net_driver $leaf]
+    if {$leaf_driver eq "" || ![string match BUF* [[[$leaf_driver getInst] getMaster] getName]]} {
+      continue
+    }
+    lassign [pin_location $leaf_driver] x y
     set distance [expr {abs($x - $px) + abs($y - $py)}]
     if {$best eq "" || $distance < $best_distance} {
-      set best $leaf
+      set best $leaf_driver
       set best_distance $distance
     }
   }
-  $iterm connect $best
-  utl::info FLW 945 [format "Macro clock pin %s/%s joined to leaf %s, %.1f um from its driver." \
-    $inst_name $pin [$best getName] [expr {$best_distance / 1000.0}]]
+  if {$best eq ""} {
+    utl::error FLW 944 "No leaf buffer below $driver for $inst_name/$pin."
+  }
+  set leaf_buffer [$best getInst]
+  set branch [[$leaf_buffer findITerm A] getNet]
+
+  # OWN BUFFER AT THE PIN
+  # The macro pins sit on the macro's west edge, so the buffer goes just west
+  # of it, and detailed placement legalizes it.
+  set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] "clkbuf_macro_$index"]
+  set net [odb::dbNet_create $block "clknet_macro_$index"]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $branch
+  [$buffer findITerm Y] connect $net
+  $macro_pin connect $net
+  set x [expr {max([$core xMin], $px - 3000)}]
+  set y [expr {min(max([$core yMin], $py - 500), [$core yMax] - 1000)}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  utl::info FLW 945 [format "Macro clock pin %s/%s: own buffer %s fed from the input net %s of leaf buffer %s, %.1f um away." \
+    $inst_name $pin [$buffer getName] [$branch getName] [$leaf_buffer getName] [expr {$best_distance / 1000.0}]]
+  incr index
 }

@@ -4,15 +4,21 @@ set_dont_use $::env(DONT_USE_CELLS)
 
 # SCAN FLOPS
 # Every DFFHQN becomes the SDFH of the same size and flavour, which has the same
-# function with scan_en low. The reset synchronizer flops (DFFASRHQN) stay as
-# they are. SI stays open until the chains are stitched after placement.
+# function with scan_en low. The reset synchronizer flops stay as they are, so
+# that shifting never passes through a reset. SI stays open until the chains
+# are stitched after placement.
 set db [ord::get_db]
 set block [ord::get_db_block]
 set scan_enable [[$block findBTerm scan_en] getNet]
 set swapped 0
+set kept 0
 
 foreach inst [$block getInsts] {
   if {![regexp {^DFFHQN(x[0-9]+)_(ASAP7_75t_[A-Z]+)$} [[$inst getMaster] getName] -> size flavour]} {
+    continue
+  }
+  if {[regexp {^u_(core|ring)_reset[./]} [$inst getName]]} {
+    incr kept
     continue
   }
   set scan_master [$db findMaster SDFH${size}_$flavour]
@@ -38,4 +44,7 @@ foreach inst [$block getInsts] {
 }
 
 set plain [llength [lsearch -all -regexp [lmap inst [$block getInsts] {[$inst getMaster] getName}] {^DFFH?Q}]]
+if {$kept != 4} {
+  utl::error FLW 902 "Expected the 4 reset synchronizer flops outside the chains, found $kept."
+}
 utl::report "Scan swap: $swapped flops now SDFH, $plain flops left without scan."
