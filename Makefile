@@ -2,7 +2,7 @@ SHELL := /bin/bash
 PYTHON ?= python3
 SIGNOFF_CONFIG := signoff/polar_decoder.toml
 
-.PHONY: all cases model-test bench mutants early check-floorplan picture ci signoff clean
+.PHONY: all cases model-test bench mutants coverage early check-floorplan reset-four-state picture ci signoff own-checks clean
 
 all: bench
 
@@ -19,6 +19,12 @@ bench:
 
 mutants:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/mutants
+
+coverage:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,coverage --out build/signoff/coverage
+
+reset-four-state:
+	BUILD_DIR=build/reset_four_state scripts/reset_four_state.sh
 
 # FLOW
 include flow/flow.mk
@@ -38,6 +44,64 @@ check-floorplan: gpl
 picture: place
 	openroad -no_splash -exit <(echo "read_db $(PLACED_ODB); write_def build/placed.def")
 	$$PYTHON_EXE scripts/layout_picture.py build/placed.def runs/placed.png
+
+# SIGN-OFF
+# The whole block from the RTL to GDS, the sign-off command on it, and then the
+# project's own measurements on the same database. Each own check prints its
+# verdict; the summary fails if any of them failed or did not run.
+FINAL_ODB = $(FLOW_RESULTS)/6_final.odb
+SIGNOFF_OUT = build/signoff/full
+OWN = build/own
+PARASITICS = $(SIGNOFF_OUT)/parasitics
+OWN_CHECKS = reset-paths scan-shift reset-four-state utilization clock-tree slvt-share gated-flop-share power-ratio
+
+signoff: finish
+	-signoff run $(SIGNOFF_CONFIG) -j $(FLOW_CORES) --out $(SIGNOFF_OUT)
+	$(MAKE) own-checks
+
+$(OWN)/final.v: $(FINAL_ODB)
+	mkdir -p $(OWN)
+	openroad -no_splash -exit <(echo "read_db $(FINAL_ODB); write_verilog $@")
+
+own-checks:
+	mkdir -p $(OWN)
+	rm -f $(OWN)/*.verdict
+	-$(MAKE) -k $(addprefix $(OWN)/,$(addsuffix .verdict,$(OWN_CHECKS)))
+	$(PYTHON) scripts/own_summary.py $(OWN) $(OWN_CHECKS)
+
+$(OWN)/reset-paths.verdict: $(OWN)/final.v
+	NETLIST=$(OWN)/final.v sta -no_splash -exit scripts/reset_paths.tcl 2>&1 | tee $(OWN)/reset-paths.log | tail -n 4
+	grep -E 'PASS|FAIL' $(OWN)/reset-paths.log | tail -n 1 > $@
+
+$(OWN)/scan-shift.verdict: $(OWN)/final.v
+	$(PYTHON) scripts/scan_shift.py $(OWN)/final.v --chains 16 --work $(OWN)/scan_shift 2>&1 | tee $(OWN)/scan-shift.log
+	grep -E 'PASS|FAIL' $(OWN)/scan-shift.log | tail -n 1 > $@
+
+$(OWN)/reset-four-state.verdict:
+	BUILD_DIR=$(OWN)/reset_four_state scripts/reset_four_state.sh 2>&1 | tee $(OWN)/reset-four-state.log
+	grep -E 'RESET FOUR STATE (PASS|FAIL)' $(OWN)/reset-four-state.log | tail -n 1 > $@
+
+$(OWN)/utilization.verdict: $(FINAL_ODB)
+	$(PYTHON) scripts/floorplan_check.py $(FLOORPLAN_ODB) $(FINAL_ODB) 2>&1 | tee $(OWN)/utilization.log
+	grep -E 'PASS|FAIL' $(OWN)/utilization.log | tail -n 1 > $@
+
+$(OWN)/clock-tree.verdict: $(FINAL_ODB)
+	SPEF_SLOW=$(PARASITICS)/slow.spef SPEF_FAST=$(PARASITICS)/fast.spef \
+	  scripts/clock_tree.sh $(FINAL_ODB) $(OWN)/clock_tree 2>&1 | tee $(OWN)/clock-tree.log
+	grep -E 'PASS|FAIL' $(OWN)/clock-tree.log | tail -n 1 > $@
+
+$(OWN)/slvt-share.verdict: $(FINAL_ODB)
+	ODB=$(FINAL_ODB) openroad -no_splash -exit scripts/slvt_share.tcl 2>&1 | tee $(OWN)/slvt-share.log
+	grep -E 'PASS|FAIL' $(OWN)/slvt-share.log | tail -n 1 > $@
+
+$(OWN)/gated-flop-share.verdict: $(FINAL_ODB)
+	ODB=$(FINAL_ODB) openroad -no_splash -exit scripts/gated_flop_share.tcl 2>&1 | tee $(OWN)/gated-flop-share.log
+	grep -E 'PASS|FAIL' $(OWN)/gated-flop-share.log | tail -n 1 > $@
+
+$(OWN)/power-ratio.verdict: $(OWN)/final.v
+	$(PYTHON) scripts/power_ratio.py $(OWN)/final.v --spef typical=$(PARASITICS)/typical.spef \
+	  --build $(OWN)/power 2>&1 | tee $(OWN)/power-ratio.log
+	grep -E 'PASS|FAIL' $(OWN)/power-ratio.log | tail -n 1 > $@
 
 ci: model-test mutants early check-floorplan
 

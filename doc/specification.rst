@@ -238,11 +238,15 @@ RNTIs, error codes and the committed cases against the model.
    * - Case
      - Contents
    * - ``full_load``
-     - six back-to-back size 0 AL8 candidates (N = 512, A = 140) that pass
+     - eight back-to-back size 0 AL8 candidates (N = 512, A = 140) that pass,
+       from 6 dB down to -2 dB, two of them with competing codewords
    * - ``partial_load``
      - the blind-decode mix below, with gaps for one start every 2,000 cycles
    * - ``sizes``
-     - one candidate for each of the twelve shapes, N = 32 rejected with code 5
+     - one candidate for each of the twelve shapes at 0 dB on a table with
+       A = 140, 40, 100 and 12 (so results of one, two and three payload
+       beats), N = 32 rejected with code 5, and competing codewords at
+       N = 256 and N = 512
    * - ``shapes``
      - size 0 at AL2, AL4 and AL8, twice each, all passing
    * - ``early``
@@ -254,7 +258,9 @@ RNTIs, error codes and the committed cases against the model.
    * - ``errors``
      - codes 1 to 7 between good candidates, descriptors with several faults,
        two stray beats and two short candidates, on a table with size 2 not
-       valid and one extra information bit in the size 1 AL1 mask
+       valid and one extra information bit in the size 1 AL1 mask, size 1 AL8
+       candidates with information bits in the first quarter, and shape
+       index 3 of size 3
 
 Workloads
 ---------

@@ -23,6 +23,7 @@ from model.decoder import (  # noqa: E402
 )
 from model.tables import (  # noqa: E402
     CRC_EXPONENTS,
+    DEFAULT_SIZES,
     SHAPE_CONFIG_BASE,
     SIZE_CONFIG_BASE,
     VALID_BIT,
@@ -41,6 +42,9 @@ START_INTERVAL = 2000
 DRAW_LIMIT = 100
 LATE_NOISE_ROUNDS = 10
 MOVED_INFORMATION = 16
+
+# The sizes case loads A = 100 as size 2, so that a result of two payload beats is seen as well
+SIZES_CASE = DEFAULT_SIZES[:2] + ((100, (216, 432, 864)),) + DEFAULT_SIZES[3:]
 
 # Blind-decode mix: (size, shape) per candidate, shape 0 to 2 being AL1, AL2 and AL4
 MIX = [(1, 0), (1, 0), (1, 1), (1, 1), (1, 2), (2, 0), (2, 0), (2, 1), (2, 1), (2, 2)]
@@ -225,7 +229,8 @@ def partial_load(table):
     assert passed == list(MIX_DCI), passed
 
 
-def sizes(table):
+def sizes():
+    table = build_table(SIZES_CASE)
     builder = Builder(table, 303)
     paths = []
     for size, shape in sorted(table.shapes):
@@ -236,11 +241,12 @@ def sizes(table):
     paths.append(builder.competing(1, 1))
     paths.append(builder.competing(2, 2))
     stream = write_case("sizes", table, builder.beats,
-                        "every size and shape of the table at 0 dB, N = 32 rejected with code 5, and competing"
-                        " codewords at N = 256 and N = 512")
+                        "every size and shape at 0 dB on a table with A = 140, 40, 100 and 12, N = 32 rejected with"
+                        " code 5, and competing codewords at N = 256 and N = 512")
     check_payloads("sizes", stream, builder.payloads)
     codes = [r.error_code for r in stream.results]
     assert codes.count(5) == 1 and codes.count(0) == 13, codes
+    assert {len(r.payload_words()) for r in stream.results if r.passed} == {1, 2, 3}
     check_competition("sizes", paths)
 
 
@@ -404,12 +410,16 @@ def errors():
     for snr_db in (1.0, 2.0, 0.5, 1.5):
         builder.moderate(1, 2, snr_db)
 
+    # shape index 3 of size 3, the highest index that a descriptor can name
+    rejected(3, 3, 5, 1)
+
     stream = write_case("errors", table, beats,
                         "error codes 1 to 7 between good candidates, two stray beats (FRAMING_ERRORS 2 discarded,"
                         " 2 short), size 2 not valid, one extra information bit in the size 1 AL1 mask, and"
-                        " size 1 AL8 candidates whose mask has information bits in the first quarter")
+                        " size 1 AL8 candidates whose mask has information bits in the first quarter, and shape index 3 of"
+                        " size 3")
     codes = [r.error_code for r in stream.results]
-    expected = [0, 1, 2, 3, 4, 0, 5, 7, 6, 6, 0, 1, 2, 3, 4, 0, 0, 0, 0, 0]
+    expected = [0, 1, 2, 3, 4, 0, 5, 7, 6, 6, 0, 1, 2, 3, 4, 0, 0, 0, 0, 0, 2]
     assert codes == expected, codes
     assert stream.discarded_beats == 2 and stream.short_candidates == 2
     for result in stream.results:
@@ -429,7 +439,7 @@ def main():
 
     full_load(table)
     partial_load(table)
-    sizes(table)
+    sizes()
     shapes(table)
     early(table)
     ties(table)

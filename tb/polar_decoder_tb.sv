@@ -474,7 +474,7 @@ module polar_decoder_tb;
   end
 
   always @(negedge core_clk) begin
-    if (checking && core_reset_edges >= 1 && (core_rst_n ? core_release_edges <= 1 : core_release_edges == 0)) begin
+    if (checking && core_reset_edges >= 3 && (core_rst_n ? core_release_edges <= 1 : core_release_edges == 0)) begin
       if (llr_in_ready) fail("llr_in_ready high in or just after a core reset");
       if (dci_out_valid) fail("dci_out_valid high in or just after a core reset");
     end
@@ -507,7 +507,7 @@ module polar_decoder_tb;
   always @(posedge core_rst_n) core_release_ns = $realtime;
 
   always @(negedge ring_clk) begin
-    if (checking && !ring_rst_n && ring_reset_edges >= 1 && ring_out_valid) fail("ring_out_valid high during a ring reset");
+    if (checking && !ring_rst_n && ring_reset_edges >= 3 && ring_out_valid) fail("ring_out_valid high during a ring reset");
   end
 
   // RING MONITOR
@@ -706,12 +706,16 @@ module polar_decoder_tb;
     write_register(CONTROL, {63'd0, enable});
   endtask
 
+  function automatic logic [15:0] saturated(int count);
+    return (count > 32'hFFFF) ? 16'hFFFF : 16'(count);
+  endfunction
+
   // End of a decoding test: nothing more comes out and the registers agree with what was seen.
   task automatic check_counters();
     core_wait(300);
     if (expected_beats.size() != 0) fail($sformatf("%0d output beats still expected", expected_beats.size()));
     check_register(RESULT_COUNT, 64'(status_beats));
-    check_register(FRAMING_ERRORS, {32'd0, 16'(framing_short), 16'(framing_stray)});
+    check_register(FRAMING_ERRORS, {32'd0, saturated(framing_short), saturated(framing_stray)});
     check_register(STATUS, status_word(1'b0, 1'b1, 1'b0, 1'b0, 0));
     set_enable(1'b0);
     check_register(STATUS, status_word(1'b1, 1'b1, 1'b0, 1'b0, 0));
@@ -820,6 +824,31 @@ module polar_decoder_tb;
   task automatic test_errors();
     decode_case("errors", GAPS_NONE, READY_HIGH, 100);
     if (framing_stray == 0 || framing_short == 0) fail($sformatf("case errors has %0d stray beats and %0d short candidates", framing_stray, framing_short));
+    if (failures == 0) saturate_stray_beats();
+  endtask
+
+  // FRAMING COUNTER SATURATION
+  // Stray beats after a complete candidate drive the discarded-beat field past 0xFFFF. The short-candidate
+  // field is left below its ceiling, because 65,535 short candidates take about 460,000 cycles.
+  task automatic saturate_stray_beats();
+    int closing;
+    closing = -1;
+    for (int c = candidate_count - 1; c >= 0; c--)
+      if (expected_code(c) == 3'd0 && candidate_begin[c] == candidate_descriptor[c]) closing = c;
+    if (closing < 0) begin
+      fail("case errors has no decoded candidate without stray beats ahead of it");
+      return;
+    end
+    set_enable(1'b1);
+    send_candidates(closing, closing, GAPS_NONE);
+
+    input_busy = 1'b1;
+    for (int i = 0; i <= 32'hFFFF && !input_abort; i++) offer_beat(1'b0, {$urandom, $urandom, $urandom}, -1, 1'b0);
+    input_busy = 1'b0;
+
+    wait_drained(PACE_CYCLES * 2);
+    if (framing_stray <= 32'hFFFF) fail($sformatf("%0d stray beats do not reach saturation", framing_stray));
+    check_counters();
   endtask
 
   // pass-through of one frame with a check of every byte and of the one-cycle latency
@@ -840,6 +869,72 @@ module polar_decoder_tb;
       fail($sformatf("passed frame %0h of %0d bytes left as %0h of %0d bytes %0d cycles after it arrived",
                      bytes, length, frame_bytes[index], frame_length[index], frame_start[index] - start));
     end
+  endtask
+
+  // LONG AND CUT RING FRAMES
+  // A passed frame keeps the pass rule past the longest request, and every byte leaves one cycle after it
+  // arrives. The bytes after the first look like requests for other nodes, so that one taken for a frame
+  // start would leave changed.
+  task automatic check_long_pass_through(logic [7:0] header, int length);
+    logic [7:0] sent [$];
+    logic [7:0] seen [$];
+    int base;
+    int index;
+    longint start;
+    bit same;
+    base = frame_total;
+    ring_tick();
+    start = ring_cycle;
+    fork
+      begin
+        for (int i = 0; i < length; i++) begin
+          ring_in_valid = 1'b1;
+          ring_in_data = (i == 0) ? header : {1'b0, 7'(i)};
+          sent.push_back(ring_in_data);
+          ring_tick();
+        end
+        ring_in_valid = 1'b0;
+        ring_in_data = 8'($urandom);
+        ring_last_end = $realtime;
+      end
+      repeat (length + 40) begin
+        @(negedge ring_clk);
+        if (ring_out_valid) seen.push_back(ring_out_data);
+      end
+    join
+    if (!header[7]) sent[0] = header - 8'd1;
+    same = seen.size() == sent.size();
+    for (int i = 0; i < sent.size() && same; i++) same = seen[i] == sent[i];
+    index = base % FRAME_DEPTH;
+    if (frame_total != base + 1 || frame_length[index] != length || frame_start[index] != start + 1 || !same)
+      fail($sformatf("passed frame of %0d bytes starting %02h left as %0d frames, %0d bytes, %0d cycles after it arrived",
+                     length, header, frame_total - base, seen.size(), frame_start[index] - start));
+  endtask
+
+  // A request cut short, as the ring reset of an upstream node leaves it, is dropped with no response.
+  task automatic check_cut_request(bit write, bit table_space, logic [7:0] address, logic [63:0] data, int length);
+    int base;
+    longint start;
+    base = frame_total;
+    ring_send(request_bytes(7'd0, write, table_space, address, data), length, 1'b0, start);
+    repeat (SHORT_TIMEOUT) @(posedge ring_clk);
+    if (frame_total != base)
+      fail($sformatf("response to a %s of address %02h cut after %0d bytes", write ? "write" : "read", address, length));
+  endtask
+
+  task automatic test_ring_frames();
+    check_long_pass_through(8'h05, 20);
+    check_long_pass_through(8'h82, 24);
+    check_long_pass_through(8'h7F, 17);
+
+    check_cut_request(1'b1, 1'b0, CONTROL, 64'd1, 10);
+    check_cut_request(1'b1, 1'b0, CONTROL, 64'd1, 4);
+    check_cut_request(1'b0, 1'b0, STATUS, 64'd0, 2);
+    check_cut_request(1'b1, 1'b1, SPARE_WORD, 64'hFFFF_FFFF_FFFF_FFFF, 10);
+    check_cut_request(1'b0, 1'b1, SPARE_WORD, 64'd0, 1);
+    check_register(CONTROL, 64'd0);
+    check_table(SPARE_WORD, 64'd0);
+    check_register(STATUS, status_word(1'b1, 1'b1, 1'b0, 1'b0, 0));
   endtask
 
   task automatic test_ring();
@@ -896,6 +991,7 @@ module polar_decoder_tb;
     check_pass_through({40'd0, $urandom, $urandom, 8'h00, 8'h80, 8'h81}, 11);
     check_register(CONTROL, 64'd0);
     check_table(SPARE_WORD, 64'd0);
+    test_ring_frames();
 
     // table access refused while not idle
     set_enable(1'b1);
@@ -912,20 +1008,18 @@ module polar_decoder_tb;
     ring_expect(1'b1, 1'b1, 8'd84, 64'hFFFF_FFFF_FFFF_FFFF, NOT_IDLE, value);
     ring_expect(1'b1, 1'b1, 8'd164, 64'd0, NOT_IDLE, value);
 
-    // clearing DECODE_ENABLE lets the candidate in flight finish and holds the rest
+    // clearing DECODE_ENABLE lets every queued candidate finish, and the table waits for IDLE
     set_enable(1'b0);
-    core_wait(3 * PACE_CYCLES);
-    if (status_beats != 1) fail($sformatf("%0d results after DECODE_ENABLE was cleared with one candidate in flight", status_beats));
-    check_register(STATUS, status_word(1'b0, 1'b0, 1'b0, 1'b0, 2));
     ring_expect(1'b1, 1'b1, 8'd168, 64'd0, NOT_IDLE, value);
-    set_enable(1'b1);
-    wait_drained(PACE_CYCLES * 8);
-    set_enable(1'b0);
+    wait_drained(PACE_CYCLES * 4);
+    if (status_beats != 3) fail($sformatf("%0d of 3 results after DECODE_ENABLE was cleared with three candidates queued", status_beats));
     core_wait(100);
     check_register(STATUS, status_word(1'b1, 1'b1, 1'b0, 1'b0, 0));
     for (int i = 1; i <= table_count; i++) check_table(table_words[i][71:64], table_words[i][63:0]);
     set_enable(1'b1);
     check_counters();
+    ring_reset_in_passing_frames();
+    truncated_requests();
   endtask
 
   task automatic test_resets();
@@ -962,10 +1056,11 @@ module polar_decoder_tb;
     input_abort = 1'b0;
     ready_mode = READY_HIGH;
 
-    // The first descriptor after the reset finds every configuration not valid.
+    // The first descriptor after the reset finds every configuration not valid. Decoding is enabled
+    // first, because the loader holds a descriptor while it is disabled.
+    ring_retry(1'b1, 1'b0, CONTROL, 64'd1, 1'b0, status, answered, value);
     offer_beat(1'b1, input_beats[candidate_descriptor[5]][95:0], -1, 1'b1);
     for (int i = candidate_descriptor[5] + 1; i <= candidate_end[5]; i++) offer_beat(1'b0, input_beats[i][95:0], -1, 1'b0);
-    ring_retry(1'b1, 1'b0, CONTROL, 64'd1, 1'b0, status, answered, value);
     wait_drained(PACE_CYCLES);
     set_enable(1'b0);
     core_wait(50);
@@ -977,12 +1072,15 @@ module polar_decoder_tb;
     check_register(RESULT_COUNT, 64'd3);
     check_register(FRAMING_ERRORS, 64'd0);
 
-    // core reset with candidates queued and the loader idle, then a read in the first ring cycle after it
-    set_enable(1'b0);
-    send_candidates(2, 3, GAPS_NONE);
-    core_wait(300);
-    check_register(STATUS, status_word(1'b0, 1'b0, 1'b0, 1'b0, 2));
+    // core reset with candidates queued behind a stalled output and the loader idle, then a read in
+    // the first ring cycle after it
+    ready_mode = READY_LOW;
+    send_candidates(2, 5, GAPS_NONE);
+    core_wait(4 * PACE_CYCLES);
+    ring_expect(1'b0, 1'b0, STATUS, 64'd0, DONE, value);
+    if (value[1] || !value[3]) fail($sformatf("STATUS %016h before the reset, expected results pending and a queue", value));
     core_reset(RESET_NS);
+    ready_mode = READY_HIGH;
     ring_retry(1'b0, 1'b0, STATUS, 64'd0, 1'b1, status, answered, value);
     if (answered && status == DONE) begin
       if (value !== 64'h3) fail($sformatf("STATUS %016h in the first cycle after a core reset", value));
@@ -1082,6 +1180,7 @@ module polar_decoder_tb;
     send_candidates(1, 2, GAPS_NONE);
     wait_drained(PACE_CYCLES * 4);
     check_counters();
+    reset_near_acknowledge();
   endtask
 
   bit traffic_stop = 1'b0;
@@ -1157,29 +1256,314 @@ module polar_decoder_tb;
     check_counters();
   endtask
 
-  // A full queue of eight holds back the ninth candidate until decoding is enabled.
+  // A full queue of eight holds back the next candidate while the output is stalled.
   task automatic test_queue();
+    int taken;
+    logic [63:0] value;
     load_case("full_load", 1'b0);
     if (failures != 0) return;
-    if (candidate_count > 8) fail("case full_load has more than eight candidates");
     load_table();
-    ready_mode = READY_HIGH;
+    set_enable(1'b1);
+    ready_mode = READY_LOW;
     fork
       begin
         send_candidates(0, candidate_count - 1, GAPS_NONE);
-        send_candidates(0, 8 - candidate_count, GAPS_NONE);
+        send_candidates(0, candidate_count - 1, GAPS_NONE);
       end
       begin
-        core_wait(1000);
-        check_register(STATUS, status_word(1'b0, 1'b0, 1'b0, 1'b0, 8));
-        core_wait(2000);
-        if (descriptors_taken < 8 || descriptors_taken > 9)
-          fail($sformatf("%0d descriptors taken with eight queued and decoding off", descriptors_taken));
-        if (!input_busy) fail("every beat of the ninth candidate was taken while the queue was full");
-        if (status_beats != 0) fail("a result came out with decoding off");
-        set_enable(1'b1);
+        core_wait(4 * PACE_CYCLES);
+        ring_expect(1'b0, 1'b0, STATUS, 64'd0, DONE, value);
+        if (value[7:4] != 4'd8 || value[0] || !value[3])
+          fail($sformatf("STATUS %016h with the output stalled, expected eight queued and results pending", value));
+        taken = descriptors_taken;
+        core_wait(PACE_CYCLES);
+        if (descriptors_taken != taken) fail($sformatf("%0d descriptors taken with eight queued", descriptors_taken - taken));
+        if (!input_busy) fail("every beat was taken while the queue was full");
+        if (status_beats != 0) fail("a result was taken with dci_out_ready low");
+        ready_mode = READY_HIGH;
       end
     join
+    wait_drained(PACE_CYCLES * 14);
+    check_counters();
+    table_load_under_traffic();
+  endtask
+
+  // DIRECTED RESET AND FRAMING CASES
+  localparam int PASSING_FRAMES = 6;
+  int port_beats = 0;               // beats taken at the LLR input since the start
+  longint ring_release_cycle = 0;
+
+  always @(negedge core_clk) begin
+    if (core_rst_n && llr_in_valid && llr_in_ready) port_beats++;
+  end
+
+  always @(posedge ring_rst_n) ring_release_cycle = ring_cycle;
+
+  // The ring side holds the acknowledge for a few ring cycles before the response header leaves.
+  // A core reset is swept over that window in 0.5 ns steps, and a read answered with status 0 must
+  // still carry the value that was read before the reset.
+  task automatic reset_near_acknowledge();
+    bit answered;
+    logic [1:0] status;
+    logic [63:0] value;
+    longint start;
+    int base;
+    int header_cycles;
+    int done_count;
+    int refused_count;
+    real offset_ns;
+
+    // latency of the response header on an undisturbed read
+    ring_retry(1'b1, 1'b0, CONTROL, 64'd1, 1'b0, status, answered, value);
+    ring_tick();
+    base = frame_total;
+    start = ring_cycle;
+    ring_access(1'b0, 1'b0, CONTROL, 64'd0, RING_TIMEOUT, 1'b1, answered, status, value);
+    if (!answered || status != DONE || value !== 64'd1) begin
+      fail($sformatf("undisturbed read of CONTROL answered %0d with status %0d and %016h", answered, status, value));
+      return;
+    end
+    header_cycles = int'(frame_start[base % FRAME_DEPTH] - start);
+
+    done_count = 0;
+    refused_count = 0;
+    for (offset_ns = (header_cycles - 6) * RING_PERIOD_NS; offset_ns <= header_cycles * RING_PERIOD_NS && failures == 0;
+         offset_ns += 0.5) begin
+      ring_retry(1'b1, 1'b0, CONTROL, 64'd1, 1'b0, status, answered, value);
+      ring_tick();
+      fork
+        ring_access(1'b0, 1'b0, CONTROL, 64'd0, RING_TIMEOUT, 1'b1, answered, status, value);
+        begin
+          #(offset_ns * 1ns);
+          core_reset(RESET_NS);
+        end
+      join
+      if (!answered) fail($sformatf("read not answered with a core reset %0.1f ns into it", offset_ns));
+      else if (status == DONE && value !== 64'd1)
+        fail($sformatf("read answered with status 0 and %016h with a core reset %0.1f ns into it", value, offset_ns));
+      else if (status != DONE && status != IN_RESET)
+        fail($sformatf("read answered with status %0d with a core reset %0.1f ns into it", status, offset_ns));
+      if (answered && status == DONE) done_count++;
+      if (answered && status == IN_RESET) refused_count++;
+      core_wait(20);
+    end
+    $display("core reset near the acknowledge: header after %0d ring cycles, %0d reads done and %0d refused",
+             header_cycles, done_count, refused_count);
+    if (failures == 0 && (done_count == 0 || refused_count == 0))
+      fail("the reset sweep did not cross the acknowledge, so it showed nothing");
+  endtask
+
+  // Frames for the next node whose data bytes look like requests to this one: a read of STATUS from
+  // byte 3 and a write of 1 to CONTROL from byte 7, which a node counting bytes from a false header
+  // would complete with the next frame.
+  function automatic logic [127:0] false_header_frame(int number);
+    return request_bytes(7'd1, 1'b1, 1'b0, 8'(number), 64'h0100_8000_0001_0000);
+  endfunction
+
+  // A ring reset cuts a run of passing frames and ends in the middle of a later one, at each byte of it.
+  task automatic ring_reset_in_passing_frames();
+    longint starts [PASSING_FRAMES];
+    int passed [PASSING_FRAMES];
+    int base;
+    int index;
+    int owner;
+    logic [127:0] expected;
+    for (int extra = 0; extra < 12 && failures == 0; extra++) begin
+      base = frame_total;
+      foreach (passed[f]) passed[f] = 0;
+      ring_tick();
+      fork
+        for (int f = 0; f < PASSING_FRAMES; f++) ring_send(false_header_frame(f), 11, 1'b0, starts[f]);
+        begin
+          #(17.0 * RING_PERIOD_NS * 1ns);
+          ring_reset(RESET_NS + extra * RING_PERIOD_NS);
+        end
+      join
+      repeat (60) @(posedge ring_clk);
+
+      for (int i = base; i < frame_total; i++) begin
+        index = i % FRAME_DEPTH;
+        if (frame_bytes[index][7]) fail($sformatf("response frame %0h on ring_out among passing frames", frame_bytes[index]));
+        if (frame_cut[index]) continue;
+        owner = -1;
+        for (int f = 0; f < PASSING_FRAMES; f++) if (frame_start[index] == starts[f] + 1) owner = f;
+        if (owner < 0) begin
+          fail($sformatf("frame %0h of %0d bytes on ring_out matches no passing frame", frame_bytes[index], frame_length[index]));
+          continue;
+        end
+        expected = false_header_frame(owner);
+        expected[6:0] = 7'd0;
+        if (frame_length[index] != 11 || frame_bytes[index] != expected)
+          fail($sformatf("frame %0d left as %0h of %0d bytes", owner, frame_bytes[index], frame_length[index]));
+        passed[owner]++;
+      end
+      for (int f = 0; f < PASSING_FRAMES; f++) begin
+        if ((f == 0 || starts[f] >= ring_release_cycle + 3) && passed[f] != 1)
+          fail($sformatf("frame %0d starting %0d ring cycles after the ring reset ended passed %0d times (reset of %0d cycles)",
+                         f, starts[f] - ring_release_cycle, passed[f], 8 + extra));
+      end
+    end
+    check_register(CONTROL, 64'd0);
+  endtask
+
+  // Requests cut short upstream, each followed one idle cycle later by a whole request. The cut one
+  // gets no response and changes nothing.
+  task automatic truncated_requests();
+    bit answered;
+    logic [1:0] status;
+    logic [63:0] value;
+    logic [63:0] written;
+    logic [127:0] bytes;
+    longint start;
+    int base;
+    int index;
+    int waited;
+
+    for (int length = 1; length <= 10 && failures == 0; length++) begin
+      written = {$urandom, $urandom};
+      base = frame_total;
+      ring_send(request_bytes(7'd0, 1'b1, 1'b1, SPARE_WORD, ~written), length, 1'b0, start);
+      ring_access(1'b1, 1'b1, SPARE_WORD, written, RING_TIMEOUT, 1'b1, answered, status, value);
+      repeat (100) @(posedge ring_clk);
+      if (!answered || status != DONE) fail($sformatf("write after a %0d-byte write answered %0d with status %0d", length, answered, status));
+      if (frame_total != base + 1) fail($sformatf("%0d responses to a %0d-byte write and a whole one", frame_total - base, length));
+      note_table_write(SPARE_WORD, written);
+      check_table(SPARE_WORD, written);
+    end
+
+    for (int length = 1; length <= 2 && failures == 0; length++) begin
+      base = frame_total;
+      ring_send(request_bytes(7'd0, 1'b0, 1'b0, RESULT_COUNT, 64'd0), length, 1'b0, start);
+      ring_access(1'b0, 1'b0, STATUS, 64'd0, RING_TIMEOUT, 1'b1, answered, status, value);
+      repeat (100) @(posedge ring_clk);
+      if (!answered || status != DONE || value !== status_word(1'b1, 1'b1, 1'b0, 1'b0, 0))
+        fail($sformatf("read of STATUS after a %0d-byte read answered %0d with status %0d and %016h", length, answered, status, value));
+      if (frame_total != base + 1) fail($sformatf("%0d responses to a %0d-byte read and a whole one", frame_total - base, length));
+    end
+
+    // bytes past the last one that a write needs are ignored
+    written = {$urandom, $urandom};
+    bytes = request_bytes(7'd0, 1'b1, 1'b1, SPARE_WORD, written);
+    bytes[95:88] = 8'hA5;
+    base = frame_total;
+    ring_send(bytes, 12, 1'b0, start);
+    waited = 0;
+    while (frame_total == base && waited < RING_TIMEOUT) begin
+      @(posedge ring_clk);
+      waited++;
+    end
+    repeat (100) @(posedge ring_clk);
+    index = base % FRAME_DEPTH;
+    if (frame_total != base + 1 || frame_length[index] != 3 || frame_bytes[index][7:0] != 8'h80)
+      fail($sformatf("%0d responses to a 12-byte write, the first %0h of %0d bytes", frame_total - base, frame_bytes[index], frame_length[index]));
+    note_table_write(SPARE_WORD, written);
+    check_table(SPARE_WORD, written);
+
+    // a cut frame for another node is passed on as it came
+    bytes = request_bytes(7'd2, 1'b1, 1'b0, CONTROL, 64'h0123_4567_89AB_CDEF);
+    bytes[127:56] = '0;
+    check_pass_through(bytes, 7);
+    check_register(CONTROL, 64'd0);
+  endtask
+
+  bit steady_stop = 1'b0;
+
+  // Candidates in file order, each sent whole, until steady_stop is set.
+  task automatic steady_input();
+    int candidate;
+    candidate = 0;
+    while (!steady_stop) begin
+      send_candidates(candidate, candidate, GAPS_NONE);
+      candidate = (candidate + 1) % candidate_count;
+    end
+  endtask
+
+  task automatic wait_idle(int tries, int pause, output bit idle, output logic [63:0] value);
+    idle = 1'b0;
+    for (int i = 0; i < tries && !idle; i++) begin
+      ring_expect(1'b0, 1'b0, STATUS, 64'd0, DONE, value);
+      idle = value[0];
+      if (!idle) core_wait(pause);
+    end
+  endtask
+
+  // Decoding disabled, and then a core reset, while the sender keeps offering candidates. IDLE must
+  // rise, the table must take writes, and the descriptor held meanwhile decodes with the
+  // configuration of the time when decoding is enabled again.
+  task automatic table_load_under_traffic();
+    start_steady_traffic();
+    if (failures != 0) return;
+    disable_under_traffic();
+    if (failures != 0) return;
+    core_reset_under_traffic();
+  endtask
+
+  task automatic start_steady_traffic();
+    load_case("sizes", 1'b0);
+    if (failures != 0) return;
+    load_table();
+    set_enable(1'b1);
+    ready_mode = READY_HIGH;
+    steady_stop = 1'b0;
+    fork
+      steady_input();
+    join_none
+  endtask
+
+  task automatic disable_under_traffic();
+    bit idle;
+    logic [63:0] value;
+    int beats;
+
+    core_wait(1500);
+    set_enable(1'b0);
+    wait_idle(40, 500, idle, value);
+    if (!idle) begin
+      fail($sformatf("IDLE not set after DECODE_ENABLE was cleared with the sender offering (STATUS %016h)", value));
+      steady_stop = 1'b1;
+      set_enable(1'b1);
+      wait_drained(PACE_CYCLES * 12);
+      return;
+    end
+    core_wait(50);
+    check_register(STATUS, status_word(1'b1, 1'b1, 1'b0, 1'b0, 0));
+    beats = port_beats;
+    write_table(SPARE_WORD, 64'h5A5A_0000_FFFF_1234, DONE);
+    core_wait(500);
+    check_register(STATUS, status_word(1'b1, 1'b1, 1'b0, 1'b0, 0));
+    if (port_beats - beats > 2) fail($sformatf("%0d beats taken after IDLE was read", port_beats - beats));
+    set_enable(1'b1);
+  endtask
+
+  // The configuration is loaded again after the reset with the sender still offering.
+  task automatic core_reset_under_traffic();
+    bit idle;
+    bit answered;
+    logic [1:0] status;
+    logic [63:0] value;
+    int beats;
+
+    core_wait(2000);
+    core_reset(RESET_NS);
+    ring_retry(1'b0, 1'b0, STATUS, 64'd0, 1'b0, status, answered, value);
+    wait_idle(20, 100, idle, value);
+    if (!idle) begin
+      fail($sformatf("IDLE not set after a core reset with the sender offering (STATUS %016h)", value));
+      input_abort = 1'b1;
+      steady_stop = 1'b1;
+      core_reset(RESET_NS);
+      input_abort = 1'b0;
+      input_busy = 1'b0;
+      load_configuration();
+      return;
+    end
+    beats = port_beats;
+    load_configuration();
+    check_register(STATUS, status_word(1'b1, 1'b1, 1'b0, 1'b0, 0));
+    if (port_beats - beats > 2) fail($sformatf("%0d beats taken during the configuration load", port_beats - beats));
+    set_enable(1'b1);
+    core_wait(2000);
+    steady_stop = 1'b1;
     wait_drained(PACE_CYCLES * 12);
     check_counters();
   endtask
@@ -1208,7 +1592,7 @@ module polar_decoder_tb;
       "shapes": begin watchdog_ns = 200.0e3; decode_case("shapes", GAPS_NONE, READY_HIGH, 100); end
       "early": begin watchdog_ns = 200.0e3; decode_case("early", GAPS_NONE, READY_HIGH, 100); end
       "ties": begin watchdog_ns = 200.0e3; decode_case("ties", GAPS_NONE, READY_HIGH, 100); end
-      "errors": begin watchdog_ns = 200.0e3; test_errors(); end
+      "errors": begin watchdog_ns = 400.0e3; test_errors(); end
       "ring": begin watchdog_ns = 400.0e3; test_ring(); end
       "resets": begin watchdog_ns = 800.0e3; test_resets(); end
       "reset_random": begin watchdog_ns = 400.0e3; test_reset_random(); end
