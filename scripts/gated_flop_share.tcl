@@ -12,14 +12,22 @@ foreach inst [[ord::get_db_block] getInsts] {
     continue
   }
   incr flops
+  # Clock-tree buffers and inverters are passed on the way back to the gate.
   set driver ""
   set net [[$inst findITerm CLK] getNet]
-  if {$net ne "NULL"} {
+  while {$net ne "NULL"} {
+    set driver ""
+    set source "NULL"
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} {
         set driver [[[$iterm getInst] getMaster] getName]
+        set source [[$iterm getInst] findITerm A]
       }
     }
+    if {![string match BUF* $driver] && ![string match INV* $driver] || $source eq "NULL"} {
+      break
+    }
+    set net [$source getNet]
   }
   if {![string match ICG* $driver]} {
     regsub {(\$|\[).*} [$inst getName] "" register
