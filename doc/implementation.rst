@@ -129,11 +129,22 @@ Clock tree
 ----------
 
 Clock gates are ICG cells behind ``clock_gate``, with the test enable on
-``scan_en``. Unit gates sit near the root and register-group gates of 16 to
-64 flops below them. The insertion budget at SS is 260 ps for the trunk and
-leaf buffers, 35 ps for the unit gate, 45 ps for the group gate and 10 ps of
-margin, within the 350 ps target. The macros' clock pins join the register
-tree after CTS, so that they are not clocked early.
+``scan_en``. The RTL has one level of gates, the register-group gates of 16
+to 71 flops, and 98.8 % of the flops sit behind one. The unit gates of the
+architecture are not built yet (see Changes against the architecture). The
+insertion budget at SS is 260 ps for the trunk and leaf buffers, 35 ps for a
+unit gate, 45 ps for the group gate and 10 ps of margin, within the 350 ps
+target.
+
+The tree builder puts the gates on one tree and the ungated registers on
+another, and balances the two with delay buffers from the root. The macros'
+clock pins leave the clock net before the tree is built (``pre_cts.tcl``),
+because the builder would otherwise give them a tree of their own and clock
+them early. After the tree each macro pin gets its own buffer beside it, fed
+from the branch that drives the nearest register leaf (``macro_clocks.tcl``).
+Tree buffers are SLVT BUFx8 and BUFx12f, and clock nets route on M4 to M7.
+The project's ``scripts/clock_tree.sh`` reports insertion and skew over every
+register and macro clock pin, one corner to a session.
 
 Scan
 ----
@@ -226,6 +237,13 @@ Changes against the architecture
   because no leaf decision falls between their creation and their use.
 * Stage LLRs are held in sign-magnitude form, seven bits, so the list unit
   reads the hard decision and the penalty without a negation.
+* Only the register-group clock gates are built. The unit gates above them
+  are left out for now, because the single-level tree already misses the
+  350 ps insertion target at SS (run R1); a second level would add about
+  35 ps. Idle power then includes the tree above the group gates.
+* The reset synchronizers sample the reset pins on clock edges for assertion
+  as well as release, so every synchronous reset and clock-gate enable sees a
+  reset that changes only on an edge.
 
 Ungated flops
 -------------

@@ -91,11 +91,16 @@ export PRE_CTS_TCL       = $(FLOW_DIR)/scripts/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL      = $(FLOW_DIR)/scripts/post_cts.tcl
 export HOLD_SLACK_MARGIN = 8
-# The trunk and leaves use strong SLVT buffers, and clock nets are routed on
-# M5 to M7, whose resistance the estimate (layer_rc.tcl) also takes. With LVT
-# buffers the placed tree reached 415 ps at SS for 99 % of the registers.
+# The trunk and leaves use strong SLVT buffers. With LVT buffers the placed
+# tree reached 415 ps at SS for 99 % of the registers.
 export CTS_BUF_LIST      = BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
-export MIN_CLK_ROUTING_LAYER = M5
+
+# ROUTING OF CLOCK NETS
+# Clock nets route on M4 to M7. With M5 as their lowest layer the global
+# router could not reach the leaf pins and overflowed every leaf cluster by
+# about 185 tracks (run R1, first global route).
+export MIN_CLK_ROUTING_LAYER = M4
+export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/scripts/pre_grt.tcl
 
 # REPORTS
 # Every stage's metrics report costs about half a minute at this size.

@@ -5,5 +5,6 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
 
-# Clock nets are routed on M5 and M6, not at the platform's average of 51 ohm/um.
+# Clock nets route on M4 to M7, so their estimate takes M5 rather than the
+# platform's average of 51 ohm/um.
 set_wire_rc -clock -layer M5
