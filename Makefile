@@ -2,7 +2,7 @@ SHELL := /bin/bash
 PYTHON ?= python3
 SIGNOFF_CONFIG := signoff/polar_decoder.toml
 
-.PHONY: all cases model-test bench mutants coverage early check-floorplan reset-four-state picture ci signoff own-checks clean
+.PHONY: all cases model-test bench mutants coverage early check-floorplan reset-four-state reset-paths picture picture-routed ci signoff own-checks clean
 
 all: bench
 
@@ -26,6 +26,9 @@ coverage:
 reset-four-state:
 	BUILD_DIR=build/reset_four_state scripts/reset_four_state.sh
 
+reset-paths: synth
+	NETLIST=$(FLOW_RESULTS)/1_2_yosys.v sta -no_splash -exit scripts/reset_paths.tcl
+
 # FLOW
 include flow/flow.mk
 
@@ -44,6 +47,10 @@ check-floorplan: gpl
 picture: place
 	openroad -no_splash -exit <(echo "read_db $(PLACED_ODB); write_def build/placed.def")
 	$$PYTHON_EXE scripts/layout_picture.py build/placed.def runs/placed.png
+
+picture-routed:
+	openroad -no_splash -exit <(echo "read_db $(FLOW_RESULTS)/6_final.odb; write_def build/routed.def")
+	$$PYTHON_EXE scripts/layout_picture.py build/routed.def runs/routed.png M8,M9,V7,V8
 
 # SIGN-OFF
 # The whole block from the RTL to GDS, the sign-off command on it, and then the
@@ -103,7 +110,7 @@ $(OWN)/power-ratio.verdict: $(OWN)/final.v
 	  --build $(OWN)/power 2>&1 | tee $(OWN)/power-ratio.log
 	grep -E 'PASS|FAIL' $(OWN)/power-ratio.log | tail -n 1 > $@
 
-ci: model-test mutants early check-floorplan
+ci: model-test mutants coverage reset-four-state reset-paths early check-floorplan
 
 clean:
 	rm -rf build/*
