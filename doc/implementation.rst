@@ -72,7 +72,13 @@ Floorplan
 
 The outline is set once from the scan-inserted netlist, so that standard
 cells plus macros fill 54 % of the core at a width-to-height ratio of 1.25.
-The macros take 10,273 um2:
+At RTL freeze (RTL of commit 5519c1c) the floorplan step of run R1 counted
+14,344 um2 of scan-inserted standard cells and 10,273 um2 of macros, which
+gives a core of 238.626 x 190.890 um (54.04 %) in a die of 240.786 x
+193.050 um. ``flow/outline.mk`` holds it, written by
+``flow/scripts/outline.tcl``. Run R1 itself was placed on the earlier
+outline of the trial netlist, 237.276 x 189.810 um, where the same cells
+fill 54.7 %. The macros take 10,273 um2:
 
 .. list-table::
    :header-rows: 1
