@@ -18,10 +18,10 @@ bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/bench
 
 mutants:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/mutants
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(FLOW_CORES) --out build/signoff/mutants
 
 coverage:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,coverage --out build/signoff/coverage
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,coverage -j $(FLOW_CORES) --out build/signoff/coverage
 
 reset-four-state:
 	BUILD_DIR=build/reset_four_state scripts/reset_four_state.sh
