@@ -10,6 +10,7 @@ module reset_four_state_tb;
   localparam real UNKNOWN_NS = 10.3;          // resets and inputs unknown before the reset asserts
   localparam real RESET_NS = 40.0;
   localparam int SETTLE_EDGES = 3;
+  localparam int RESET_EDGES = 3;
   localparam int CORE_CYCLES = 800;
 
   // PORTS
@@ -124,8 +125,8 @@ module reset_four_state_tb;
   endtask
 
   // RESET LEVELS
-  // llr_in_ready, dci_out_valid and ring_out_valid must be low from the first edge of their clock
-  // after the reset falls until the reset pins rise.
+  // llr_in_ready, dci_out_valid and ring_out_valid must be low from the third edge of their clock
+  // after the reset falls until the reset pins rise, since the synchronizers sample the pins.
   int core_reset_edges = 0;
   int ring_reset_edges = 0;
 
@@ -133,7 +134,7 @@ module reset_four_state_tb;
   always @(posedge ring_clk) if (in_reset) ring_reset_edges++;
 
   always @(negedge core_clk) begin
-    if (in_reset && core_reset_edges >= 1) begin
+    if (in_reset && core_reset_edges >= RESET_EDGES) begin
       reset_samples++;
       mark(6, llr_in_ready !== 1'b0, 16'(llr_in_ready));
       mark(7, dci_out_valid !== 1'b0, 16'(dci_out_valid));
@@ -141,7 +142,7 @@ module reset_four_state_tb;
   end
 
   always @(negedge ring_clk) begin
-    if (in_reset && ring_reset_edges >= 1) begin
+    if (in_reset && ring_reset_edges >= RESET_EDGES) begin
       ring_reset_samples++;
       mark(8, ring_out_valid !== 1'b0, 16'(ring_out_valid));
     end
@@ -195,8 +196,8 @@ module reset_four_state_tb;
              core_samples, ring_samples, reset_samples, ring_reset_samples);
 
     failures = 0;
-    if (core_samples < CORE_CYCLES || ring_samples < CORE_CYCLES / 5 || reset_samples < 30
-        || ring_reset_samples < 6) begin
+    if (core_samples < CORE_CYCLES || ring_samples < CORE_CYCLES / 5 || reset_samples < 28
+        || ring_reset_samples < 5) begin
       $display("error: fewer samples than planned, the clocks or the reset sequence did not run");
       failures++;
     end
