@@ -63,7 +63,7 @@ PARASITICS = $(SIGNOFF_OUT)/parasitics
 OWN_CHECKS = reset-paths scan-shift reset-four-state utilization clock-tree slvt-share gated-flop-share power-ratio
 
 signoff: finish
-	-signoff run $(SIGNOFF_CONFIG) -j $(FLOW_CORES) --out $(SIGNOFF_OUT)
+	-signoff run $(SIGNOFF_CONFIG) -j $(FLOW_CORES) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS)
 	$(MAKE) own-checks
 
 $(OWN)/final.v: $(FINAL_ODB)

@@ -225,8 +225,12 @@ def check_scan(block):
     flops = [inst for inst in block.getInsts() if inst.getMaster().getName().startswith("SDFH")]
     plain = [inst.getName() for inst in block.getInsts()
              if re.match(r"DFFH?[QL]", inst.getMaster().getName())]
+    # The reset synchronizers stay out of the chains, and nothing else may.
+    synchronizers = [name for name in plain if re.match(r"u_(core|ring)_reset[./]stage[12]_n", name)]
+    others = [name for name in plain if name not in synchronizers]
     check(flops, "no scan flops")
-    check(not plain, f"{len(plain)} flops without scan, such as {plain[:3]}")
+    check(len(synchronizers) == 4, f"{len(synchronizers)} reset synchronizer flops outside the chains, 4 expected")
+    check(not others, f"{len(others)} flops without scan, such as {others[:3]}")
 
     scan_enable = block.findBTerm("scan_en")
     if check(scan_enable is not None, "port scan_en missing"):

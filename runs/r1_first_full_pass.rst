@@ -1,0 +1,68 @@
+R1: first full pass to GDS
+==========================
+
+Run R1 took the RTL of commit 5519c1c from an empty build folder through
+synthesis, floorplan, placement and the clock tree at eight threads (flow
+settings of that commit), then global routing at eight threads and detailed
+routing and the final stage at twelve, with the clock-layer setting of commit
+f22ea7e. Only that setting changed between the two parts, and it acts from
+global routing on.
+
+Clock tree
+----------
+
+The tree of trial T3 (run E3) was built on the new placement. The macro hook
+gave each of the nine macro clock pins its own buffer::
+
+   [INFO FLW-0945] Macro clock pin u_channel/u_chan_hi/u_macro/clk: own buffer clkbuf_macro_0 fed from the input net clknet_2_0_0_core_clk_regs of leaf buffer clkbuf_4_0_0_core_clk_regs, 73.5 um away.
+   [INFO RSZ-0046] Found 9307 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 15242 hold buffers.
+   worst slack max -2.92
+   worst slack min -26.29
+
+The project's clock-tree script read the tree with placement estimates
+(the late arrival, with the 5 % derate):
+
+.. list-table:: Core clock after the tree, placement estimates
+   :header-rows: 1
+
+   * - Corner
+     - Insertion, min to max (ps)
+     - Skew (ps)
+     - Latest sinks
+   * - SS
+     - 289.7 to 382.0
+     - 92.2
+     - macro clock pins, 351 to 382 ps
+   * - FF
+     - 184.9 to 254.1
+     - 69.2
+     -
+
+The macros still arrive last: their own buffers hang on branches 23 to 92 um
+away, and that wire adds 25 to 35 ps over the register median. The hold
+misses left after the tree were scan paths between registers on different
+branches (``crc_expect[0]`` SI, -26 ps, with 68 ps between the two clocks at
+FF) and write-data pins of ``u_table``.
+
+Global routing
+--------------
+
+The first global route set clock nets to M5 and up. It overflowed at every
+leaf cluster, with the leaf nets as the only sources::
+
+   violation type: Horizontal congestion
+       srcs: net:clknet_0_u_core.u_stages\/g_stage\[5\].g_chunk\[1\].g_pair\[0\].pair_clk
+       comment: capacity:13 usage:200 overflow:187
+
+We stopped it after 21 of 30 overflow iterations and set clock nets to M4
+and up (the platform's own range), again in a hook before global routing.
+The second global route had no overflow::
+
+   Total          5551468       1749037           31.51%             0 /  0 /  0
+   [INFO GRT-0018] Total wirelength: 1228638 um
+
+Repair on global-route parasitics then took setup from -23.6 ps to +0.1 ps
+(296 resized cells, 8 buffers) and left every hold endpoint at 8 ps or more,
+the flow's margin, with 771 more hold buffers. Antenna check: 0 net and 0 pin
+violations.

@@ -13,49 +13,34 @@ the south edge.
 
 ## Status
 
-The block is **not signed off**. This is the trial netlist: the full-size RTL passes its testbench and
-mutant bars, and the flow reaches detailed placement with setup within 4 ps at the slow corner. Clock
-tree, routing, GDS and the whole sign-off run are the next milestone. Every open item stands in
-`signoff/pending`, and no `make signoff` run has been made yet.
+The block is **not signed off**. RTL is frozen at commit 5519c1c (see below). Run R1 took that RTL
+from an empty build folder through scan, clock tree, global and detailed routing to GDS; its figures
+are in `runs/`. No single `make signoff` run from a clean checkout has reached a verdict yet. Every open
+item stands in `signoff/pending`.
+
+RTL freeze: the RTL of commit 5519c1c (files in `rtl/`) is frozen. From here on an RTL change needs a
+reason from a report, a review or a failing test. At freeze the floorplan step counted 14,344 um2 of
+scan-inserted standard cells and 10,273 um2 of macros, which gives a core of 238.626 x 190.890 um at
+54 % and 1.25:1 (`flow/outline.mk`). Run R1 was placed on the earlier outline, 237.276 x 189.810 um.
 
 Known gaps:
 
+- The core clock tree misses both targets at SS on placement estimates (run R1 after the tree: insertion
+  382 ps against 350, skew 92 ps against 80); the macro clock pins arrive last.
+- Only the register-group clock gates are built; the unit gates of the architecture are not
+  (`doc/implementation.rst`, Changes against the architecture).
 - `ELEMENTS_PER_PATH` is accepted but only the value 4 is implemented.
 - The synthesized size is about twice the plan's 50,000 cells (`doc/implementation.rst`, Size).
 - The reference model's cycle estimate (1,690) counts one cycle per macro read, while the RTL spends three;
   the bench measures 1,734.
-- Two list-unit files do not parse in Icarus, which the four-state reset check will need.
-- The first tree trial (run E2) needed 11,524 hold buffers and still missed hold by 50 ps.
-- Four of the 30 drawn mutants survive: three clock-gate enables whose extra loads change no output, and
-  one that delays the first output beat by a cycle, which the interface does not time. The bar is met
-  with no margin.
+- Three of the 30 drawn mutants and two of the 20 control mutants survive: clock-gate enables and a
+  write mask whose extra loads change no output, a one-cycle later first output beat, which the interface
+  does not time, a ring-node flag that only a second frame during a request would show, which the ring
+  rule forbids, and a list-unit hold enable. The bars are met.
+- Coverage leaves six branch points: two hold arms reached only with `scan_en` high, ring-node states
+  reached only if the master broke the one-request rule, and the short-candidate counter at saturation
+  (about 460,000 cycles of stimulus, left out for time).
 - The `ties` case reaches metric saturation only in candidates that end early.
-
-## Targets
-
-All figures come from the run named beside them (runs are recorded in `runs/`). P3 is the flow run of
-commit 60224de through detailed placement; its timing is before the clock tree, with ideal clocks.
-Figures that rest on the SRAM models are estimates.
-
-| Target | Requirement | Measured | Source | Status |
-|---|---|---|---|---|
-| Setup at SS, 850 MHz, OCV | slack >= 0 | -3.6 ps placed, before the tree | P3, `make flow-report` | open: no tree or routing yet |
-| Hold at SS and FF | slack >= 0 | -15.0 ps at FF with ideal clocks | P3 | open: repaired after the tree |
-| Candidate cycles, N = 512 | <= 2,000 | 1,734 | bench `test=full_load`, commit 60224de | met on RTL |
-| Core insertion delay | <= 350 ps | not measured | | open: no tree yet |
-| Core skew | <= 80 ps | not measured | | open: no tree yet |
-| SLVT share | <= 35 % | 17.8 % of cells, placed | P3, `scripts/slvt_share.tcl` | met so far, repair after the tree to come |
-| Flops behind clock gates | >= 90 % | 99.3 % in the core, 96.7 % in the periphery, counted in the RTL | RTL synthesis counts | not yet measured on the netlist |
-| Idle power / full load | <= 15 % | 12 % (estimate from the model's cycle counts) | `doc/specification.rst`, Power ratios | not measured on a netlist |
-| Partial-load power / full load | <= 45 % | 39.5 % (estimate from the model's cycle counts) | `doc/specification.rst`, Power ratios | not measured on a netlist |
-| Utilization | 54 % | 54.2 % at the floorplan, 53.8 % placed | P3, `scripts/floorplan_check.py` | met |
-| Outline | 1.25:1 | core 237.28 x 189.81 um | P3 | met |
-| Static IR drop | <= 3 % per rail | 1.75 % on VDD at SS (estimate, macro powers as specified) | flow analysis session on P2 | not judged by sign-off yet |
-| Routing layers | M1 to M7, M8 and M9 for power | set in the flow, supply pins on M9 | `scripts/floorplan_check.py` | not routed yet |
-| Scan | 16 balanced chains at 100 MHz | 16 chains of 938 to 939 flops | P3 | no shift simulation yet |
-| Cells | about 50,000 (ceiling 100,000) | 98,467 at synthesis | P3 | over the estimate, under the ceiling |
-| Mutants | 26 of 30, 14 of 20 | 26 of 30, 19 of 20 | `make mutants`, commit 28db7b9 | met |
-| Bench | every run passes | 12 of 12 | `make bench`, commit 60224de | met |
 
 ## Using it
 
@@ -64,13 +49,21 @@ Figures that rest on the SRAM models are estimates.
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make model-test` | the model's self-test |
 | `make bench` | `signoff run --only lock,design,bench` |
-| `make mutants` | the bench and the mutant bars |
-| `make synth`, `make floorplan`, `make gpl`, `make place` | the flow, each from the first stage whose inputs changed |
+| `make mutants`, `make coverage` | the mutant bars and line and branch coverage |
+| `make reset-four-state` | four-state Icarus run: no control output unknown after reset |
+| `make reset-paths` | no reset pin reaches logic except through its synchronizer, on the synthesized netlist |
+| `make synth` ... `make place`, `make cts`, `make grt`, `make route`, `make finish` | the flow, each from the first stage whose inputs changed |
 | `make flow-report` | slack by corner, cells by unit, utilization of the placed design |
 | `make early` | `signoff run --early` on the globally placed database |
 | `make check-floorplan` | holds the placed design and flow settings to the floorplan and scan targets |
-| `make picture` | `runs/placed.png` from the placed database |
+| `make signoff` | the block to GDS, the whole `signoff run`, then the project's own checks (`make own-checks`) |
+| `make picture`, `make picture-routed` | layout pictures of the placed and the routed block |
 | `make ci` | what `.ci/run` runs |
+
+The own checks are: scan shift through every chain (`scripts/scan_shift.py`), the four-state reset
+check, the reset-path check, utilization and floorplan (`scripts/floorplan_check.py`), insertion delay and
+skew at each corner (`scripts/clock_tree.sh`), SLVT share, gated-flop share, and the idle and
+partial-load power ratios (`scripts/power_ratio.py`).
 
 Build products go to `build/`, which may be a link to a cache folder.
 
@@ -78,8 +71,8 @@ Build products go to `build/`, which may be a link to a cache folder.
 
 The project needs the installed `signoff` command (version 1.6d), which is its sign-off: only SIGNOFF
 PASS counts as signed off. It also needs OpenROAD-flow-scripts with the ASAP7 platform, Yosys with its
-built-in `read_slang`, OpenROAD, Verilator, KLayout's Python module (`$PYTHON_EXE`) and Python 3 with
-numpy.
+built-in `read_slang`, OpenROAD and OpenSTA, Verilator, Icarus Verilog, KLayout's Python module (`$PYTHON_EXE`) and
+Python 3 with numpy.
 
 ## Layout
 
