@@ -101,6 +101,9 @@ export CTS_BUF_LIST      = BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
 # about 185 tracks (run R1, first global route).
 export MIN_CLK_ROUTING_LAYER = M4
 export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/scripts/pre_grt.tcl
+# Repair at global routing adds buffers, which ORFS would leave off the supplies
+# until the final report (1,572 pins in run R1).
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/connect_supplies.tcl
 
 # REPORTS
 # Every stage's metrics report costs about half a minute at this size.

@@ -66,3 +66,55 @@ Repair on global-route parasitics then took setup from -23.6 ps to +0.1 ps
 (296 resized cells, 8 buffers) and left every hold endpoint at 8 ps or more,
 the flow's margin, with 771 more hold buffers. Antenna check: 0 net and 0 pin
 violations.
+
+Detailed routing
+----------------
+
+Detailed routing at twelve threads took 70 minutes for its first pass and
+peaked at 39.8 GB, and the pass ended far from clean::
+
+   [INFO DRT-0199]   Number of violations = 65537.
+   Viol/Layer          M1     V1     M2     V2     M3     V3     M4     V4
+   Short                0      2   6218    262   1840     52   1210     75
+   eolKeepOut           0      0  21141      0   3388      0   2563      0
+   Metal Spacing      536      0   1693      0   3716      0   1255      0
+
+The second pass ran at about 7.7 minutes per tenth, so the route would not
+have ended within the session, and we stopped it 10 % into that pass. No
+final database, GDS or sign-off run came of R1.
+
+Diagnosis. Two thirds of the markers sit on M2 and most of the rest on M3,
+the pin and first routing layers. The global router of this session read::
+
+   [INFO GRT-0022] Global adjustment: 0%
+
+The platform's layer adjustment (0.25) is set in the floorplan step and does
+not reach the global-routing session, so the guides used the full M2 and M3
+capacity next to the pins, and the detailed router could not keep them.
+
+Fix for the next run. The hook before global routing now sets the
+adjustments itself (M2 0.60, M3 0.45, M4 0.25, M5 to M7 0.15), and a hook
+after it connects the supplies of the buffers that repair adds there (1,572
+pins were left open, which the floorplan check found on R1's global-route
+database).
+
+Own checks on the global-route database
+---------------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - SLVT share
+     - 2,544 of 114,776 cells, 2.2 %
+   * - Gated-flop share
+     - 14,843 of 15,018 flops, 98.8 %
+   * - Insertion and skew, SS
+     - 289.7 to 382.0 ps, skew 92.2 ps (fail)
+   * - Insertion and skew, FF
+     - 184.9 to 254.1 ps, skew 69.2 ps
+   * - Floorplan check
+     - 54.6 % at the floorplan, 57.5 % placed; 1,572 supply pins open (fail)
+
+These read placement estimates; no parasitics were extracted.

@@ -81,3 +81,51 @@ is an estimate, since the macros are models.
      - -50.2
      - 11,524
      - stock tree settings, macros on the tree builder's macro net
+   * - E3
+     - 7d562e4
+     - clock tree alone, three trials on one placement
+     - -75 (T3)
+     - -75 (T3)
+     - not repaired
+     - own macro clock buffers and SLVT tree buffers chosen
+
+.. list-table:: First full pass
+   :header-rows: 1
+
+   * - Run
+     - RTL commit
+     - Stage reached
+     - WNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Cells
+   * - R1, tree
+     - 5519c1c
+     - clock tree with repair
+     - -2.9
+     - -26.3
+     - not routed
+     - not routed
+     - 113,992
+   * - R1, global route
+     - 5519c1c (flow f22ea7e)
+     - global routing with repair
+     - +0.1
+     - 8 or more
+     - 0
+     - not routed
+     - 114,776
+   * - R1, detailed route
+     - 5519c1c (flow f22ea7e)
+     - first pass of detailed routing, then stopped
+     - not read
+     - not read
+     - 0
+     - 65,537
+     - 114,776
+
+R1's slack is the flow's own reading with placement or global-route
+parasitics at the worse corner, not sign-off's. Cells are counted by
+``scripts/slvt_share.tcl`` and include the tree and hold buffers (15,242 hold
+buffers after the tree, 771 more after global routing).

@@ -913,13 +913,23 @@ def simulate(simulator, sources, work, threads, timeout):
         _, run_time = run(["vvp", "-n", "scan_shift.vvp"], work / "vvp.log", timeout, work)
         return build_time, run_time
 
-    # Verilator stops on any of its default warnings, so a pin or width
-    # mismatch in the netlist fails the check.
+    # Every warning but one fails the check, so a pin or width mismatch in the
+    # netlist is caught. The tree builder's dummy loads (clkload*) leave their
+    # output open by design, which Verilator reports as a missing pin Y.
     shutil.rmtree(work / "verilator", ignore_errors=True)
-    _, build_time = run(["verilator", "--binary", "--timing", "-j", str(threads), "--top-module", "scan_shift_tb",
-                         "--Mdir", "verilator", "-o", "scan_shift_sim", "--output-split", "20000",
-                         "-MAKEFLAGS", "OPT_FAST=-O0", "-MAKEFLAGS", "OPT_SLOW=-O0", "-MAKEFLAGS", "OPT_GLOBAL=-O0"]
-                        + sources, work / "verilator.log", timeout, work)
+    log, build_time = run(["verilator", "--binary", "--timing", "-j", str(threads), "--top-module", "scan_shift_tb",
+                           "-Wno-fatal", "--Mdir", "verilator", "-o", "scan_shift_sim", "--output-split", "20000",
+                           "-MAKEFLAGS", "OPT_FAST=-O0", "-MAKEFLAGS", "OPT_SLOW=-O0", "-MAKEFLAGS", "OPT_GLOBAL=-O0"]
+                          + sources, work / "verilator.log", timeout, work)
+    lines = log.splitlines()
+    for index, line in enumerate(lines):
+        if not line.startswith("%Warning"):
+            continue
+        source = lines[index + 1] if index + 1 < len(lines) else ""
+        dummy_load = (line.startswith("%Warning-PINMISSING") and "missing pin: 'Y'" in line
+                      and re.search(r"\bclkload\d+ \(", source))
+        if not dummy_load:
+            raise CheckError(f"verilator warned: {line} {source.strip()}")
     _, run_time = run([str(work / "verilator" / "scan_shift_sim")], work / "simulation.log", timeout, work)
     return build_time, run_time
 

@@ -7,15 +7,16 @@ eight SRAM macros, OpenROAD-flow-scripts and the project's own floorplan, power-
 
 ![Placed block](runs/placed.png)
 
-The picture is the placed block of run P3 (see `runs/runs.rst`): channel buffers at the west corners,
-the four stage macros in two columns, the table at the north edge and the partial-sum register file at
-the south edge.
+The picture is run R1 after global routing (cells, clock tree and hold buffers placed; wires and
+layers M5 and above not drawn): channel buffers at the west corners, the four stage macros in two
+columns, the table at the north edge and the partial-sum register file at the south edge.
 
 ## Status
 
 The block is **not signed off**. RTL is frozen at commit 5519c1c (see below). Run R1 took that RTL
-from an empty build folder through scan, clock tree, global and detailed routing to GDS; its figures
-are in `runs/`. No single `make signoff` run from a clean checkout has reached a verdict yet. Every open
+from an empty build folder through scan, the clock tree and global routing with no overflow, and its
+first pass of detailed routing ended with 65,537 violations, so it was stopped there (`runs/`). There is
+no GDS yet, and no `make signoff` run has reached a verdict. Every open
 item stands in `signoff/pending`.
 
 RTL freeze: the RTL of commit 5519c1c (files in `rtl/`) is frozen. From here on an RTL change needs a
@@ -25,6 +26,8 @@ scan-inserted standard cells and 10,273 um2 of macros, which gives a core of 238
 
 Known gaps:
 
+- Detailed routing does not converge yet: the global router ran without the platform's layer adjustment,
+  and the guides crowded M2 and M3 at the pins. The next run sets the adjustments before global routing.
 - The core clock tree misses both targets at SS on placement estimates (run R1 after the tree: insertion
   382 ps against 350, skew 92 ps against 80); the macro clock pins arrive last.
 - Only the register-group clock gates are built; the unit gates of the architecture are not
@@ -41,6 +44,35 @@ Known gaps:
   reached only if the master broke the one-request rule, and the short-candidate counter at saturation
   (about 460,000 cycles of stimulus, left out for time).
 - The `ties` case reaches metric saturation only in candidates that end early.
+
+## Targets
+
+All figures come from the run named beside them (runs are recorded in `runs/`). R1 is the first full
+pass on the frozen RTL of commit 5519c1c, with the flow of commit f22ea7e from global routing on; it
+reached the first pass of detailed routing and was stopped there. Its timing is the flow's own, with
+global-route parasitics, not sign-off's. Figures that rest on the SRAM models are estimates.
+
+| Target | Requirement | Measured | Source | Status |
+|---|---|---|---|---|
+| Setup at SS, 850 MHz, OCV | slack >= 0 | +0.1 ps after repair at global routing | R1 | open: not routed, not signed off |
+| Hold at SS and FF | slack >= 0 | 8 ps or more after repair at global routing | R1 | open: not routed, not signed off |
+| Candidate cycles, N = 512 | <= 2,000 | 1,734 | bench `test=full_load`, commit cbd81a4 | met on RTL |
+| Core insertion delay | <= 350 ps | 382 ps at SS, 254 ps at FF (placement estimates) | R1, `scripts/clock_tree.sh` | missed at SS |
+| Core skew | <= 80 ps | 92 ps at SS, 69 ps at FF (placement estimates) | R1, `scripts/clock_tree.sh` | missed at SS |
+| SLVT share | <= 35 % | 2.2 % of cells at global routing | R1, `scripts/slvt_share.tcl` | met so far |
+| Flops behind clock gates | >= 90 % | 98.8 % at global routing | R1, `scripts/gated_flop_share.tcl` | met so far |
+| Idle power / full load | <= 15 % | 7.5 % on the placed netlist, no tree (estimate) | placed netlist of 5519c1c, `scripts/power_ratio.py` | not measured on a final netlist |
+| Partial-load power / full load | <= 45 % | 36.0 % on the placed netlist, no tree (estimate) | placed netlist of 5519c1c, `scripts/power_ratio.py` | not measured on a final netlist |
+| Utilization | 54 % | 54.04 % on the freeze outline; R1 ran on the earlier outline at 54.6 % | `flow/scripts/outline.tcl`, R1 | outline fixed at freeze |
+| Outline | 1.25:1 | core 238.626 x 190.890 um at freeze | `flow/outline.mk` | fixed |
+| Static IR drop | <= 3 % per rail | 1.75 % on VDD at SS (estimate, macro powers as specified) | flow analysis session on P2 | not judged by sign-off yet |
+| Routing layers | M1 to M7, M8 and M9 for power | global route on M2 to M7, no overflow; clock nets on M4 to M7 | R1 | detailed routing not converged |
+| Scan | 16 balanced chains at 100 MHz | 16 chains of 938 to 939 flops, shift simulation passes at 100 MHz | placed netlist of 5519c1c, `scripts/scan_shift.py` | not yet on a final netlist |
+| Reset | no control output unknown after reset | passes | `make reset-four-state`, commit 7b5c482 | met on RTL |
+| Cells | about 50,000 (ceiling 100,000) | 98,467 at synthesis of P3; 114,776 with tree and hold buffers in R1 | P3, R1 | over the estimate |
+| Coverage | 90 % lines and branches | 99.9 % lines, 98.9 % branches | `make coverage`, commit cbd81a4 | met |
+| Mutants | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | `make mutants`, commit cbd81a4 | met |
+| Bench | every run passes | 12 of 12 | `make bench`, commit cbd81a4 | met |
 
 ## Using it
 
