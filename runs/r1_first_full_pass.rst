@@ -84,19 +84,18 @@ have ended within the session, and we stopped it 10 % into that pass. No
 final database, GDS or sign-off run came of R1.
 
 Diagnosis. Two thirds of the markers sit on M2 and most of the rest on M3,
-the pin and first routing layers. The global router of this session read::
+the pin and first routing layers. The global route had used the platform's
+adjustment of 0.25 on every layer (resource reductions of 28 % on M2 and 26 %
+on M3, blockages included) and reached 31.5 % of the derated capacity, so it
+saw room on M2 and M3 next to the pins that the detailed router could not
+use.
 
-   [INFO GRT-0022] Global adjustment: 0%
-
-The platform's layer adjustment (0.25) is set in the floorplan step and does
-not reach the global-routing session, so the guides used the full M2 and M3
-capacity next to the pins, and the detailed router could not keep them.
-
-Fix for the next run. The hook before global routing now sets the
-adjustments itself (M2 0.60, M3 0.45, M4 0.25, M5 to M7 0.15), and a hook
-after it connects the supplies of the buffers that repair adds there (1,572
-pins were left open, which the floorplan check found on R1's global-route
-database).
+Fix for the next run. The hook before global routing raises the adjustment
+to 0.60 on M2 and 0.45 on M3, keeps 0.25 on M4 and lowers M5 to M7 to 0.15,
+and a hook after it connects the supplies of the buffers that repair adds
+there (1,572 pins were left open, which the floorplan check found on R1's
+global-route database). A trial global route with these settings on R1's
+tree database is in the next section.
 
 Own checks on the global-route database
 ---------------------------------------
@@ -116,5 +115,54 @@ Own checks on the global-route database
      - 184.9 to 254.1 ps, skew 69.2 ps
    * - Floorplan check
      - 54.6 % at the floorplan, 57.5 % placed; 1,572 supply pins open (fail)
+   * - Scan shift at 100 MHz
+     - 16 of 16 chains pass, 938 to 939 flops, through tree and hold buffers
+   * - Idle power / full load
+     - 24.8 % (fail, limit 15 %)
+   * - Partial-load power / full load
+     - 48.1 % (fail, limit 45 %)
 
-These read placement estimates; no parasitics were extracted.
+These read placement estimates; no parasitics were extracted. Standard-cell
+power at TT was 11.40 mW at full load, 5.48 mW at partial load and 2.83 mW at
+idle, with activity on 99.3 % of 424,370 pins (macros, 21.6 mW, subtracted;
+estimates). On the placed netlist without a tree the ratios had read 7.5 %
+and 36.0 %. The cells added since placement cost about 2.2 mW at idle,
+and most of them are the clock tree, which runs at idle above the group
+gates. That is the power the architecture's unit gates were meant to save,
+so building them is the first fix for both ratios. The power of each part of
+the tree was not read separately.
+
+Global-route trial
+------------------
+
+The same tree database (``4_1_cts.odb``) was routed globally in a separate
+session with the new adjustments, as a trial for the next run:
+
+.. list-table:: Global-route demand by layer
+   :header-rows: 1
+
+   * - Layer
+     - R1 (0.25 everywhere)
+     - Trial
+   * - M2
+     - 422,742 (47.6 %)
+     - 236,850 (54.2 %)
+   * - M3
+     - 524,057 (42.7 %)
+     - 402,232 (48.1 %)
+   * - M4
+     - 348,547 (36.9 %)
+     - 434,511 (46.0 %)
+   * - M5 to M7
+     - 453,691
+     - 694,277
+   * - Overflow
+     - 0
+     - 0
+   * - Wire length (um)
+     - 1,228,638
+     - 1,245,226
+
+M2 demand falls by 44 % and M3 by 23 %, for 1.3 % more wire, with no
+overflow. Whether detailed routing then converges is for the next run; the
+trial session did no repair and no detailed routing.

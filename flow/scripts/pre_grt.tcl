@@ -4,10 +4,10 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
 # LAYER ADJUSTMENTS
-# The platform's adjustment from the floorplan step does not reach this
-# session (GRT-0022 read 0 %), and detailed routing of run R1 then left 65,537
-# violations after its first pass, most of them on M2 and M3 near pins. The
-# guides are kept off the pin layers in proportion.
+# With the platform's 0.25 on every layer, detailed routing of run R1 left
+# 65,537 violations after its first pass, two thirds of them on M2 and most of
+# the rest on M3, the pin layers. The guides are kept further off those two
+# and given more room above.
 set_global_routing_layer_adjustment M2 0.60
 set_global_routing_layer_adjustment M3 0.45
 set_global_routing_layer_adjustment M4 0.25

@@ -26,12 +26,14 @@ scan-inserted standard cells and 10,273 um2 of macros, which gives a core of 238
 
 Known gaps:
 
-- Detailed routing does not converge yet: the global router ran without the platform's layer adjustment,
-  and the guides crowded M2 and M3 at the pins. The next run sets the adjustments before global routing.
+- Detailed routing does not converge yet: with the platform's layer adjustment of 0.25 the guides crowded
+  M2 and M3 at the pins. The next run keeps more of M2 and M3 free in the global route.
 - The core clock tree misses both targets at SS on placement estimates (run R1 after the tree: insertion
   382 ps against 350, skew 92 ps against 80); the macro clock pins arrive last.
 - Only the register-group clock gates are built; the unit gates of the architecture are not
-  (`doc/implementation.rst`, Changes against the architecture).
+  (`doc/implementation.rst`, Changes against the architecture). With the tree in the netlist, idle power
+  is 24.8 % and partial-load power 48.1 % of full load (R1, estimates), both over their limits, because
+  the tree above the group gates runs at idle.
 - `ELEMENTS_PER_PATH` is accepted but only the value 4 is implemented.
 - The synthesized size is about twice the plan's 50,000 cells (`doc/implementation.rst`, Size).
 - The reference model's cycle estimate (1,690) counts one cycle per macro read, while the RTL spends three;
@@ -61,13 +63,13 @@ global-route parasitics, not sign-off's. Figures that rest on the SRAM models ar
 | Core skew | <= 80 ps | 92 ps at SS, 69 ps at FF (placement estimates) | R1, `scripts/clock_tree.sh` | missed at SS |
 | SLVT share | <= 35 % | 2.2 % of cells at global routing | R1, `scripts/slvt_share.tcl` | met so far |
 | Flops behind clock gates | >= 90 % | 98.8 % at global routing | R1, `scripts/gated_flop_share.tcl` | met so far |
-| Idle power / full load | <= 15 % | 7.5 % on the placed netlist, no tree (estimate) | placed netlist of 5519c1c, `scripts/power_ratio.py` | not measured on a final netlist |
-| Partial-load power / full load | <= 45 % | 36.0 % on the placed netlist, no tree (estimate) | placed netlist of 5519c1c, `scripts/power_ratio.py` | not measured on a final netlist |
+| Idle power / full load | <= 15 % | 24.8 % with the tree, placement estimates (7.5 % before the tree) | R1 at global routing, `scripts/power_ratio.py` | missed |
+| Partial-load power / full load | <= 45 % | 48.1 % with the tree, placement estimates (36.0 % before the tree) | R1 at global routing, `scripts/power_ratio.py` | missed |
 | Utilization | 54 % | 54.04 % on the freeze outline; R1 ran on the earlier outline at 54.6 % | `flow/scripts/outline.tcl`, R1 | outline fixed at freeze |
 | Outline | 1.25:1 | core 238.626 x 190.890 um at freeze | `flow/outline.mk` | fixed |
 | Static IR drop | <= 3 % per rail | 1.75 % on VDD at SS (estimate, macro powers as specified) | flow analysis session on P2 | not judged by sign-off yet |
 | Routing layers | M1 to M7, M8 and M9 for power | global route on M2 to M7, no overflow; clock nets on M4 to M7 | R1 | detailed routing not converged |
-| Scan | 16 balanced chains at 100 MHz | 16 chains of 938 to 939 flops, shift simulation passes at 100 MHz | placed netlist of 5519c1c, `scripts/scan_shift.py` | not yet on a final netlist |
+| Scan | 16 balanced chains at 100 MHz | 16 chains of 938 to 939 flops, shift simulation passes at 100 MHz | R1 at global routing, `scripts/scan_shift.py` | not yet on a final netlist |
 | Reset | no control output unknown after reset | passes | `make reset-four-state`, commit 7b5c482 | met on RTL |
 | Cells | about 50,000 (ceiling 100,000) | 98,467 at synthesis of P3; 114,776 with tree and hold buffers in R1 | P3, R1 | over the estimate |
 | Coverage | 90 % lines and branches | 99.9 % lines, 98.9 % branches | `make coverage`, commit cbd81a4 | met |
