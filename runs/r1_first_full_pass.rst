@@ -80,7 +80,7 @@ peaked at 39.8 GB, and the pass ended far from clean::
    Metal Spacing      536      0   1693      0   3716      0   1255      0
 
 The second pass ran at about 7.7 minutes per tenth, so the route would not
-have ended within the session, and we stopped it 10 % into that pass. No
+have ended within the time set for this run, and we stopped it 10 % into that pass. No
 final database, GDS or sign-off run came of R1.
 
 Diagnosis. Two thirds of the markers sit on M2 and most of the rest on M3,
