@@ -28,6 +28,7 @@ module core_registers (
   output logic [63:0] table_write_data,
   input  logic [63:0] table_read_data,
   output logic        config_write,
+  output logic        config_write_next,
   output logic [3:0]  config_index,
   output logic [63:0] config_data
 );
@@ -87,6 +88,10 @@ module core_registers (
   assign in_config_range = (saved_address >= 8'd164) & (saved_address <= 8'd179);
   assign register_mapped = saved_address < 8'd4;
 
+  // The configuration write is decided a cycle ahead, so that the loader's unit gate sees it too.
+  assign config_write_next = (state == DECIDE) & request_sync & ~ring_in_reset & saved_table & idle
+                           & saved_write & in_config_range;
+
   // The request is copied first and served only if it is still seen three cycles later, because
   // a ring reset can clear the ring's held request while the copy is taken.
   always_ff @(posedge clk) begin
@@ -103,6 +108,7 @@ module core_registers (
       table_write_q <= 1'b0;
       config_write_q <= 1'b0;
     end else begin
+      config_write_q <= config_write_next;
       case (state)
         IDLE: begin
           if (request_sync & ~ring_in_reset & ~acknowledge_q) begin
@@ -134,7 +140,6 @@ module core_registers (
                 status <= 2'd0;
                 table_enable_q <= 1'b1;
                 table_write_q <= saved_write;
-                config_write_q <= saved_write & in_config_range;
               end else begin
                 status <= 2'd2;
               end
@@ -155,7 +160,6 @@ module core_registers (
           state <= RESPOND;
           table_enable_q <= 1'b0;
           table_write_q <= 1'b0;
-          config_write_q <= 1'b0;
           control_write <= 1'b0;
           respond <= 1'b1;
           if (control_write) begin

@@ -30,6 +30,31 @@ module decision_store (
     end
   end
 
+  // UNIT GATE
+  // The unit enable is its own flop beside the gate near the root, so it is kept apart from the
+  // group enable of the same input.
+  logic unit_enable;
+  logic unit_clk;
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      unit_enable <= 1'b0;
+    end else begin
+      unit_enable <= update_payload_next;
+    end
+  end
+
+  clock_gate u_unit_gate (
+    .clk       (clk),
+    .enable    (unit_enable),
+    .reset     (reset),
+    .scan_en   (scan_en),
+    .gated_clk (unit_clk)
+  );
+
+  assert property (@(posedge clk) disable iff (reset) unit_enable | ~enable);
+
   for (genvar l = 0; l < 8; l++) begin : g_slot
     logic [139:0] copied;
     logic [139:0] payload_next;
@@ -49,7 +74,7 @@ module decision_store (
       logic group_clk;
 
       clock_gate u_gate (
-        .clk       (clk),
+        .clk       (unit_clk),
         .enable    (enable),
         .reset     (reset),
         .scan_en   (scan_en),

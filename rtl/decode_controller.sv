@@ -93,7 +93,8 @@ module decode_controller (
   output logic         update_next,
   output logic         update_info_next,
   output logic         update_payload_next,
-  output logic [2:0]   update_level_next
+  output logic [2:0]   update_level_next,
+  output logic         step_next
 );
 
   // CANDIDATE STATES
@@ -600,6 +601,7 @@ module decode_controller (
   assign update_info_next = update_info_d;
   assign update_payload_next = update_info_d & ~active_crc;
   assign update_level_next = update_level_d;
+  assign step_next = step_d;
 
   // LIVE SLOTS
   logic [7:0] slot_enable_next;

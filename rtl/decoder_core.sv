@@ -86,6 +86,7 @@ module decoder_core #(
   logic         update_info_next;
   logic         update_payload_next;
   logic [2:0]   update_level_next;
+  logic         step_next;
 
   // LIST UNIT
   logic             list_start;
@@ -200,7 +201,31 @@ module decoder_core #(
     .update_next         (update_next),
     .update_info_next    (update_info_next),
     .update_payload_next (update_payload_next),
-    .update_level_next   (update_level_next)
+    .update_level_next   (update_level_next),
+    .step_next           (step_next)
+  );
+
+  // ARRAY UNIT GATE
+  // One unit gate serves the element array and the stage memory registers. Macro writes fall in
+  // compute cycles, which running_next covers, and a macro read opens the read word gates a cycle
+  // later.
+  logic array_enable;
+  logic array_clk;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      array_enable <= 1'b0;
+    end else begin
+      array_enable <= running_next | macro_read_256 | macro_read_128;
+    end
+  end
+
+  clock_gate u_array_gate (
+    .clk       (clk),
+    .enable    (array_enable),
+    .reset     (reset),
+    .scan_en   (scan_en),
+    .gated_clk (array_clk)
   );
 
   list_unit u_list (
@@ -209,6 +234,8 @@ module decoder_core #(
     .scan_en           (scan_en),
     .start             (list_start),
     .step_valid        (step_valid),
+    .start_next        (begin_next),
+    .step_next         (step_next),
     .step_kind         (step_kind),
     .leaf_llr          (leaf_llr),
     .crc_expect        (crc_expect),
@@ -227,6 +254,8 @@ module decoder_core #(
     .clk            (clk),
     .reset          (reset),
     .scan_en        (scan_en),
+    .unit_clk       (array_clk),
+    .unit_enable    (array_enable),
     .flop_operand   (flop_operand),
     .macro_operand  (macro_operand),
     .chan_rd_lo     (chan_rd_lo),
@@ -261,6 +290,8 @@ module decoder_core #(
     .clk           (clk),
     .reset         (reset),
     .scan_en       (scan_en),
+    .unit_clk      (array_clk),
+    .unit_enable   (array_enable),
     .read_256      (macro_read_256),
     .read_128      (macro_read_128),
     .read_address  (macro_read_address),

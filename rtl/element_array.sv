@@ -3,6 +3,8 @@ module element_array (
   input  logic                 clk,
   input  logic                 reset,
   input  logic                 scan_en,
+  input  logic                 unit_clk,        // behind the array unit gate
+  input  logic                 unit_enable,     // that gate's enable, for the check only
   input  logic [7:0][55:0]     flop_operand,
   input  logic [7:0][55:0]     macro_operand,
   input  logic [191:0]         chan_rd_lo,
@@ -46,12 +48,14 @@ module element_array (
   end
 
   clock_gate u_channel_gate (
-    .clk       (clk),
+    .clk       (unit_clk),
     .enable    (channel_enable),
     .reset     (reset),
     .scan_en   (scan_en),
     .gated_clk (channel_clk)
   );
+
+  assert property (@(posedge clk) disable iff (reset) unit_enable | ~channel_enable);
 
   always_ff @(posedge channel_clk) begin
     if (reset) begin

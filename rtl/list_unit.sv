@@ -5,6 +5,8 @@ module list_unit (
   input  logic             scan_en,
   input  logic             start,
   input  logic             step_valid,
+  input  logic             start_next,         // inputs of the start and step_valid flops
+  input  logic             step_next,
   input  logic [1:0]       step_kind,          // 0 frozen, 1 payload, 2 CRC
   input  logic [55:0]      leaf_llr,           // sign-magnitude, slot l in [7l +: 7]
   input  logic [7:0]       crc_expect,
@@ -47,7 +49,31 @@ module list_unit (
     end
   end
 
-  // CLOCK GATES
+  // UNIT GATE
+  // Built from the inputs of the group enables. The best gate follows state_enable a cycle late, which
+  // brings in the present start, step_valid and decision_valid.
+  logic unit_enable;
+  logic unit_clk;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      unit_enable <= 1'b0;
+    end else begin
+      unit_enable <= start_next | step_next | l1_valid | state_enable;
+    end
+  end
+
+  clock_gate u_unit_gate (
+    .clk       (clk),
+    .enable    (unit_enable),
+    .reset     (reset),
+    .scan_en   (scan_en),
+    .gated_clk (unit_clk)
+  );
+
+  assert property (@(posedge clk) disable iff (reset) unit_enable | ~(state_enable | l1_valid | best_enable));
+
+  // GROUP GATES
   logic [1:0] state_clk;
   logic [1:0] sum_clk;
   logic [1:0] compare_clk;
@@ -56,7 +82,7 @@ module list_unit (
 
   for (genvar g = 0; g < 2; g++) begin : g_half_gates
     clock_gate u_state_gate (
-      .clk       (clk),
+      .clk       (unit_clk),
       .enable    (state_enable),
       .reset     (reset),
       .scan_en   (scan_en),
@@ -64,7 +90,7 @@ module list_unit (
     );
 
     clock_gate u_sum_gate (
-      .clk       (clk),
+      .clk       (unit_clk),
       .enable    (step_valid),
       .reset     (reset),
       .scan_en   (scan_en),
@@ -72,7 +98,7 @@ module list_unit (
     );
 
     clock_gate u_compare_gate (
-      .clk       (clk),
+      .clk       (unit_clk),
       .enable    (step_valid),
       .reset     (reset),
       .scan_en   (scan_en),
@@ -82,7 +108,7 @@ module list_unit (
 
   for (genvar g = 0; g < 3; g++) begin : g_decision_gates
     clock_gate u_decision_gate (
-      .clk       (clk),
+      .clk       (unit_clk),
       .enable    (l1_valid),
       .reset     (reset),
       .scan_en   (scan_en),
@@ -91,7 +117,7 @@ module list_unit (
   end
 
   clock_gate u_best_gate (
-    .clk       (clk),
+    .clk       (unit_clk),
     .enable    (best_enable),
     .reset     (reset),
     .scan_en   (scan_en),

@@ -9,6 +9,7 @@ module loader (
   input  logic         llr_in_first,
   input  logic [95:0]  llr_in_data,
   input  logic         config_write,      // table write to words 164 to 179
+  input  logic         config_write_next,
   input  logic [3:0]   config_index,      // word - 164
   input  logic [63:0]  config_data,
   output logic         chan_wr_valid,
@@ -128,6 +129,7 @@ module loader (
   assign head_data = skid_data[skid_read];
 
   // CONFIGURATION COPY
+  logic              unit_clk;          // behind the unit gate
   logic [3:0][7:0]   size_a;
   logic [3:0][7:0]   size_k;
   logic [3:0][23:0]  size_syndrome;
@@ -142,7 +144,7 @@ module loader (
     logic        valid;
 
     clock_gate u_gate (
-      .clk       (clk),
+      .clk       (unit_clk),
       .enable    (config_write),
       .reset     (reset),
       .scan_en   (scan_en),
@@ -173,7 +175,7 @@ module loader (
     logic gated_clk;
 
     clock_gate u_gate (
-      .clk       (clk),
+      .clk       (unit_clk),
       .enable    (config_write),
       .reset     (reset),
       .scan_en   (scan_en),
@@ -292,27 +294,57 @@ module loader (
   assign next_tail = tail + {2'd0, allocate};
   assign next_count = count + {3'd0, allocate} - {3'd0, cand_done};
 
-  // UNIT ENABLES
+  // GROUP ENABLES
   logic       active;
+  logic       active_next;
   logic [7:0] entry_enable;
+
+  assign active_next = (next_skid_count != 2'd0) | (next_count != 4'd0);
 
   always_ff @(posedge clk) begin
     if (reset) begin
       active <= 1'b0;
       entry_enable <= 8'd0;
     end else begin
-      active <= (next_skid_count != 2'd0) | (next_count != 4'd0);
+      active <= active_next;
       for (int q = 0; q < 8; q++) begin
         entry_enable[q] <= (next_skid_count != 2'd0) & (next_tail == 3'(q));
       end
     end
   end
 
+  // UNIT GATE
+  // Every gate of the loader but the skid buffer's sits behind it. The skid entries wait open for a
+  // beat in every idle cycle, so they stay on the root clock and the unit gate can close at idle.
+  // An entry write needs a beat in the skid buffer, and an open candidate is counted in the queue, so
+  // active_next covers the entry and pack gates as well.
+  logic unit_enable;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      unit_enable <= 1'b0;
+    end else begin
+      unit_enable <= active_next | config_write_next;
+    end
+  end
+
+  clock_gate u_unit_gate (
+    .clk       (clk),
+    .enable    (unit_enable),
+    .reset     (reset),
+    .scan_en   (scan_en),
+    .gated_clk (unit_clk)
+  );
+
+  assert property (@(posedge clk) disable iff (reset)
+                   unit_enable | ~(config_write | active | (entry_enable != 8'd0) | open));
+
+  // QUEUE AND FRAMING GATES
   logic queue_clk;
   logic framing_clk;
 
   clock_gate u_queue_gate (
-    .clk       (clk),
+    .clk       (unit_clk),
     .enable    (active),
     .reset     (reset),
     .scan_en   (scan_en),
@@ -320,7 +352,7 @@ module loader (
   );
 
   clock_gate u_framing_gate (
-    .clk       (clk),
+    .clk       (unit_clk),
     .enable    (active),
     .reset     (reset),
     .scan_en   (scan_en),
@@ -405,7 +437,7 @@ module loader (
     logic [3:0]  log2n;
 
     clock_gate u_gate (
-      .clk       (clk),
+      .clk       (unit_clk),
       .enable    (entry_enable[q]),
       .reset     (reset),
       .scan_en   (scan_en),
@@ -444,7 +476,7 @@ module loader (
     logic [47:0] half;
 
     clock_gate u_gate (
-      .clk       (clk),
+      .clk       (unit_clk),
       .enable    (open),
       .reset     (reset),
       .scan_en   (scan_en),

@@ -46,6 +46,7 @@ module output_unit (
   assign result_ready = ready_q;
 
   // RESULT BUFFERS
+  logic              unit_clk;        // behind the unit gate
   logic [1:0][44:0]  buffer_status;   // reserved bits of the status beat dropped
   logic [1:0][1:0]   buffer_beats;
   logic [1:0][139:0] buffer_payload;
@@ -57,7 +58,7 @@ module output_unit (
     logic [1:0]  beats;
 
     clock_gate u_status_gate (
-      .clk       (clk),
+      .clk       (unit_clk),
       .enable    (capture[b]),
       .reset     (reset),
       .scan_en   (scan_en),
@@ -84,7 +85,7 @@ module output_unit (
       logic [WIDTH-1:0] part;
 
       clock_gate u_payload_gate (
-        .clk       (clk),
+        .clk       (unit_clk),
         .enable    (capture[b]),
         .reset     (reset),
         .scan_en   (scan_en),
@@ -169,11 +170,36 @@ module output_unit (
     end
   end
 
+  // UNIT GATE
+  // The unit enable has the input of the control gate's enable, because every capture is counted
+  // in next_active. It is its own flop beside the gate near the root.
+  logic unit_enable;
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      unit_enable <= 1'b0;
+    end else begin
+      unit_enable <= next_active;
+    end
+  end
+
+  clock_gate u_unit_gate (
+    .clk       (clk),
+    .enable    (unit_enable),
+    .reset     (reset),
+    .scan_en   (scan_en),
+    .gated_clk (unit_clk)
+  );
+
+  assert property (@(posedge clk) disable iff (reset) unit_enable | ~(active | (capture != 2'b00)));
+
+  // GROUP GATES OF THE OUTPUT REGISTER
   logic control_clk;
   logic data_clk;
 
   clock_gate u_control_gate (
-    .clk       (clk),
+    .clk       (unit_clk),
     .enable    (active),
     .reset     (reset),
     .scan_en   (scan_en),
@@ -181,7 +207,7 @@ module output_unit (
   );
 
   clock_gate u_data_gate (
-    .clk       (clk),
+    .clk       (unit_clk),
     .enable    (active),
     .reset     (reset),
     .scan_en   (scan_en),

@@ -46,6 +46,7 @@ module polar_decoder #(
   // LOADER
   logic         decode_enable;
   logic         config_write;
+  logic         config_write_next;
   logic [3:0]   config_index;
   logic [63:0]  config_data;
   logic         chan_wr_valid;
@@ -84,6 +85,7 @@ module polar_decoder #(
     .llr_in_first       (llr_in_first),
     .llr_in_data        (llr_in_data),
     .config_write       (config_write),
+    .config_write_next  (config_write_next),
     .config_index       (config_index),
     .config_data        (config_data),
     .chan_wr_valid      (chan_wr_valid),
@@ -270,6 +272,7 @@ module polar_decoder #(
     .table_write_data (table_write_data),
     .table_read_data  (table_rd_data),
     .config_write     (config_write),
+    .config_write_next (config_write_next),
     .config_index     (config_index),
     .config_data      (config_data)
   );

@@ -3,6 +3,8 @@ module stage_memories (
   input  logic                 clk,
   input  logic                 reset,
   input  logic                 scan_en,
+  input  logic                 unit_clk,        // behind the array unit gate
+  input  logic                 unit_enable,     // that gate's enable, for the check only
   input  logic                 read_256,
   input  logic                 read_128,
   input  logic [4:0]           read_address,
@@ -57,7 +59,7 @@ module stage_memories (
     logic word_128_clk;
 
     clock_gate u_gate_256 (
-      .clk       (clk),
+      .clk       (unit_clk),
       .enable    (write_256),
       .reset     (reset),
       .scan_en   (scan_en),
@@ -65,7 +67,7 @@ module stage_memories (
     );
 
     clock_gate u_gate_128 (
-      .clk       (clk),
+      .clk       (unit_clk),
       .enable    (write_128),
       .reset     (reset),
       .scan_en   (scan_en),
@@ -141,11 +143,13 @@ module stage_memories (
     end
   end
 
+  assert property (@(posedge clk) disable iff (reset) unit_enable | ~(write_256 | write_128 | read_pending));
+
   for (genvar l = 0; l < 8; l++) begin : g_slot
     logic slot_clk;
 
     clock_gate u_gate (
-      .clk       (clk),
+      .clk       (unit_clk),
       .enable    (read_pending),
       .reset     (reset),
       .scan_en   (scan_en),

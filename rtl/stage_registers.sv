@@ -40,12 +40,37 @@ module stage_registers (
     end
   end
 
+  // UNIT GATE
+  // Writes take write_next and the read choice takes running_next, so the two cover every group enable.
+  logic unit_enable;
+  logic unit_clk;
+  logic choice_enable;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      unit_enable <= 1'b0;
+    end else begin
+      unit_enable <= running_next | write_next;
+    end
+  end
+
+  clock_gate u_unit_gate (
+    .clk       (clk),
+    .enable    (unit_enable),
+    .reset     (reset),
+    .scan_en   (scan_en),
+    .gated_clk (unit_clk)
+  );
+
+  assert property (@(posedge clk) disable iff (reset)
+                   unit_enable | ~((chunk_enable != '0) | leaf_enable | choice_enable));
+
   // STAGE 1
   for (genvar group = 0; group < 2; group++) begin : g_stage1
     logic group_clk;
 
     clock_gate u_gate (
-      .clk       (clk),
+      .clk       (unit_clk),
       .enable    (chunk_enable[1][0]),
       .reset     (reset),
       .scan_en   (scan_en),
@@ -77,7 +102,7 @@ module stage_registers (
         logic pair_clk;
 
         clock_gate u_gate (
-          .clk       (clk),
+          .clk       (unit_clk),
           .enable    (chunk_enable[s][c]),
           .reset     (reset),
           .scan_en   (scan_en),
@@ -107,7 +132,7 @@ module stage_registers (
   logic leaf_clk;
 
   clock_gate u_leaf_gate (
-    .clk       (clk),
+    .clk       (unit_clk),
     .enable    (leaf_enable),
     .reset     (reset),
     .scan_en   (scan_en),
@@ -133,7 +158,6 @@ module stage_registers (
   // its own copy, because one copy would drive the 448 operand gates of all slots.
   logic [7:0][16:0] choice;
   logic [16:0]      choice_next;
-  logic             choice_enable;
 
   always_comb begin
     choice_next = '0;
@@ -163,7 +187,7 @@ module stage_registers (
     logic choice_clk;
 
     clock_gate u_gate (
-      .clk       (clk),
+      .clk       (unit_clk),
       .enable    (choice_enable),
       .reset     (reset),
       .scan_en   (scan_en),
