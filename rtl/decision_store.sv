@@ -22,6 +22,7 @@ module decision_store (
     end
   end
 
+  (* keep *)
   always_ff @(posedge clk) begin
     if (reset) begin
       enable <= 1'b0;
@@ -31,8 +32,9 @@ module decision_store (
   end
 
   // UNIT GATE
-  // The unit enable is its own flop beside the gate near the root, so it is kept apart from the
-  // group enable of the same input.
+  // The unit enable has the input of the group enable but is its own flop, placed beside the gate
+  // near the root. Both processes carry keep, because yosys still merges a kept flop with an
+  // equal one that is not kept.
   logic unit_enable;
   logic unit_clk;
 

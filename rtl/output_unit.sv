@@ -162,6 +162,7 @@ module output_unit (
 
   assign next_active = (advance ? next_valid : out_valid) | (next_full != 2'b00) | start_capture;
 
+  (* keep *)
   always_ff @(posedge clk) begin
     if (reset) begin
       active <= 1'b0;
@@ -172,7 +173,8 @@ module output_unit (
 
   // UNIT GATE
   // The unit enable has the input of the control gate's enable, because every capture is counted
-  // in next_active. It is its own flop beside the gate near the root.
+  // in next_active. It is its own flop beside the gate near the root, and both processes carry keep
+  // so that yosys does not merge the two.
   logic unit_enable;
 
   (* keep *)
