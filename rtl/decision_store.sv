@@ -55,7 +55,11 @@ module decision_store (
     .gated_clk (unit_clk)
   );
 
-  assert property (@(posedge clk) disable iff (reset) unit_enable | ~enable);
+  always_ff @(posedge clk) begin
+    if (!reset) begin
+      assert (unit_enable | ~enable);
+    end
+  end
 
   for (genvar l = 0; l < 8; l++) begin : g_slot
     logic [139:0] copied;

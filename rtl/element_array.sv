@@ -55,7 +55,11 @@ module element_array (
     .gated_clk (channel_clk)
   );
 
-  assert property (@(posedge clk) disable iff (reset) unit_enable | ~channel_enable);
+  always_ff @(posedge clk) begin
+    if (!reset) begin
+      assert (unit_enable | ~channel_enable);
+    end
+  end
 
   always_ff @(posedge channel_clk) begin
     if (reset) begin

@@ -71,7 +71,11 @@ module list_unit (
     .gated_clk (unit_clk)
   );
 
-  assert property (@(posedge clk) disable iff (reset) unit_enable | ~(state_enable | l1_valid | best_enable));
+  always_ff @(posedge clk) begin
+    if (!reset) begin
+      assert (unit_enable | ~(state_enable | l1_valid | best_enable));
+    end
+  end
 
   // GROUP GATES
   logic [1:0] state_clk;

@@ -336,8 +336,11 @@ module loader (
     .gated_clk (unit_clk)
   );
 
-  assert property (@(posedge clk) disable iff (reset)
-                   unit_enable | ~(config_write | active | (entry_enable != 8'd0) | open));
+  always_ff @(posedge clk) begin
+    if (!reset) begin
+      assert (unit_enable | ~(config_write | active | (entry_enable != 8'd0) | open));
+    end
+  end
 
   // QUEUE AND FRAMING GATES
   logic queue_clk;

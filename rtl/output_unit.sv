@@ -194,7 +194,11 @@ module output_unit (
     .gated_clk (unit_clk)
   );
 
-  assert property (@(posedge clk) disable iff (reset) unit_enable | ~(active | (capture != 2'b00)));
+  always_ff @(posedge clk) begin
+    if (!reset) begin
+      assert (unit_enable | ~(active | (capture != 2'b00)));
+    end
+  end
 
   // GROUP GATES OF THE OUTPUT REGISTER
   logic control_clk;

@@ -143,7 +143,11 @@ module stage_memories (
     end
   end
 
-  assert property (@(posedge clk) disable iff (reset) unit_enable | ~(write_256 | write_128 | read_pending));
+  always_ff @(posedge clk) begin
+    if (!reset) begin
+      assert (unit_enable | ~(write_256 | write_128 | read_pending));
+    end
+  end
 
   for (genvar l = 0; l < 8; l++) begin : g_slot
     logic slot_clk;

@@ -62,8 +62,11 @@ module stage_registers (
     .gated_clk (unit_clk)
   );
 
-  assert property (@(posedge clk) disable iff (reset)
-                   unit_enable | ~((chunk_enable != '0) | leaf_enable | choice_enable));
+  always_ff @(posedge clk) begin
+    if (!reset) begin
+      assert (unit_enable | ~((chunk_enable != '0) | leaf_enable | choice_enable));
+    end
+  end
 
   // STAGE 1
   for (genvar group = 0; group < 2; group++) begin : g_stage1
