@@ -135,12 +135,77 @@ Clock tree
 ----------
 
 Clock gates are ICG cells behind ``clock_gate``, with the test enable on
-``scan_en``. The RTL has one level of gates, the register-group gates of 16
-to 71 flops, and 98.8 % of the flops sit behind one. The unit gates of the
-architecture are not built yet (see Changes against the architecture). The
-insertion budget at SS is 260 ps for the trunk and leaf buffers, 35 ps for a
-unit gate, 45 ps for the group gate and 10 ps of margin, within the 350 ps
-target.
+``scan_en``. There are two levels. Six unit gates sit near the root, and the
+register-group gates of 16 to 71 flops sit behind them, or on the root clock
+in the units without one. Every enable comes straight from a flop, and
+``clock_gate`` ORs it with the domain's synchronized reset, so gates of both
+levels are open during reset and during shift.
+
+A unit gate's enable is a flop of its own on the root clock. Its input is the
+OR of the inputs of the group enables below, so it is set in every cycle in
+which a group gate of the unit opens. Where a group enable is a flop of
+another unit, that unit's next-cycle signal is used: ``begin_next`` and
+``step_next`` from the decode controller, and ``config_write_next`` from the
+core registers. The group enable flops and the other ungated flops of a unit
+stay on the root clock. An assertion in each unit fails when a group enable
+is set while its unit enable is not. These are immediate assertions in a
+clocked process, because Icarus, which runs the four-state reset check, does
+not support concurrent ones.
+
+.. list-table:: Unit gates, counted on the synthesized netlist (``make synth``)
+   :header-rows: 1
+
+   * - Unit gate
+     - Enable input
+     - Group gates
+     - Flops behind them
+   * - ``u_core.u_array_gate``, element array and stage memory registers
+     - ``running_next`` and the macro reads
+     - 17
+     - 952
+   * - ``u_core.u_stages.u_unit_gate``
+     - ``running_next`` and ``write_next``
+     - 131
+     - 7,248
+   * - ``u_core.u_list.u_unit_gate``
+     - start, step, L1 and state enables
+     - 10
+     - 495
+   * - ``u_core.u_decisions.u_unit_gate``
+     - ``update_payload_next``
+     - 24
+     - 1,120
+   * - ``u_loader.u_unit_gate``
+     - ``active_next`` and ``config_write_next``
+     - 20
+     - 824
+   * - ``u_output.u_unit_gate``
+     - ``next_active``
+     - 10
+     - 479
+   * - total
+     -
+     - 212
+     - 11,118
+
+The element array has one group gate of its own, so its unit gate also feeds
+the write-word and read-word gates of the stage memories, which sit in the
+same band. The list unit and the decision store have a gate each, because
+payload updates are rarer than list steps. Of the 281 group gates, 69 stay on
+the root clocks:
+
+* the loader's four skid-buffer gates, whose entries wait open for a beat in
+  every idle cycle, so that a unit gate above them would never close at idle,
+* 61 gates of the decode controller, information queue, partial sums, path
+  pointers, CRC syndromes, channel buffer and core registers, which have no
+  unit gate,
+* the four ``ring_clk`` gates of the ring node.
+
+The insertion budget at SS is 260 ps for the trunk and leaf buffers, 35 ps for
+a unit gate, 45 ps for the group gate and 10 ps of margin, within the 350 ps
+target. The one-level tree of run R1 reached 382.0 ps at SS, so the second
+level must be paid for in the trunk. The tree now balances registers behind
+two gates, one gate and none. No tree has been built on this RTL yet.
 
 The tree builder puts the gates on one tree and the ungated registers on
 another, and balances the two with delay buffers from the root. The macros'
@@ -243,10 +308,8 @@ Changes against the architecture
   because no leaf decision falls between their creation and their use.
 * Stage LLRs are held in sign-magnitude form, seven bits, so the list unit
   reads the hard decision and the penalty without a negation.
-* Only the register-group clock gates are built. The unit gates above them
-  are left out for now, because the single-level tree already misses the
-  350 ps insertion target at SS (run R1); a second level would add about
-  35 ps. Idle power then includes the tree above the group gates.
+* The loader's skid-buffer gates sit on the root clock beside the loader's
+  unit gate, not behind it (see Clock tree).
 * The reset synchronizers sample the reset pins on clock edges for assertion
   as well as release, so every synchronous reset and clock-gate enable sees a
   reset that changes only on an edge.
@@ -254,9 +317,10 @@ Changes against the architecture
 Ungated flops
 -------------
 
-Of 15,018 flops in the placed netlist of run P3, 14,843 (98.8 %) sit behind a
-clock gate (``scripts/gated_flop_share.tcl``). The 175 that do not are the ones
-that must see every edge, or that decide whether a gate opens:
+Of the 15,032 flops in the synthesized netlist (``make synth``), 14,851
+(98.8 %) sit behind a clock gate (``scripts/gated_flop_share.tcl`` on
+``1_synth.odb``). The 181 that do not are the ones that must see every edge,
+or that decide whether a gate opens:
 
 .. list-table::
    :header-rows: 1
@@ -270,9 +334,12 @@ that must see every edge, or that decide whether a gate opens:
    * - crossing synchronizers (``sync_cell``)
      - 8
      - request, acknowledge and the other domain's reset, each way
-   * - clock-gate enable registers in the core units
+   * - unit-gate enable registers
+     - 6
+     - each unit gate's enable comes straight from one of these
+   * - group-gate enable registers in the core units
      - about 75
-     - each gate's enable comes straight from one of these
+     - each group gate's enable comes straight from one of these
    * - controller state, result handshake and mask load strobes
      - about 25
      - run in every cycle of a candidate
