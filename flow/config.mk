@@ -93,7 +93,10 @@ export POST_CTS_TCL      = $(FLOW_DIR)/scripts/post_cts.tcl
 export HOLD_SLACK_MARGIN = 8
 # The trunk and leaves use strong SLVT buffers. With LVT buffers the placed
 # tree reached 415 ps at SS for 99 % of the registers.
-export CTS_BUF_LIST      = BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
+export CTS_BUF_LIST      = BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
+# Further tree builder flags. The hook before the tree sets CTS_ARGS itself
+# (clock_trunk.tcl).
+export CTS_TREE_ARGS    ?=
 
 # ROUTING OF CLOCK NETS
 # Clock nets route on M4 to M7. With M5 as their lowest layer the global

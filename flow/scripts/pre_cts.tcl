@@ -38,3 +38,6 @@ foreach inst [[ord::get_db_block] getInsts] {
 if {[llength $::macro_clock_pins] != 9} {
   utl::error FLW 943 "Expected 9 macro clock pins (8 macros, the register file has two), found [llength $::macro_clock_pins]."
 }
+
+# The core clock's trunk and unit gates are placed by hand (see clock_trunk.tcl).
+source [file join [file dirname [info script]] clock_trunk.tcl]

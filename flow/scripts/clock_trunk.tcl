@@ -1,0 +1,128 @@
+# The core clock gets a trunk of its own before the tree is built. A buffer at
+# the port drives a hub buffer at the core center and two tap buffers, one for
+# the group gates on the root clock and one for the ungated registers. The hub
+# feeds the six unit gates, which move beside it. The taps skip the hub, since
+# the unit gates' branches are one gate deeper. The tree builder
+# then builds each tap net and each gated net on its own (-clk_nets), so that
+# no branch is delayed to the deepest one. clock_balance.tcl evens the
+# branches out after the tree.
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set trunk_master [[ord::get_db] findMaster BUFx24_ASAP7_75t_SL]
+set tap_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL]
+
+proc trunk_buffer {name master x y input} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block $master $name]
+  set net [odb::dbNet_create $block "${name}_net"]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm Y] connect $net
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return $net
+}
+
+# ROOT SINKS
+set root [[$block findBTerm core_clk] getNet]
+set unit_pins {}
+set gate_pins {}
+set register_pins {}
+foreach iterm [$root getITerms] {
+  set inst [$iterm getInst]
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    if {[regexp {unit_gate|array_gate} [$inst getName]]} {
+      lappend unit_pins $iterm
+    } else {
+      lappend gate_pins $iterm
+    }
+  } else {
+    lappend register_pins $iterm
+  }
+}
+if {[llength $unit_pins] != 6} {
+  utl::error FLW 961 "Expected 6 unit gates on core_clk, found [llength $unit_pins]."
+}
+foreach iterm [concat $unit_pins $gate_pins $register_pins] {
+  $iterm disconnect
+}
+
+# TRUNK
+set port_box [[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox]
+set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
+set hub_x [expr {([$core xMin] + [$core xMax]) / 2}]
+set hub_y [expr {([$core yMin] + [$core yMax]) / 2}]
+set trunk [trunk_buffer clkbuf_trunk_port $trunk_master $port_x [$core yMin] $root]
+set hub [trunk_buffer clkbuf_trunk_hub $trunk_master $hub_x $hub_y $trunk]
+
+# UNIT GATES
+# Each sits one row above or below the hub, so that its tree starts at the
+# center like the taps' trees. The gate drives the wire to the root of its
+# tree itself, since the tree builder moves a buffer that drives a listed net
+# to the center of that net's sinks. An ICGx8DC in SLVT does this in about
+# 35 ps where the ICGx4DC took 44 to 97 ps.
+set row 270
+set index 0
+set unit_master [[ord::get_db] findMaster ICGx8DC_ASAP7_75t_SL]
+foreach iterm $unit_pins {
+  set inst [$iterm getInst]
+  $iterm connect $hub
+  $inst swapMaster $unit_master
+  set x [expr {$hub_x - 4000 + ($index % 3) * 4000}]
+  set y [expr {$hub_y + ($index < 3 ? 2 : -2) * $row}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  incr index
+}
+
+# GROUP GATES
+# The placer puts a group gate near its enable flop. It moves to the center of
+# its registers, where the tree builder starts the gate's tree, so that the
+# gate drives a short wire, and it takes the SLVT cell of the same size.
+set group_master [[ord::get_db] findMaster ICGx4DC_ASAP7_75t_SL]
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]] || [regexp {unit_gate|array_gate} [$inst getName]]} {
+    continue
+  }
+  $inst swapMaster $group_master
+  set sum_x 0
+  set sum_y 0
+  set count 0
+  foreach load [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {![$load isOutputSignal]} {
+      lassign [[$load getInst] getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+      incr count
+    }
+  }
+  if {$count > 0} {
+    $inst setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# TAPS
+set gate_tap [trunk_buffer clkbuf_tap_gates $tap_master [expr {$hub_x + 6000}] $hub_y $trunk]
+set register_tap [trunk_buffer clkbuf_tap_registers $tap_master [expr {$hub_x - 6000}] $hub_y $trunk]
+foreach iterm $gate_pins {
+  $iterm connect $gate_tap
+}
+foreach iterm $register_pins {
+  $iterm connect $register_tap
+}
+utl::info FLW 962 "Core clock trunk: [llength $unit_pins] unit gates at the hub, [llength $gate_pins] group gates and [llength $register_pins] registers on the taps."
+
+# TREE NETS
+set tree_nets [list [$gate_tap getName] [$register_tap getName] ring_clk]
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    set net [[$inst findITerm GCLK] getNet]
+    if {$net ne "NULL"} {
+      lappend tree_nets [$net getName]
+    }
+  }
+}
+# CTS_ARGS replaces the flow's own arguments, so they are repeated here.
+set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets \
+  -buf_list $::env(CTS_BUF_LIST) -clk_nets [join $tree_nets " "] {*}$::env(CTS_TREE_ARGS)]
