@@ -156,9 +156,18 @@ Scan
 ----
 
 Every flop but the reset synchronizers is a scan flop from the first placed
-run. Sixteen chains of balanced length are stitched by location, with a DLLx1
-lockup latch where a chain passes from ``ring_clk`` to ``core_clk`` flops.
-Scan pins are on the north edge.
+run. Sixteen chains of balanced length are stitched by location after global
+placement, with a DLLx1 lockup latch where a chain passes from ``ring_clk`` to
+``core_clk`` flops. Scan pins are on the north edge.
+
+Once the tree is built, the chains are stitched again (``scan_restitch.tcl``
+in the hook after the tree): each chain keeps its length and its ``ring_clk``
+flops first, and its flops are ordered by clock gate, then by leaf, then by
+location. A link between two clock gates parts near the root, where the 5 %
+derate on about 200 ps of clock path finds no reconvergence credit, and such
+links took about 10,850 hold buffers in run R1. Stitched by gate and leaf, the
+tree step of run R3 needed 5,980 hold buffers in all, against 14,943 in run
+R2 (run E4).
 
 Size
 ----

@@ -88,6 +88,13 @@ is an estimate, since the macros are models.
      - -75 (T3)
      - not repaired
      - own macro clock buffers and SLVT tree buffers chosen
+   * - E4
+     - 5519c1c
+     - R1's tree rebuilt on its placement, chains stitched again after it
+     - +0.17
+     - +5.03
+     - 5,124
+     - against 15,101 with the chains as placed (``runs/e4_scan_restitch.rst``)
 
 .. list-table:: First full pass
    :header-rows: 1

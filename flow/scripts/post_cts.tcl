@@ -1,6 +1,9 @@
 # The macros' clock pins join the register tree first (see pre_cts.tcl).
 source [file join [file dirname [info script]] macro_clocks.tcl]
 
+# The chains are stitched again by clock gate and leaf (see scan_restitch.tcl).
+source [file join [file dirname [info script]] scan_restitch.tcl]
+
 # Reading the SDC again with the tree built moves every port budget onto the
 # mean clock arrival (a reference pin) and propagates the clocks.
 set ::clock_tree_built 1
