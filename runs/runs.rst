@@ -95,6 +95,13 @@ is an estimate, since the macros are models.
      - +5.03
      - 5,124
      - against 15,101 with the chains as placed (``runs/e4_scan_restitch.rst``)
+   * - E5
+     - e3326dd (branch ``unit-gates``)
+     - run R4: tree with unit gates and re-stitched chains, global routing
+     - -0.27 (tree)
+     - +7.99 (tree)
+     - 8,161
+     - SS insertion 527.6 ps, skew 144.0 ps; global route overflow 39 (``runs/e5_unit_gates.rst``)
 
 .. list-table:: First full pass
    :header-rows: 1
@@ -131,6 +138,39 @@ is an estimate, since the macros are models.
      - 0
      - 65,537
      - 114,776
+
+   * - R2, tree
+     - 5519c1c (flow 73361c3, clean clone)
+     - clock tree with repair
+     - +0.07
+     - -25.5
+     - not routed
+     - not routed
+     - not counted
+   * - R2, global route
+     - 5519c1c (flow 73361c3, clean clone)
+     - global routing with repair
+     - +0.6
+     - 8 or more
+     - 0
+     - not routed
+     - 115,818
+   * - R2, detailed route
+     - 5519c1c (flow 73361c3, clean clone)
+     - first pass of detailed routing, twice; second iteration stopped
+     - not read
+     - not read
+     - 0
+     - 45,547
+     - 115,818
+   * - R3, global route
+     - 5519c1c (R2's placement, re-stitch of commit 17dad6f)
+     - tree and global routing with repair
+     - +0.07
+     - 8 or more
+     - 0
+     - not routed
+     - 106,160
 
 R1's slack is the flow's own reading with placement or global-route
 parasitics at the worse corner, not sign-off's. Cells are counted by

@@ -13,11 +13,14 @@ columns, the table at the north edge and the partial-sum register file at the so
 
 ## Status
 
-The block is **not signed off**. RTL is frozen at commit 5519c1c (see below). Run R1 took that RTL
-from an empty build folder through scan, the clock tree and global routing with no overflow, and its
-first pass of detailed routing ended with 65,537 violations, so it was stopped there (`runs/`). There is
-no GDS yet, and no `make signoff` run has reached a verdict. Every open
-item stands in `signoff/pending`.
+The block is **not signed off**, and no `make signoff` run has reached a verdict yet. RTL is frozen at
+commit 5519c1c (see below). Run R2 took commit 73361c3 from a clean clone and an empty build folder
+through scan, the clock tree and global routing with no overflow and timing met on the flow's own
+estimates. Its first pass of detailed routing ended with 45,547 violations (R1: 65,537), and the second
+pass was too slow to finish with a sign-off run in the time left, so it was stopped. There is no GDS yet.
+Every open item stands in `signoff/pending`. Since R2, the scan chains are stitched again after the tree
+(commit 17dad6f, runs E4 and R3), which cut the tree's hold buffers from 14,943 to 5,980; no detailed route
+has been run with that change.
 
 RTL freeze: the RTL of commit 5519c1c (files in `rtl/`) is frozen. From here on an RTL change needs a
 reason from a report, a review or a failing test. At freeze the floorplan step counted 14,344 um2 of
@@ -26,14 +29,16 @@ scan-inserted standard cells and 10,273 um2 of macros, which gives a core of 238
 
 Known gaps:
 
-- Detailed routing does not converge yet: with the platform's layer adjustment of 0.25 the guides crowded
-  M2 and M3 at the pins. The next run keeps more of M2 and M3 free in the global route.
-- The core clock tree misses both targets at SS on placement estimates (run R1 after the tree: insertion
-  382 ps against 350, skew 92 ps against 80); the macro clock pins arrive last.
-- Only the register-group clock gates are built; the unit gates of the architecture are not
-  (`doc/implementation.rst`, Changes against the architecture). With the tree in the netlist, idle power
-  is 24.8 % and partial-load power 48.1 % of full load (R1, estimates), both over their limits, because
-  the tree above the group gates runs at idle.
+- Detailed routing does not converge in the time of a run: R2's first pass took 61 to 68 minutes and
+  left 45,547 violations, most of them M2 end-of-line keep-outs, and its second pass reached 30 % in 29 minutes at twelve threads.
+  The next run carries the re-stitched chains (9,658 fewer cells at global routing, run R3).
+- The core clock tree misses both targets at SS on placement estimates (run R2 after global routing:
+  insertion 387.6 ps against 350, skew 103.8 ps against 80); the macro clock pins arrive last.
+- Only the register-group clock gates are built. With the tree in the netlist, idle power is 24.8 % and
+  partial-load power 48.1 % of full load (R1, estimates), both over their limits, because the tree above
+  the group gates runs at idle. Unit gates were built and tested on branch `unit-gates` (run E5), but the
+  tree builder then delayed every register to the deepest branch (insertion 527.6 ps at SS) and global
+  routing overflowed, so they are not merged.
 - `ELEMENTS_PER_PATH` is accepted but only the value 4 is implemented.
 - The synthesized size is about twice the plan's 50,000 cells (`doc/implementation.rst`, Size).
 - The reference model's cycle estimate (1,690) counts one cycle per macro read, while the RTL spends three;
@@ -49,29 +54,29 @@ Known gaps:
 
 ## Targets
 
-All figures come from the run named beside them (runs are recorded in `runs/`). R1 is the first full
-pass on the frozen RTL of commit 5519c1c, with the flow of commit f22ea7e from global routing on; it
-reached the first pass of detailed routing and was stopped there. Its timing is the flow's own, with
-global-route parasitics, not sign-off's. Figures that rest on the SRAM models are estimates.
+All figures come from the run named beside them (runs are recorded in `runs/`). R2 is the full pass of
+commit 73361c3 (RTL 5519c1c) from a clean clone; it reached the first pass of detailed routing and was
+stopped in the second. Its timing is the flow's own, with global-route parasitics, not sign-off's.
+Figures that rest on the SRAM models are estimates.
 
 | Target | Requirement | Measured | Source | Status |
 |---|---|---|---|---|
-| Setup at SS, 850 MHz, OCV | slack >= 0 | +0.1 ps after repair at global routing | R1 | open: not routed, not signed off |
-| Hold at SS and FF | slack >= 0 | 8 ps or more after repair at global routing | R1 | open: not routed, not signed off |
+| Setup at SS, 850 MHz, OCV | slack >= 0 | +0.6 ps after repair at global routing | R2 | open: not routed, not signed off |
+| Hold at SS and FF | slack >= 0 | 8 ps or more after repair at global routing | R2 | open: not routed, not signed off |
 | Candidate cycles, N = 512 | <= 2,000 | 1,734 | bench `test=full_load`, commit cbd81a4 | met on RTL |
-| Core insertion delay | <= 350 ps | 382 ps at SS, 254 ps at FF (placement estimates) | R1, `scripts/clock_tree.sh` | missed at SS |
-| Core skew | <= 80 ps | 92 ps at SS, 69 ps at FF (placement estimates) | R1, `scripts/clock_tree.sh` | missed at SS |
-| SLVT share | <= 35 % | 2.2 % of cells at global routing | R1, `scripts/slvt_share.tcl` | met so far |
-| Flops behind clock gates | >= 90 % | 98.8 % at global routing | R1, `scripts/gated_flop_share.tcl` | met so far |
+| Core insertion delay | <= 350 ps | 387.6 ps at SS, 260.0 ps at FF (placement estimates) | R2 at global routing, `scripts/clock_tree.sh` | missed at SS |
+| Core skew | <= 80 ps | 103.8 ps at SS, 80.4 ps at FF (placement estimates) | R2 at global routing, `scripts/clock_tree.sh` | missed |
+| SLVT share | <= 35 % | 2.2 % of cells at global routing | R2, `scripts/slvt_share.tcl` | met so far |
+| Flops behind clock gates | >= 90 % | 98.8 % at global routing | R2, `scripts/gated_flop_share.tcl` | met so far |
 | Idle power / full load | <= 15 % | 24.8 % with the tree, placement estimates (7.5 % before the tree) | R1 at global routing, `scripts/power_ratio.py` | missed |
 | Partial-load power / full load | <= 45 % | 48.1 % with the tree, placement estimates (36.0 % before the tree) | R1 at global routing, `scripts/power_ratio.py` | missed |
-| Utilization | 54 % | 54.04 % on the freeze outline; R1 ran on the earlier outline at 54.6 % | `flow/scripts/outline.tcl`, R1 | outline fixed at freeze |
+| Utilization | 54 % | 54.0 % at the floorplan of R2 on the freeze outline | `flow/scripts/outline.tcl`, R2 | outline fixed at freeze |
 | Outline | 1.25:1 | core 238.626 x 190.890 um at freeze | `flow/outline.mk` | fixed |
 | Static IR drop | <= 3 % per rail | 1.75 % on VDD at SS (estimate, macro powers as specified) | flow analysis session on P2 | not judged by sign-off yet |
-| Routing layers | M1 to M7, M8 and M9 for power | global route on M2 to M7, no overflow; clock nets on M4 to M7 | R1 | detailed routing not converged |
-| Scan | 16 balanced chains at 100 MHz | 16 chains of 938 to 939 flops, shift simulation passes at 100 MHz | R1 at global routing, `scripts/scan_shift.py` | not yet on a final netlist |
+| Routing layers | M1 to M7, M8 and M9 for power | global route on M2 to M7, no overflow; clock nets on M4 to M7; 45,547 violations after the first detailed pass | R2 | detailed routing not converged |
+| Scan | 16 balanced chains at 100 MHz | 16 chains of 938 to 939 flops, shift simulation passes at 100 MHz | R1 and R3 at global routing, `scripts/scan_shift.py` | not yet on a final netlist |
 | Reset | no control output unknown after reset | passes | `make reset-four-state`, commit 7b5c482 | met on RTL |
-| Cells | about 50,000 (ceiling 100,000) | 98,467 at synthesis of P3; 114,776 with tree and hold buffers in R1 | P3, R1 | over the estimate |
+| Cells | about 50,000 (ceiling 100,000) | 101,450 at synthesis; 115,818 at global routing in R2, 106,160 with re-stitched chains in R3 | R2, R3 | over the estimate |
 | Coverage | 90 % lines and branches | 99.9 % lines, 98.9 % branches | `make coverage`, commit cbd81a4 | met |
 | Mutants | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | `make mutants`, commit cbd81a4 | met |
 | Bench | every run passes | 12 of 12 | `make bench`, commit cbd81a4 | met |
