@@ -108,3 +108,11 @@ export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/connect_supplies.tcl
 # REPORTS
 # Every stage's metrics report costs about half a minute at this size.
 export SKIP_REPORT_METRICS = 1
+
+# DETAILED ROUTING
+# One search-and-repair pass only (the count starts at 0). Run R2's first pass
+# took 61 to 68 min at 40.5 GB and left 45,547 violations, and the second pass
+# had reached 30 % after 29 min, so the full default of 64 passes does not fit
+# a sign-off run. The routed database is therefore not clean: its violations
+# are listed in signoff/pending until detailed routing converges.
+export DETAILED_ROUTE_END_ITERATION = 0
