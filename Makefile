@@ -93,7 +93,7 @@ $(OWN)/utilization.verdict: $(FINAL_ODB)
 	grep -E 'PASS|FAIL' $(OWN)/utilization.log | tail -n 1 > $@
 
 $(OWN)/clock-tree.verdict: $(FINAL_ODB)
-	SPEF_SLOW=$(PARASITICS)/slow.spef SPEF_FAST=$(PARASITICS)/fast.spef \
+	SPEF_SLOW=$(PARASITICS)/SS.spef SPEF_FAST=$(PARASITICS)/FF.spef \
 	  scripts/clock_tree.sh $(FINAL_ODB) $(OWN)/clock_tree 2>&1 | tee $(OWN)/clock-tree.log
 	grep -E 'PASS|FAIL' $(OWN)/clock-tree.log | tail -n 1 > $@
 
@@ -106,7 +106,7 @@ $(OWN)/gated-flop-share.verdict: $(FINAL_ODB)
 	grep -E 'PASS|FAIL' $(OWN)/gated-flop-share.log | tail -n 1 > $@
 
 $(OWN)/power-ratio.verdict: $(OWN)/final.v
-	$(PYTHON) scripts/power_ratio.py $(OWN)/final.v --spef typical=$(PARASITICS)/typical.spef \
+	$(PYTHON) scripts/power_ratio.py $(OWN)/final.v --spef typical=$(PARASITICS)/TT.spef \
 	  --build $(OWN)/power 2>&1 | tee $(OWN)/power-ratio.log
 	grep -E 'PASS|FAIL' $(OWN)/power-ratio.log | tail -n 1 > $@
 
