@@ -171,6 +171,18 @@ is an estimate, since the macros are models.
      - 0
      - not routed
      - 106,160
+   * - R5
+     - 5519c1c (flow be7ff21, clean clone)
+     - whole ``make signoff``: one detailed-routing pass, GDS, verdict FAIL
+     - -35.2 (sign-off, extracted)
+     - -0.3 func, -119.5 shift (sign-off)
+     - 0
+     - 29,954
+     - 106,160
+
+R5's slack is sign-off's, on extracted parasitics; its verdict and misses are
+in ``runs/r5_first_verdict.rst``, and ``runs/signoff.csv`` holds the figures that its
+``signoff run --record`` wrote.
 
 R1's slack is the flow's own reading with placement or global-route
 parasitics at the worse corner, not sign-off's. Cells are counted by

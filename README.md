@@ -5,22 +5,23 @@ eight-path successive-cancellation list decoder with four processing elements pe
 distributed CRC24C of the DCI checked in line. It is hardened as one flat ASAP7 block at 850 MHz with
 eight SRAM macros, OpenROAD-flow-scripts and the project's own floorplan, power-grid, scan and clock hooks.
 
-![Placed block](runs/placed.png)
+![Routed block](runs/routed.png)
 
-The picture is run R1 after global routing (cells, clock tree and hold buffers placed; wires and
-layers M5 and above not drawn): channel buffers at the west corners, the four stage macros in two
-columns, the table at the north edge and the partial-sum register file at the south edge.
+The picture is run R5 after detailed routing and fill, drawn without M8, M9 and their vias. The
+placed view of run R1 is `runs/placed.png`.
 
 ## Status
 
-The block is **not signed off**, and no `make signoff` run has reached a verdict yet. RTL is frozen at
-commit 5519c1c (see below). Run R2 took commit 73361c3 from a clean clone and an empty build folder
-through scan, the clock tree and global routing with no overflow and timing met on the flow's own
-estimates. Its first pass of detailed routing ended with 45,547 violations (R1: 65,537), and the second
-pass was too slow to finish with a sign-off run in the time left, so it was stopped. There is no GDS yet.
-Every open item stands in `signoff/pending`. Since R2, the scan chains are stitched again after the tree
-(commit 17dad6f, runs E4 and R3), which cut the tree's hold buffers from 14,943 to 5,980; no detailed route
-has been run with that change.
+The block is **not signed off**. Run R5 took commit be7ff21 from a clean clone and an empty build
+folder through one `make signoff`: scan, the clock tree, global routing with no overflow, one pass of
+detailed routing, GDS, the whole `signoff run` in both modes (func and shift) and the own checks. The
+verdict was SIGNOFF FAIL. Fourteen checks failed only on their own rows in `signoff/pending`, which
+had been written before a routed database existed and had nothing left to fail. Those rows are
+removed, so every remaining miss is on the pending list and the next whole run should read SIGNOFF
+OPEN. That run has not been made. The misses are in routing, DRC, LVS (shorts), slack, clock slew and
+electrical checks, and in the project's insertion, skew and power-ratio targets
+(`runs/r5_first_verdict.rst`). `runs/signoff.csv` holds the figures that R5's `signoff run --record`
+wrote.
 
 RTL freeze: the RTL of commit 5519c1c (files in `rtl/`) is frozen. From here on an RTL change needs a
 reason from a report, a review or a failing test. At freeze the floorplan step counted 14,344 um2 of
@@ -29,16 +30,24 @@ scan-inserted standard cells and 10,273 um2 of macros, which gives a core of 238
 
 Known gaps:
 
-- Detailed routing does not converge in the time of a run: R2's first pass took 61 to 68 minutes and
-  left 45,547 violations, most of them M2 end-of-line keep-outs, and its second pass reached 30 % in 29 minutes at twelve threads.
-  The next run carries the re-stitched chains (9,658 fewer cells at global routing, run R3).
-- The core clock tree misses both targets at SS on placement estimates (run R2 after global routing:
-  insertion 387.6 ps against 350, skew 103.8 ps against 80); the macro clock pins arrive last.
-- Only the register-group clock gates are built. With the tree in the netlist, idle power is 24.8 % and
-  partial-load power 48.1 % of full load (R1, estimates), both over their limits, because the tree above
-  the group gates runs at idle. Unit gates were built and tested on branch `unit-gates` (run E5), but the
-  tree builder then delayed every register to the deepest branch (insertion 527.6 ps at SS) and global
-  routing overflowed, so they are not merged.
+- Detailed routing is capped at one pass (`DETAILED_ROUTE_END_ITERATION = 0` in `flow/config.mk`),
+  because R2's second pass was too slow to leave time for a sign-off run. R5's routed database keeps
+  29,954 router violations, 13,599 of them M2 end-of-line keep-outs, and the GDS has 1,543 traced
+  shorts and 1,327 DRC markers on the windows checked.
+- Timing on extracted parasitics misses setup by 35.2 ps at SS (134 endpoints) and hold by 0.3 ps at FF
+  in func mode. In shift mode 76 ring-to-core data paths miss hold by up to 119.5 ps, because the
+  flow repairs with the func SDC only. There is no ECO stage on the routed database yet.
+- 36 pins exceed the 0.32 ns slew limit at SS, 11 clock pins of the core reset synchronizers exceed the
+  60 ps clock slew at TT, and 9 scan ports meet logic without a buffer. The grid's M6 to M7 via arrays
+  break the V6 spacing rule in 16 places with a cut pitch of 0.078 um.
+- The core clock tree misses both targets at SS on extracted parasitics (R5: insertion 361.8 ps against
+  350, skew 87.5 ps against 80); at FF it meets both. Three macro clock pins and the core reset
+  synchronizers arrive last.
+- Only the register-group clock gates are built. Idle power is 24.7 % and partial-load power 47.9 % of
+  full load (R5, estimates), both over their limits, because the tree above the group gates runs at
+  idle. Unit gates were built and tested on branch `unit-gates` (run E5), but the tree builder then
+  delayed every register to the deepest branch (insertion 527.6 ps at SS) and global routing
+  overflowed, so they are not merged.
 - `ELEMENTS_PER_PATH` is accepted but only the value 4 is implemented.
 - The synthesized size is about twice the plan's 50,000 cells (`doc/implementation.rst`, Size).
 - The reference model's cycle estimate (1,690) counts one cycle per macro read, while the RTL spends three;
@@ -54,32 +63,33 @@ Known gaps:
 
 ## Targets
 
-All figures come from the run named beside them (runs are recorded in `runs/`). R2 is the full pass of
-commit 73361c3 (RTL 5519c1c) from a clean clone; it reached the first pass of detailed routing and was
-stopped in the second. Its timing is the flow's own, with global-route parasitics, not sign-off's.
-Figures that rest on the SRAM models are estimates.
+All figures come from the run named beside them (runs are recorded in `runs/`). R5 is the whole
+`make signoff` of commit be7ff21 (RTL 5519c1c) from a clean clone; its slack, clock and electrical
+figures are sign-off's, on extracted parasitics. Figures that rest on the SRAM models are estimates.
 
 | Target | Requirement | Measured | Source | Status |
 |---|---|---|---|---|
-| Setup at SS, 850 MHz, OCV | slack >= 0 | +0.6 ps after repair at global routing | R2 | open: not routed, not signed off |
-| Hold at SS and FF | slack >= 0 | 8 ps or more after repair at global routing | R2 | open: not routed, not signed off |
-| Candidate cycles, N = 512 | <= 2,000 | 1,734 | bench `test=full_load`, commit cbd81a4 | met on RTL |
-| Core insertion delay | <= 350 ps | 387.6 ps at SS, 260.0 ps at FF (placement estimates) | R2 at global routing, `scripts/clock_tree.sh` | missed at SS |
-| Core skew | <= 80 ps | 103.8 ps at SS, 80.4 ps at FF (placement estimates) | R2 at global routing, `scripts/clock_tree.sh` | missed |
-| SLVT share | <= 35 % | 2.2 % of cells at global routing | R2, `scripts/slvt_share.tcl` | met so far |
-| Flops behind clock gates | >= 90 % | 98.8 % at global routing | R2, `scripts/gated_flop_share.tcl` | met so far |
-| Idle power / full load | <= 15 % | 24.8 % with the tree, placement estimates (7.5 % before the tree) | R1 at global routing, `scripts/power_ratio.py` | missed |
-| Partial-load power / full load | <= 45 % | 48.1 % with the tree, placement estimates (36.0 % before the tree) | R1 at global routing, `scripts/power_ratio.py` | missed |
-| Utilization | 54 % | 54.0 % at the floorplan of R2 on the freeze outline | `flow/scripts/outline.tcl`, R2 | outline fixed at freeze |
-| Outline | 1.25:1 | core 238.626 x 190.890 um at freeze | `flow/outline.mk` | fixed |
-| Static IR drop | <= 3 % per rail | 1.75 % on VDD at SS (estimate, macro powers as specified) | flow analysis session on P2 | not judged by sign-off yet |
-| Routing layers | M1 to M7, M8 and M9 for power | global route on M2 to M7, no overflow; clock nets on M4 to M7; 45,547 violations after the first detailed pass | R2 | detailed routing not converged |
-| Scan | 16 balanced chains at 100 MHz | 16 chains of 938 to 939 flops, shift simulation passes at 100 MHz | R1 and R3 at global routing, `scripts/scan_shift.py` | not yet on a final netlist |
-| Reset | no control output unknown after reset | passes | `make reset-four-state`, commit 7b5c482 | met on RTL |
-| Cells | about 50,000 (ceiling 100,000) | 101,450 at synthesis; 115,818 at global routing in R2, 106,160 with re-stitched chains in R3 | R2, R3 | over the estimate |
-| Coverage | 90 % lines and branches | 99.9 % lines, 98.9 % branches | `make coverage`, commit cbd81a4 | met |
-| Mutants | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | `make mutants`, commit cbd81a4 | met |
-| Bench | every run passes | 12 of 12 | `make bench`, commit cbd81a4 | met |
+| Setup at SS, 850 MHz, OCV | slack >= 0 | -35.2 ps, 134 endpoints, TNS -1.011 ns | R5, `signoff run` | missed |
+| Hold at SS and FF | slack >= 0 | func: -0.3 ps at FF (1 endpoint); shift: -119.5 ps at SS (76 endpoints) | R5, `signoff run` | missed |
+| Candidate cycles, N = 512 | <= 2,000 | 1,734 | R5, `signoff run` bench `test=full_load` | met |
+| Core insertion delay | <= 350 ps | 361.8 ps at SS, 243.9 ps at FF (extracted) | R5, `scripts/clock_tree.sh` | missed at SS |
+| Core skew | <= 80 ps | 87.5 ps at SS, 70.5 ps at FF (extracted); sign-off reads 82.3 ps | R5, `scripts/clock_tree.sh` | missed at SS |
+| SLVT share | <= 35 % | 2.3 % of cells | R5, `scripts/slvt_share.tcl` | met |
+| Flops behind clock gates | >= 90 % | 98.8 % | R5, `scripts/gated_flop_share.tcl` | met |
+| Idle power / full load | <= 15 % | 24.7 % (estimate) | R5, `scripts/power_ratio.py` | missed |
+| Partial-load power / full load | <= 45 % | 47.9 % (estimate) | R5, `scripts/power_ratio.py` | missed |
+| Full-load power | reported | 61.74 mW, 49.70 mW of it the macros' stated power (estimate) | R5, `signoff run` | reported |
+| Utilization | 54 % | 54.02 % at the floorplan, 55.53 % placed | R5, `scripts/floorplan_check.py` | met |
+| Outline | 1.25:1 | core 238.626 x 190.890 um | `flow/outline.mk` | fixed |
+| Static IR drop | <= 3 % per rail | 1.31 % (estimate, macro powers as specified) | R5, `signoff run` | met |
+| Routing layers | M1 to M7, M8 and M9 for power | one detailed-routing pass on M2 to M7, 29,954 violations | R5 | missed: not converged |
+| DRC and LVS | clean | 1,327 DRC markers (100 of 500 windows), 1,543 shorts | R5, `signoff run` | missed |
+| Scan | 16 balanced chains at 100 MHz | 16 chains of 938 to 939 flops, shift simulation passes on the final netlist | R5, `scripts/scan_shift.py` | met |
+| Reset | no control output unknown after reset | passes | R5, `make reset-four-state` | met |
+| Cells | about 50,000 (ceiling 100,000) | 101,442 at synthesis, 106,160 routed | R5 | over the estimate |
+| Coverage | 90 % lines and branches | 99.9 % lines, 98.9 % branches | `make coverage`, commit cbd81a4; R5 coverage check passed | met |
+| Mutants | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | `make mutants`, commit cbd81a4; R5 mutants check passed | met |
+| Bench | every run passes | 16 of 16 bench items | R5, `signoff run` | met |
 
 ## Using it
 
