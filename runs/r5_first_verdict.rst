@@ -85,7 +85,7 @@ open checks:
      - detailed routing stopped after one pass
    * - drc
      - 1,327 markers in 15 rules (100 of 500 windows), mostly M4 spacing and bends
-     - the router's violations; 16 V6 markers sit in the grid's M6 to M7 via arrays
+     - the router's violations; the first three V6 markers lie over 0.5 um from any grid via
    * - lvs
      - 1,543 traced shorts
      - the router's shorts
@@ -143,4 +143,4 @@ Next
 - Detailed routing to convergence, or few enough violations for ECO passes.
 - A scripted ECO stage on the routed database for the setup, slew and hold misses.
 - Shift-mode hold on the ring-to-core paths, and buffers on the scan ports.
-- The V6 cut pitch in the grid, and the slew on the reset synchronizers' branch.
+- The slew on the reset synchronizers' branch.

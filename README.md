@@ -38,8 +38,7 @@ Known gaps:
   in func mode. In shift mode 76 ring-to-core data paths miss hold by up to 119.5 ps, because the
   flow repairs with the func SDC only. There is no ECO stage on the routed database yet.
 - 36 pins exceed the 0.32 ns slew limit at SS, 11 clock pins of the core reset synchronizers exceed the
-  60 ps clock slew at TT, and 9 scan ports meet logic without a buffer. The grid's M6 to M7 via arrays
-  break the V6 spacing rule in 16 places with a cut pitch of 0.078 um.
+  60 ps clock slew at TT, and 9 scan ports meet logic without a buffer.
 - The core clock tree misses both targets at SS on extracted parasitics (R5: insertion 361.8 ps against
   350, skew 87.5 ps against 80); at FF it meets both. Three macro clock pins and the core reset
   synchronizers arrive last.
