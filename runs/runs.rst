@@ -102,6 +102,13 @@ is an estimate, since the macros are models.
      - +7.99 (tree)
      - 8,161
      - SS insertion 527.6 ps, skew 144.0 ps; global route overflow 39 (``runs/e5_unit_gates.rst``)
+   * - E6
+     - 43f8e48 (branch ``next``)
+     - own trunk, hub and taps, gated nets built alone, delay buffers to balance; tree step only
+     - not read
+     - not read
+     - not run
+     - SS 327.3 to 362.5 ps, skew 35.3 ps; FF skew 31.5 ps, placement estimates (``runs/e6_two_level_tree.rst``)
 
 .. list-table:: First full pass
    :header-rows: 1

@@ -1,0 +1,110 @@
+E6: two-level tree with an own trunk
+====================================
+
+Run R4 put the unit gates of branch ``unit-gates`` on layout and came out
+100 ps late. We read its tree (``4_cts.odb``, SS, late derate, placement
+estimates) sink by sink:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sinks
+     - Count
+     - SS latency (ps)
+     - Tree builder's delay buffers above them
+   * - behind a unit gate and a group gate
+     - 11,110
+     - 383.6 to 475.6
+     - 1.3
+   * - behind a group gate on the root clock
+     - 3,587
+     - 406 to 496
+     - 8.25
+   * - ungated registers
+     - 147
+     - 469 to 514
+     - 13
+   * - macro clock pins (8 of 9 read)
+     - 8
+     - 493 to 528
+     - 13
+
+The tree builder delayed the one-gate and ungated branches well past the
+two-gate branches, which were the earliest. The unit gates also stayed by
+their enable flops (the stage unit's gate at 113, 119 um, its loads centred
+near 71, 104 um), so the trunk took 188 ps to reach them. The port's driver
+took 85 ps over 73 um of wire to the first buffer, and single tree buffers fed
+clusters of up to four group gates spread over 94 um.
+
+Fix under trial (branch ``next``, commit 43f8e48, not merged). A hook before
+the tree places a BUFx24 at the port and a hub at the core centre, moves the
+six unit gates beside the hub (ICGx8DC), moves every group gate to the centre
+of its registers, and feeds the root-clock group gates and the ungated
+registers from two taps. The tree builder then builds each tap and gated net
+alone (``-clk_nets``). A second script adds BUFx12f delay buffers ahead of
+early branches until they meet the latest.
+
+Each trial ran the tree step only, on R4's placed database, at four threads,
+measured by ``scripts/clock_tree.sh`` on placement estimates, before timing
+repair:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Change
+     - SS insertion (ps)
+     - SS skew (ps)
+     - FF insertion (ps)
+     - FF skew (ps)
+     - Delay buffers
+   * - R4
+     - as run
+     - 383.6 to 527.6
+     - 144.0
+     - 240.0 to 349.0
+     - 108.9
+     - 104
+   * - T1
+     - trunk, taps, ``-clk_nets``
+     - 248.5 to 394.7
+     - 146.2
+     - 177.3 to 297.1
+     - 119.9
+     - 3
+   * - T3
+     - T1, ICGx8DC unit gates, SLVT group gates at their registers, macro clusters of two
+     - 233.2 to 364.0
+     - 130.8
+     - not read
+     - not read
+     - not counted
+   * - T4
+     - T3 and balancing
+     - 327.3 to 362.5
+     - 35.3
+     - 232.7 to 264.2
+     - 31.5
+     - 774
+   * - T5
+     - T4 and a repeater halfway up the trunk
+     - 356.6 to 391.2
+     - 34.6
+     - 251.5 to 282.2
+     - 30.7
+     - 1,073
+
+T4 meets skew at both corners and FF insertion, and misses SS insertion by
+12.5 ps. The latest branches are root-clock group gates in ``u_sums`` and
+``u_controller``, which pass the trunk (91 ps), the tap and a redundant root
+buffer beside it (about 50 ps) and a four-level tap tree with 50 um of wire
+to the gate. A buffer after each unit gate (T2) failed, because the tree
+builder moves the driver of a listed net to the centre of its sinks. T6 fed
+the taps ahead of the hub to save one stage (25 to 30 ps); it was stopped
+before a result.
+
+Not run: timing repair and its hold buffers, global routing, the power ratios,
+the SLVT share with SLVT gates, and the enable timing of the moved gates. The
+774 delay buffers sit above gates that run at idle and will cost idle power.
+The committed hook holds T6, and the balancing script is not yet sourced after
+the tree.

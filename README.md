@@ -46,7 +46,9 @@ Known gaps:
   full load (R5, estimates), both over their limits, because the tree above the group gates runs at
   idle. Unit gates were built and tested on branch `unit-gates` (run E5), but the tree builder then
   delayed every register to the deepest branch (insertion 527.6 ps at SS) and global routing
-  overflowed, so they are not merged.
+  overflowed, so they are not merged. An own trunk with the unit gates at a hub and balanced branches
+  (run E6, branch `next`, tree step only) reached 327.3 to 362.5 ps at SS with 35.3 ps of skew on
+  placement estimates, 12.5 ps over the insertion target, before repair or routing.
 - `ELEMENTS_PER_PATH` is accepted but only the value 4 is implemented.
 - The synthesized size is about twice the plan's 50,000 cells (`doc/implementation.rst`, Size).
 - The reference model's cycle estimate (1,690) counts one cycle per macro read, while the RTL spends three;
