@@ -93,6 +93,13 @@ repair:
      - 251.5 to 282.2
      - 30.7
      - 1,073
+   * - T6
+     - T4 with the taps fed ahead of the hub (commit 43f8e48)
+     - 339.3 to 369.7
+     - 30.4
+     - 241.3 to 279.3
+     - 38.0
+     - 1,030
 
 T4 meets skew at both corners and FF insertion, and misses SS insertion by
 12.5 ps. The latest branches are root-clock group gates in ``u_sums`` and
@@ -100,11 +107,20 @@ T4 meets skew at both corners and FF insertion, and misses SS insertion by
 buffer beside it (about 50 ps) and a four-level tap tree with 50 um of wire
 to the gate. A buffer after each unit gate (T2) failed, because the tree
 builder moves the driver of a listed net to the centre of its sinks. T6 fed
-the taps ahead of the hub to save one stage (25 to 30 ps); it was stopped
-before a result.
+the taps ahead of the hub to save one stage (25 to 30 ps), but came out 7 ps
+later than T4. Its balancing target crept up with each pass, since the delay
+buffers load the branches they are added to::
+
+   [INFO FLW-0971] Clock balance pass 0: target 357.1 ps, 568 delay buffers added.
+   [INFO FLW-0971] Clock balance pass 1: target 361.8 ps, 326 delay buffers added.
+   [INFO FLW-0971] Clock balance pass 2: target 367.2 ps, 136 delay buffers added.
+
+The balancing should therefore aim at a fixed target under the budget and
+size or move the late branches' drivers, rather than follow the latest sink.
 
 Not run: timing repair and its hold buffers, global routing, the power ratios,
 the SLVT share with SLVT gates, and the enable timing of the moved gates. The
 774 delay buffers sit above gates that run at idle and will cost idle power.
 The committed hook holds T6, and the balancing script is not yet sourced after
-the tree.
+the tree; the trials sourced it from a hook of their own after the macro
+clock buffers.
