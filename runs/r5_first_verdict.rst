@@ -70,9 +70,15 @@ Each of the 14 failed checks failed on one item only: its row in
 ``signoff/pending`` (written before a routed database existed) had nothing
 left to fail. Every other item of those checks passed, among them
 equivalence, gate-level simulation, crossings, IR drop (1.31 %), power and the
-grid. The pending list now holds only what is still missed, so the next whole
-run should read OPEN; that has not been run yet. The misses, all in the
-open checks:
+grid. The pending list now holds only what is still missed. A second
+``signoff run`` (eight jobs, 52 min) on the same database with the pending
+list of commit d120658 and the recorded figures read::
+
+   SIGNOFF OPEN polar_decoder (not signed off): 23 passed; open: routing, drc, lvs, slack, clocks,
+   electrical; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The record check compared all 22 recorded figures and passed. The misses, all
+in the open checks:
 
 .. list-table::
    :header-rows: 1

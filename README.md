@@ -17,8 +17,9 @@ folder through one `make signoff`: scan, the clock tree, global routing with no 
 detailed routing, GDS, the whole `signoff run` in both modes (func and shift) and the own checks. The
 verdict was SIGNOFF FAIL. Fourteen checks failed only on their own rows in `signoff/pending`, which
 had been written before a routed database existed and had nothing left to fail. Those rows are
-removed, so every remaining miss is on the pending list and the next whole run should read SIGNOFF
-OPEN. That run has not been made. The misses are in routing, DRC, LVS (shorts), slack, clock slew and
+removed. A second `signoff run` on R5's database with the pending list of commit d120658 then read
+SIGNOFF OPEN: 23 checks passed, and routing, DRC, LVS, slack, clocks and electrical stay open on
+their pending rows. The misses are in routing, DRC, LVS (shorts), slack, clock slew and
 electrical checks, and in the project's insertion, skew and power-ratio targets
 (`runs/r5_first_verdict.rst`). `runs/signoff.csv` holds the figures that R5's `signoff run --record`
 wrote.
