@@ -91,6 +91,14 @@ export PRE_CTS_TCL       = $(FLOW_DIR)/scripts/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL      = $(FLOW_DIR)/scripts/post_cts.tcl
 export HOLD_SLACK_MARGIN = 8
+# Repair aims past the limits, since extracted parasitics after detailed
+# routing came out slower than the global-route estimates (run R5: setup
+# +0.01 ps at global route, -35.2 ps at sign-off; 36 pins over the 320 ps slew
+# limit at SS, 369 ps at worst). Setup is repaired to 25 ps of slack, slew and
+# capacitance to 20 % and 10 % under their limits.
+export SETUP_SLACK_MARGIN = 25
+export SLEW_MARGIN       = 20
+export CAP_MARGIN        = 10
 # The trunk and leaves use strong SLVT buffers. With LVT buffers the placed
 # tree reached 415 ps at SS for 99 % of the registers.
 export CTS_BUF_LIST      = BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL

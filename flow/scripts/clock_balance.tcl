@@ -4,8 +4,14 @@
 # a group gate, a leaf of the register tap or a macro clock buffer. The delay
 # that every branch below a unit gate or tap needs goes ahead of that gate or
 # tap once. Arrivals are the slow corner's, with placement estimates.
+#
+# The target is the latest sink before any delay is added. Run E6 (trial T6)
+# let it follow the latest sink after each pass, and it crept up by 10 ps,
+# since the delay buffers load the branches above them. The delay cell is the
+# smallest SLVT buffer, since the buffers ahead of unit gates and taps toggle
+# at idle; the first pass measures its delay for the passes after.
 set block [ord::get_db_block]
-set ::delay_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
+set ::delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_SL]
 set ::clock_cell {^(BUF|ICG)}
 
 proc inst_pin {iterm} {
@@ -141,22 +147,36 @@ foreach iterm $trunk_loads {
   }
 }
 
-# A delay buffer with its short net adds about 14 ps at SS. A branch takes
-# whole buffers and is left early rather than late.
+# A branch takes whole buffers and is left early rather than late. The first
+# guess of a buffer's delay is corrected by the mean delay of the buffers of
+# the first pass.
 set ::delay_count 0
-set step 14.0
+set step 18.0
+set target 0.0
 for {set pass 0} {$pass < 3} {incr pass} {
   estimate_parasitics -placement
 
-  # The latest sink of every branch, and the target.
+  # The latest sink of every branch.
   set latest {}
-  set target 0.0
   foreach top $tops {
     foreach inst [dict get $branches [$top getName]] {
       set arrival [latest_arrival [branch_sinks $inst]]
       dict set latest [$inst getName] $arrival
-      set target [expr {max($target, $arrival)}]
+      if {$pass == 0} {
+        set target [expr {max($target, $arrival)}]
+      }
     }
+  }
+  if {$pass == 1} {
+    set sum 0.0
+    for {set index 0} {$index < $::delay_count} {incr index} {
+      set sum [expr {$sum + [get_property [get_pins clkdelay_$index/Y] arrival_max_rise] \
+        - [get_property [get_pins clkdelay_$index/A] arrival_max_rise]}]
+    }
+    if {$::delay_count > 0} {
+      set step [expr {$sum / $::delay_count}]
+    }
+    utl::info FLW 972 [format "Clock balance: a delay buffer adds %.1f ps on average." $step]
   }
 
   set added 0
@@ -185,3 +205,53 @@ for {set pass 0} {$pass < 3} {incr pass} {
     break
   }
 }
+
+# RING CLOCK
+# In shift mode the tester clocks both pins from the same edge, and the data
+# paths from the ring registers to the core registers see the whole core
+# insertion as hold requirement (run R5: -119.5 ps at SS on 76 paths with the
+# ring tree at about 120 ps and the core tree at about 300 ps). Delay at the
+# root of the ring tree brings its latest sink to 40 ps under the core target,
+# so that the paths in both directions need few hold buffers. The ring clock is
+# asynchronous to the core clock in functional mode, and its port budgets
+# follow its mean arrival (see the SDC), so the delay costs only its power at
+# the ring's clock rate.
+set ring_net [[$block findBTerm ring_clk] getNet]
+set ring_pins {}
+foreach iterm [$ring_net getITerms] {
+  lappend ring_pins {*}[branch_sinks [$iterm getInst]]
+  if {![regexp $::clock_cell [[[$iterm getInst] getMaster] getName]]} {
+    lappend ring_pins [inst_pin $iterm]
+  }
+}
+estimate_parasitics -placement
+set ring_latest [latest_arrival $ring_pins]
+set ring_count [expr {int(($target - 40.0 - $ring_latest) / $step)}]
+if {$ring_count > 0} {
+  # One chain at the port drives every load of the port's net.
+  set loads {}
+  foreach iterm [$ring_net getITerms] {
+    lappend loads $iterm
+  }
+  set port_box [[lindex [[$block findBTerm ring_clk] getBPins] 0] getBBox]
+  set x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
+  set y [expr {([$port_box yMin] + [$port_box yMax]) / 2}]
+  set net $ring_net
+  for {set index 0} {$index < $ring_count} {incr index} {
+    set name "clkdelay_ring_$index"
+    set buffer [odb::dbInst_create $block $::delay_master $name]
+    set output [odb::dbNet_create $block "${name}_net"]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set net $output
+  }
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $net
+  }
+}
+utl::info FLW 973 [format "Ring clock: latest sink %.1f ps, %d delay buffers at its root (%d sinks)." \
+  $ring_latest [expr {max($ring_count, 0)}] [llength $ring_pins]]

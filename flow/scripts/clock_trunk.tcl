@@ -1,11 +1,11 @@
 # The core clock gets a trunk of its own before the tree is built. A buffer at
-# the port drives a hub buffer at the core center and two tap buffers, one for
-# the group gates on the root clock and one for the ungated registers. The hub
-# feeds the six unit gates, which move beside it. The taps skip the hub, since
-# the unit gates' branches are one gate deeper. The tree builder
-# then builds each tap net and each gated net on its own (-clk_nets), so that
-# no branch is delayed to the deepest one. clock_balance.tcl evens the
-# branches out after the tree.
+# the port drives a hub buffer at the core center. The hub feeds the six unit
+# gates, which move beside it, and two tap buffers, one for the group gates on
+# the root clock and one for the ungated registers. (Taps fed ahead of the hub
+# came out later after balancing: run E6, trial T6.) The tree builder then
+# builds each tap net and each gated net on its own (-clk_nets), so that no
+# branch is delayed to the deepest one. clock_balance.tcl evens the branches
+# out after the tree.
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set trunk_master [[ord::get_db] findMaster BUFx24_ASAP7_75t_SL]
@@ -103,8 +103,8 @@ foreach inst [$block getInsts] {
 }
 
 # TAPS
-set gate_tap [trunk_buffer clkbuf_tap_gates $tap_master [expr {$hub_x + 6000}] $hub_y $trunk]
-set register_tap [trunk_buffer clkbuf_tap_registers $tap_master [expr {$hub_x - 6000}] $hub_y $trunk]
+set gate_tap [trunk_buffer clkbuf_tap_gates $tap_master [expr {$hub_x + 6000}] $hub_y $hub]
+set register_tap [trunk_buffer clkbuf_tap_registers $tap_master [expr {$hub_x - 6000}] $hub_y $hub]
 foreach iterm $gate_pins {
   $iterm connect $gate_tap
 }

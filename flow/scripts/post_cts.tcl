@@ -1,6 +1,10 @@
 # The macros' clock pins join the register tree first (see pre_cts.tcl).
 source [file join [file dirname [info script]] macro_clocks.tcl]
 
+# The branches below the core clock's trunk are balanced, and the ring clock is
+# brought near the core clock for shift mode (see clock_balance.tcl).
+source [file join [file dirname [info script]] clock_balance.tcl]
+
 # The chains are stitched again by clock gate and leaf (see scan_restitch.tcl).
 source [file join [file dirname [info script]] scan_restitch.tcl]
 
@@ -11,6 +15,28 @@ read_sdc $::env(DESIGN_SDC_FILE)
 estimate_parasitics -placement
 
 repair_timing_helper
+
+# SHIFT MODE HOLD
+# The functional SDC has no hold check between the two clocks, which are
+# asynchronous there, and the flow repairs with it alone. In shift mode the
+# tester clocks both pins from one edge, so the paths between them have hold
+# checks (run R5: -119.5 ps at SS on 76 ring to core paths). The shift SDC is
+# read over the functional one with those two exceptions removed, hold is
+# repaired with the same margin, and the functional SDC is read back with the
+# scan enable free again.
+unset_path_exceptions -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
+unset_path_exceptions -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
+read_sdc [file join [file dirname $::env(DESIGN_SDC_FILE)] shift.sdc]
+estimate_parasitics -placement
+puts "Shift mode before hold repair:"
+report_worst_slack -min
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+puts "Shift mode after hold repair:"
+report_worst_slack -min
+unset_case_analysis [get_ports scan_en]
+read_sdc $::env(DESIGN_SDC_FILE)
+estimate_parasitics -placement
+
 detailed_placement
 global_connect
 check_placement -verbose

@@ -352,3 +352,41 @@ foreach latch $old_latches {
 utl::report "Scan chains stitched again: $chain_count chains of [lindex $lengths end] to [lindex $lengths 0] flops\
   over [dict size $leaf_flops] leaves below [dict size $gate_leaves] gates,\
   $cross_leaf links between leaves and $cross_gate between gates."
+
+# PORT BUFFERS
+# The chains start and end at other flops than before, and a chain port may now
+# meet a flop with no buffer between (run R5: 9 chain ports). Each such port
+# gets a buffer at its pin, as the flow gives every other port.
+set port_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set port_buffers 0
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  foreach name [list "scan_in\[$chain\]" "scan_out\[$chain\]"] {
+    set bterm [$block findBTerm $name]
+    set net [$bterm getNet]
+    set bare 0
+    foreach iterm [$net getITerms] {
+      if {![is_buffer [$iterm getInst]]} {
+        set bare 1
+      }
+    }
+    if {!$bare} {
+      continue
+    }
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    set buffer [odb::dbInst_create $block $port_master "scan_port_buffer_$port_buffers"]
+    set port_net [odb::dbNet_create $block "scan_port_buffer_${port_buffers}_net"]
+    $bterm disconnect
+    $bterm connect $port_net
+    if {[string match scan_in* $name]} {
+      [$buffer findITerm A] connect $port_net
+      [$buffer findITerm Y] connect $net
+    } else {
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $port_net
+    }
+    $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+    $buffer setPlacementStatus PLACED
+    incr port_buffers
+  }
+}
+utl::report "Chain ports given a buffer: $port_buffers."
