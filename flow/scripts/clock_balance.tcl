@@ -148,10 +148,11 @@ foreach iterm $trunk_loads {
 }
 
 # A branch takes whole buffers and is left early rather than late. The first
-# guess of a buffer's delay is corrected by the mean delay of the buffers of
-# the first pass.
+# guess of a buffer's delay (26.9 ps measured on R4's placement) is corrected
+# by the mean delay of the buffers of the first pass, since a guess under the
+# true delay leaves branches late, which no later pass can undo.
 set ::delay_count 0
-set step 18.0
+set step 27.0
 set target 0.0
 for {set pass 0} {$pass < 3} {incr pass} {
   estimate_parasitics -placement
