@@ -124,3 +124,62 @@ the SLVT share with SLVT gates, and the enable timing of the moved gates. The
 The committed hook holds T6, and the balancing script is not yet sourced after
 the tree; the trials sourced it from a hook of their own after the macro
 clock buffers.
+
+Trials with the whole hook after the tree
+-----------------------------------------
+
+Trials T7 and T8 (branch ``next``, commits 64f9006 and 3b47cad) ran the tree
+step on R4's placed database at four threads with the committed hooks before
+and after the tree: the trunk of T4, balancing to a target fixed at the
+latest sink of the first pass, delay at the ring clock's root, the scan
+re-stitch with buffers on the chain ports, functional repair (setup margin
+25 ps, hold margin 8 ps), a shift-mode hold repair and detailed placement.
+Figures are on placement estimates.
+
+T7 guessed 18 ps for a BUFx2 SLVT delay buffer. Its first pass added 398
+buffers, whose mean delay was then measured at 26.9 ps, so the early branches
+were given up to half their gap too much, which no later pass can remove. It
+was stopped during repair and not measured.
+
+T8 guessed 27 ps::
+
+   [INFO FLW-0971] Clock balance pass 0: target 364.0 ps, 347 delay buffers added.
+   [INFO FLW-0972] Clock balance: a delay buffer adds 28.0 ps on average.
+   [INFO FLW-0971] Clock balance pass 1: target 364.0 ps, 216 delay buffers added.
+   [INFO FLW-0971] Clock balance pass 2: target 364.0 ps, 153 delay buffers added.
+   [INFO FLW-0973] Ring clock: latest sink 133.8 ps, 6 delay buffers at its root (198 sinks).
+   [INFO RSZ-0032] Inserted 2681 hold buffers.
+   Shift mode before hold repair:
+   worst slack min -82.64
+   [INFO RSZ-0032] Inserted 18 hold buffers.
+   Shift mode after hold repair:
+   worst slack min 8.80
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - SS insertion (ps)
+     - SS skew (ps)
+     - FF insertion (ps)
+     - FF skew (ps)
+   * - core_clk
+     - 332.3 to 365.2
+     - 33.0
+     - 221.5 to 259.9
+     - 38.4
+   * - ring_clk
+     - 216.1 to 237.4
+     - 21.3
+     - 134.5 to 149.5
+     - 15.0
+
+After detailed placement the flow's estimate was +13.88 ps setup and +4.50 ps
+hold. Skew meets at both corners; SS insertion misses by 15.2 ps, on the
+partial-sum registers behind root-clock group gates (the gate tap's branch,
+which set the target). The balancing had not settled after three passes (153
+buffers in the last); why the later passes still found early branches was not
+traced. The six ring delay buffers added 103.6 ps, less than the 28 ps each
+measured on the core's delay buffers, and left the shift-mode hold misses at
+two endpoints, which the shift repair fixed with 18 buffers. T8's hooks went
+into run R6.
