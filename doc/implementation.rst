@@ -204,18 +204,42 @@ the root clocks:
 The insertion budget at SS is 260 ps for the trunk and leaf buffers, 35 ps for
 a unit gate, 45 ps for the group gate and 10 ps of margin, within the 350 ps
 target. The one-level tree of run R1 reached 382.0 ps at SS, so the second
-level must be paid for in the trunk. The tree now balances registers behind
-two gates, one gate and none. No tree has been built on this RTL yet.
+level must be paid for in the trunk.
 
-The tree builder puts the gates on one tree and the ungated registers on
-another, and balances the two with delay buffers from the root. The macros'
-clock pins leave the clock net before the tree is built (``pre_cts.tcl``),
-because the builder would otherwise give them a tree of their own and clock
-them early. After the tree each macro pin gets its own buffer beside it, fed
-from the branch that drives the nearest register leaf (``macro_clocks.tcl``).
-Tree buffers are SLVT BUFx8 and BUFx12f, and clock nets route on M4 to M7.
-The project's ``scripts/clock_tree.sh`` reports insertion and skew over every
-register and macro clock pin, one corner to a session.
+Left to itself, the tree builder delayed every one-gate and ungated branch
+past the two-gate branches, and left the unit gates by their enable flops
+(run R4: 383.6 to 527.6 ps at SS, run E6). The core clock therefore gets a
+trunk of its own before the tree (``clock_trunk.tcl``): a BUFx24 at the port
+drives a hub BUFx24 at the core centre; the hub drives the six unit gates
+(ICGx8DC, moved beside it) and two BUFx16f taps, one for the group gates on
+the root clock and one for the ungated registers. Every group gate moves to
+the centre of its registers and takes the SLVT ICGx4DC. The tree builder then
+builds each tap net and each gated net on its own (``-clk_nets``), with SLVT
+BUFx12f and BUFx16f.
+
+After the tree (``post_cts.tcl``) the macros' clock pins join the register
+tree, and ``clock_balance.tcl`` puts BUFx2 SLVT delay buffers ahead of every
+branch that ends early: once ahead of a unit gate or tap where all the
+branches below need it, else ahead of the group gate, the register leaf or
+the macro clock buffer. The target is the latest sink before any delay is
+added, at SS on placement estimates. The ring clock's tree gets delay at its
+root up to 40 ps under that target, so that the shift-mode paths between the
+two clocks, which the tester clocks from one edge, need few hold buffers. The
+ring clock is asynchronous to the core clock in functional mode, and its port
+budgets follow its mean arrival.
+
+Timing repair then runs twice: with the functional SDC, and with the shift
+SDC for hold alone, since the functional SDC has no hold check between the
+two clocks (run R5 missed shift-mode hold by 119.5 ps on 76 ring-to-core
+paths). The functional SDC is read back afterwards.
+
+Clock nets route on M4 to M7. The project's ``scripts/clock_tree.sh``
+reports insertion and skew over every register and macro clock pin, one
+corner to a session. On R4's placement with these hooks (run E6, trial T8,
+placement estimates) the core clock reached 332.3 to 365.2 ps at SS with
+33.0 ps of skew, and 221.5 to 259.9 ps at FF with 38.4 ps; the latest sinks
+are partial-sum registers behind root-clock group gates, the gate tap's
+branch, which sets the target.
 
 Scan
 ----
@@ -233,6 +257,10 @@ derate on about 200 ps of clock path finds no reconvergence credit, and such
 links took about 10,850 hold buffers in run R1. Stitched by gate and leaf, the
 tree step of run R3 needed 5,980 hold buffers in all, against 14,943 in run
 R2 (run E4).
+
+The re-stitch moves chain ends, so a chain port can meet a flop with no
+buffer between (nine ports in run R5, which sign-off's port check failed).
+Each such port then gets a BUFx4 at its pin.
 
 Size
 ----
