@@ -128,6 +128,39 @@ proc register_leaves {inst} {
   return $leaves
 }
 
+# TAPS
+# The tree builder starts each tap's tree with a buffer of its own, of the
+# tap's size and beside it, so the tap is a stage that does no work (trial T8:
+# the gate tap's branch was the latest and set the target). Each tap that
+# drives that buffer alone is taken out, and the buffer is fed from the hub.
+set register_top clkbuf_tap_registers
+foreach name {clkbuf_tap_gates clkbuf_tap_registers} {
+  set tap [$block findInst $name]
+  set tap_net [[$tap findITerm Y] getNet]
+  set tap_loads [$tap_net getITerms]
+  set root ""
+  if {[llength $tap_loads] == 2} {
+    foreach iterm $tap_loads {
+      if {![$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        set root $iterm
+      }
+    }
+  }
+  if {$root eq ""} {
+    utl::info FLW 974 "Tap $name kept: it drives more than its tree's first buffer."
+    continue
+  }
+  set hub_net [[$tap findITerm A] getNet]
+  $root disconnect
+  odb::dbInst_destroy $tap
+  odb::dbNet_destroy $tap_net
+  $root connect $hub_net
+  if {$name eq "clkbuf_tap_registers"} {
+    set register_top [[$root getInst] getName]
+  }
+  utl::info FLW 974 "Tap $name taken out: the hub now feeds [[$root getInst] getName]."
+}
+
 # BRANCHES
 set tops {}
 set branches {}
@@ -140,7 +173,7 @@ foreach iterm $trunk_loads {
     continue
   }
   lappend tops $top
-  if {[$top getName] eq "clkbuf_tap_registers"} {
+  if {[$top getName] eq $register_top} {
     dict set branches [$top getName] [register_leaves $top]
   } else {
     dict set branches [$top getName] [first_gates $top]
@@ -154,7 +187,7 @@ foreach iterm $trunk_loads {
 set ::delay_count 0
 set step 27.0
 set target 0.0
-for {set pass 0} {$pass < 3} {incr pass} {
+for {set pass 0} {$pass < 6} {incr pass} {
   estimate_parasitics -placement
 
   # The latest sink of every branch.
