@@ -183,3 +183,41 @@ traced. The six ring delay buffers added 103.6 ps, less than the 28 ps each
 measured on the core's delay buffers, and left the shift-mode hold misses at
 two endpoints, which the shift repair fixed with 18 buffers. T8's hooks went
 into run R6.
+
+The figures per branch of T8's tree (``4_1_cts.odb`` after repair, SS) showed
+the gate tap's branch latest (365.2 ps, no delay ahead) and the stage unit
+gate's next (360.1 ps). Both taps sat ahead of a first tree buffer of their
+own size beside them, so T9 (commit df6443f) takes the taps out after the tree
+and feeds those buffers from the hub, and runs the balancing up to six
+passes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Target (ps)
+     - Delay buffers
+     - SS insertion (ps)
+     - SS skew (ps)
+     - FF insertion (ps)
+     - FF skew (ps)
+   * - T8
+     - 364.0
+     - 716 in three passes
+     - 332.3 to 365.2
+     - 33.0
+     - 221.5 to 259.9
+     - 38.4
+   * - T9 (three passes)
+     - 348.6
+     - 539 in three passes, still adding
+     - 303.4 to 350.3
+     - 46.8
+     - 208.8 to 250.6
+     - 41.9
+
+T9's skew grew because its third pass still left branches early; the six
+passes of commit df6443f were first run in run R6, where the balancing
+settled in its fifth pass. Trial T10 also took out the first tree buffer
+below each unit gate; its target stayed at 348.6 ps, since the gate tap's
+branch still set it, so it was stopped before repair and not kept.
