@@ -116,6 +116,11 @@ export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/scripts/pre_grt.tcl
 # until the final report (1,572 pins in run R1).
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/connect_supplies.tcl
 
+# FINAL DATABASE
+# Port nets get their ports' names back before the final database and netlist
+# are written (port_nets.tcl).
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/scripts/port_nets.tcl
+
 # REPORTS
 # Every stage's metrics report costs about half a minute at this size.
 export SKIP_REPORT_METRICS = 1
