@@ -22,18 +22,22 @@ repair_timing_helper
 # tester clocks both pins from one edge, so the paths between them have hold
 # checks (run R5: -119.5 ps at SS on 76 ring to core paths). The shift SDC is
 # read over the functional one with those two exceptions removed, hold is
-# repaired with the same margin, and the functional SDC is read back with the
-# scan enable free again.
+# repaired with the same margin, and the functional SDC is read back.
 unset_path_exceptions -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
 unset_path_exceptions -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
 read_sdc [file join [file dirname $::env(DESIGN_SDC_FILE)] shift.sdc]
+# With the scan enable held at 1, OpenSTA passes no clock edge through a clock
+# gate, so the registers behind gates are untimed here, while sign-off times
+# them (run R6: the flow saw 2 shift-mode hold misses, sign-off 76, by up to
+# -77.6 ps, all from gated ring registers). The enable is left free for the
+# repair, which then also times the functional D paths at the tester clock.
+unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
 puts "Shift mode before hold repair:"
 report_worst_slack -min
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 puts "Shift mode after hold repair:"
 report_worst_slack -min
-unset_case_analysis [get_ports scan_en]
 read_sdc $::env(DESIGN_SDC_FILE)
 estimate_parasitics -placement
 
