@@ -218,7 +218,10 @@ builds each tap net and each gated net on its own (``-clk_nets``), with SLVT
 BUFx12f and BUFx16f.
 
 After the tree (``post_cts.tcl``) the macros' clock pins join the register
-tree, and ``clock_balance.tcl`` puts BUFx2 SLVT delay buffers ahead of every
+tree. The tree builder starts each tap's tree with a buffer of the tap's size
+beside it, so ``clock_balance.tcl`` takes the taps out and feeds those buffers
+from the hub (one stage less on the latest branch: run E6, trial T9). It then
+puts BUFx2 SLVT delay buffers ahead of every
 branch that ends early: once ahead of a unit gate or tap where all the
 branches below need it, else ahead of the group gate, the register leaf or
 the macro clock buffer. The target is the latest sink before any delay is
@@ -235,11 +238,10 @@ paths). The functional SDC is read back afterwards.
 
 Clock nets route on M4 to M7. The project's ``scripts/clock_tree.sh``
 reports insertion and skew over every register and macro clock pin, one
-corner to a session. On R4's placement with these hooks (run E6, trial T8,
-placement estimates) the core clock reached 332.3 to 365.2 ps at SS with
-33.0 ps of skew, and 221.5 to 259.9 ps at FF with 38.4 ps; the latest sinks
-are partial-sum registers behind root-clock group gates, the gate tap's
-branch, which sets the target.
+corner to a session. After the tree step of run R6 (placement estimates) the
+core clock reached 308.2 to 352.4 ps at SS with 44.2 ps of skew, and 214.2 to
+253.2 ps at FF with 39.0 ps; the latest sinks sit behind root-clock group
+gates, on the branch of the gate tap's first buffer, which sets the target.
 
 Scan
 ----

@@ -109,6 +109,13 @@ is an estimate, since the macros are models.
      - not read
      - not run
      - SS 327.3 to 362.5 ps, skew 35.3 ps; FF skew 31.5 ps, placement estimates (``runs/e6_two_level_tree.rst``)
+   * - E6, T7 to T10
+     - 64f9006 to df6443f (branch ``next``)
+     - whole hook after the tree on R4's placement: balancing, ring delay, repair, shift-mode hold repair
+     - +13.88 (T8, estimate)
+     - +4.50 (T8, estimate)
+     - not run
+     - T8 SS 332.3 to 365.2 ps, skew 33.0 ps; T9 (taps out) 303.4 to 350.3 ps, skew 46.8 ps (``runs/e6_two_level_tree.rst``)
 
 .. list-table:: First full pass
    :header-rows: 1
@@ -187,9 +194,20 @@ is an estimate, since the macros are models.
      - 29,954
      - 106,160
 
+   * - R6
+     - 57d6016 (RTL with unit gates, clean clone)
+     - whole ``make signoff`` with the two-level tree: one detailed-routing pass, GDS, verdict OPEN
+     - +4.1 (sign-off, extracted)
+     - -4.6 func, -77.6 shift (sign-off)
+     - 0
+     - 29,596
+     - 101,420
+
+R6's record is ``runs/r6_two_level_tree.rst``, and ``runs/signoff.csv`` now
+holds the figures of its ``signoff run --record``.
+
 R5's slack is sign-off's, on extracted parasitics; its verdict and misses are
-in ``runs/r5_first_verdict.rst``, and ``runs/signoff.csv`` holds the figures that its
-``signoff run --record`` wrote.
+in ``runs/r5_first_verdict.rst``.
 
 R1's slack is the flow's own reading with placement or global-route
 parasitics at the worse corner, not sign-off's. Cells are counted by
