@@ -93,7 +93,7 @@ $(OWN)/utilization.verdict: $(FINAL_ODB)
 	grep -E 'PASS|FAIL' $(OWN)/utilization.log | tail -n 1 > $@
 
 $(OWN)/clock-tree.verdict: $(FINAL_ODB)
-	SPEF_SLOW=$(PARASITICS)/SS.spef SPEF_FAST=$(PARASITICS)/FF.spef \
+	SPEF_SLOW=$(PARASITICS)/SS.spef SPEF_TYPICAL=$(PARASITICS)/TT.spef SPEF_FAST=$(PARASITICS)/FF.spef \
 	  scripts/clock_tree.sh $(FINAL_ODB) $(OWN)/clock_tree 2>&1 | tee $(OWN)/clock-tree.log
 	grep -E 'PASS|FAIL' $(OWN)/clock-tree.log | tail -n 1 > $@
 

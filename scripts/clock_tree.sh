@@ -1,5 +1,5 @@
 #!/bin/bash
-# Usage: scripts/clock_tree.sh DATABASE [LOG_FOLDER], with SPEF_SLOW and SPEF_FAST
+# Usage: scripts/clock_tree.sh DATABASE [LOG_FOLDER], with SPEF_SLOW, SPEF_TYPICAL and SPEF_FAST
 # optional. Each corner runs in a session of its own.
 set -u
 if [ $# -lt 1 ]; then
@@ -12,9 +12,10 @@ script_folder=$(cd "$(dirname "$0")" && pwd)
 mkdir -p "$log_folder"
 
 status=0
-for corner in slow fast; do
+for corner in slow typical fast; do
   case $corner in
     slow) spef=${SPEF_SLOW:-} ;;
+    typical) spef=${SPEF_TYPICAL:-} ;;
     fast) spef=${SPEF_FAST:-} ;;
   esac
   log=$log_folder/$corner.log

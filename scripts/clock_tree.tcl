@@ -1,5 +1,5 @@
 # Usage: openroad -exit -no_splash scripts/clock_tree.tcl with ODB set to a database
-# after the tree, CORNER set to slow or fast, and optionally SPEF, INSERTION_LIMIT_PS
+# after the tree, CORNER set to slow, typical or fast, and optionally SPEF, INSERTION_LIMIT_PS
 # (default 350) and SKEW_LIMIT_PS (default 80). Load one corner per session, because
 # OpenSTA mixes the delays of several loaded corners in the arrivals read here.
 set script_dir [file dirname [file normalize [info script]]]
@@ -20,8 +20,9 @@ proc fail {reason} {
 set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : ""}]
 switch -- $corner {
   slow {set process SS}
+  typical {set process TT}
   fast {set process FF}
-  default {fail "CORNER must be slow or fast, not '$corner'"}
+  default {fail "CORNER must be slow, typical or fast, not '$corner'"}
 }
 set lib_dir $::env(PLATFORM_DIR)/lib/NLDM
 set lib_files {}

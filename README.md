@@ -77,8 +77,8 @@ sign-off's, on extracted parasitics. Figures that rest on the SRAM models are es
 | Setup at SS, 850 MHz, OCV | slack >= 0 | +4.1 ps func at SS; shift +1,142 ps | R6, `signoff run` | met |
 | Hold at SS and FF | slack >= 0 | func: -4.6 ps at SS (2 endpoints); shift: -77.6 ps at SS, -87.5 ps at FF (76 endpoints) | R6, `signoff run` | missed |
 | Candidate cycles, N = 512 | <= 2,000 | 1,734 | R6, `signoff run` bench `test=full_load` | met |
-| Core insertion delay | <= 350 ps | 367.9 ps at SS, 259.0 ps at FF (extracted); sign-off's mean arrival 306.5 ps at SS | R6, `scripts/clock_tree.sh` | missed at SS |
-| Core skew | <= 80 ps | 59.0 ps at SS, 47.3 ps at FF (extracted); sign-off reads 53.7 ps | R6, `scripts/clock_tree.sh` | met |
+| Core insertion delay | <= 350 ps | 367.9 ps at SS, 294.6 ps at TT, 259.0 ps at FF (extracted); sign-off's mean arrival 306.5 ps at SS | R6, `scripts/clock_tree.sh` | missed at SS |
+| Core skew | <= 80 ps | 59.0 ps at SS, 47.5 ps at TT, 47.3 ps at FF (extracted); sign-off reads 53.7 ps | R6, `scripts/clock_tree.sh` | met |
 | Clock gate levels | two (unit and group) | 6 unit gates, 281 group gates | R6 | built |
 | SLVT share | <= 35 % | 3.7 % of cells | R6, `scripts/slvt_share.tcl` | met |
 | Flops behind clock gates | >= 90 % | 98.8 % | R6, `scripts/gated_flop_share.tcl` | met |
