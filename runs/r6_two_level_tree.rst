@@ -215,7 +215,7 @@ On the final netlist, with sign-off's extracted parasitics where they apply:
      - pass: 211.7 to 259.0 ps, skew 47.3 ps
    * - insertion and skew, TT
      - pass: 247.2 to 294.6 ps, skew 47.5 ps (read after the run with the
-       typical corner that commit d5e0000 adds to ``scripts/clock_tree.sh``,
+       typical corner that commit 6c0a38e adds to ``scripts/clock_tree.sh``,
        on R6's final database and TT parasitics)
    * - SLVT share
      - pass: 3,782 of 101,420 cells, 3.7 %
