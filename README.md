@@ -18,9 +18,8 @@ and balancing, scan re-stitch, global routing with no overflow, one pass of deta
 the whole `signoff run` in both modes (func and shift) and the own checks. Sign-off read **SIGNOFF
 OPEN**: 22 checks passed, and routing, DRC, LVS, slack (hold only), clocks (clock slew) and electrical
 (signal slew) stay open on their rows in `signoff/pending`. Setup is met on extracted parasitics
-(+4.1 ps at SS). The project's own checks miss SS insertion delay (367.9 ps against 350) and idle power (16.5 % of full load against
-15 %, estimate)
-(`runs/r6_two_level_tree.rst`). `runs/signoff.csv` holds the figures that R6's `signoff run --record`
+(+4.1 ps at SS). The project's own checks miss SS insertion delay (367.9 ps against 350) and
+idle power (16.5 % of full load against 15 %, estimate) (`runs/r6_two_level_tree.rst`). `runs/signoff.csv` holds the figures that R6's `signoff run --record`
 wrote.
 
 RTL freeze: the RTL of commit 5519c1c was frozen. One change has been made since, with its reason
@@ -44,8 +43,8 @@ Known gaps:
 - 5 pins at TT and 39 at FF exceed the 0.32 ns signal slew limit (SS passes), and 15 clock pins of
   one leaf of `u_core.u_memories/write_word_128` exceed the 60 ps clock slew at TT (89.3 ps).
 - The core clock tree misses insertion at SS on extracted parasitics (R6: 308.9 to 367.9 ps against
-  350; skew 59.0 ps meets 80), with the latest sinks on that same leaf. At FF it meets both (211.7
-  to 259.0 ps, skew 47.3 ps). After the tree step, on placement estimates, the same tree read 308.2
+  350; skew 59.0 ps meets 80), with the latest sinks on that same leaf. At TT and FF it meets both
+  (247.2 to 294.6 ps and 211.7 to 259.0 ps, skew 47.5 and 47.3 ps). After the tree step, on placement estimates, the same tree read 308.2
   to 352.4 ps.
 - Idle power is 16.5 % of full load (R6, estimate), over 15 %; partial load, 42.6 %, meets 45 %.
   R5, with group gates only, read 24.7 % and 47.9 %. At idle most of what is left is clock: on the
