@@ -247,3 +247,10 @@ What R6 decided
 Not run: detailed routing past its first pass, an ECO stage on the routed
 database, the flow with commit a688a84, and a second ``signoff run`` on this
 database.
+
+A second ``signoff run`` on R6's database with the pending list of commit
+7484077 (``--only lock,design,routing,drc,lvs,slack,clocks,electrical,goals``)
+read routing, DRC, LVS, slack, clocks and electrical OPEN, each failing only
+on items that its new row names. Its goals check stopped with an error,
+because the selection left out the bench, whose candidate cycles it reads;
+that is a fault of the selection, not of the design.
