@@ -67,3 +67,10 @@ macro_mw.fakeregfile_64x64 = 1.5
 [[goal]]
 figure = "bench_candidate_cycles"
 max = 2000
+
+# OUTLINE
+# Fixed at RTL freeze: 54 % utilization at 1.25:1 gives a die of
+# 240.786 x 193.050 um (core 238.626 x 190.890 um).
+[[goal]]
+figure = "die_area_um2"
+max = 46484
