@@ -26,6 +26,10 @@ coverage:
 reset-four-state:
 	BUILD_DIR=build/reset_four_state scripts/reset_four_state.sh
 
+.PHONY: parameter-check
+parameter-check:
+	BUILD_DIR=build/parameter_check scripts/parameter_check.sh
+
 reset-paths: synth
 	NETLIST=$(FLOW_RESULTS)/1_2_yosys.v sta -no_splash -exit scripts/reset_paths.tcl
 
@@ -110,7 +114,7 @@ $(OWN)/power-ratio.verdict: $(OWN)/final.v
 	  --build $(OWN)/power 2>&1 | tee $(OWN)/power-ratio.log
 	grep -E 'PASS|FAIL' $(OWN)/power-ratio.log | tail -n 1 > $@
 
-ci: model-test mutants coverage reset-four-state reset-paths early check-floorplan
+ci: model-test parameter-check mutants coverage reset-four-state reset-paths early check-floorplan
 
 clean:
 	rm -rf build/*

@@ -10,6 +10,7 @@ sys.path.insert(0, str(ROOT))
 
 from model.decoder import (  # noqa: E402
     CRC_LENGTH,
+    METRIC_MAX,
     Descriptor,
     EarlyEnd,
     ListDecoder,
@@ -42,6 +43,7 @@ START_INTERVAL = 2000
 DRAW_LIMIT = 100
 LATE_NOISE_ROUNDS = 10
 MOVED_INFORMATION = 16
+UNMASKED_CRC_BITS = 8
 
 # The sizes case loads A = 100 as size 2, so that a result of two payload beats is seen as well
 SIZES_CASE = DEFAULT_SIZES[:2] + ((100, (216, 432, 864)),) + DEFAULT_SIZES[3:]
@@ -320,6 +322,49 @@ def saturating_llrs(table, size, shape, seed, limit=20000):
     raise AssertionError("no saturating candidate found for size %d shape %d" % (size, shape))
 
 
+# An RNTI is fitted to a candidate bit by bit. A masked CRC bit that drops every live path has its
+# RNTI bit inverted, which keeps all of them there and changes no earlier leaf. Only the unmasked
+# CRC bits can still end the candidate.
+def fitted_rnti(table, size, shape, llrs):
+    entry = table.shapes[(size, shape)]
+    size_entry = table.sizes[size]
+    position = dict(zip(sorted(entry.information), size_entry.order))
+    rnti = RNTI
+    while True:
+        result = decode_candidate(table, Descriptor(size, shape, entry.log2_n, rnti, 0), llrs)
+        if not result.early_end:
+            return rnti, result
+        k = position[result.fail_index] - size_entry.a
+        if k < UNMASKED_CRC_BITS:
+            return rnti, result
+        rnti ^= 1 << (CRC_LENGTH - 1 - k)
+
+
+def passing_saturated_llrs(table, size, shape, seed, limit=5000):
+    # Hill climb on sign flips from a saturating draw, with the RNTI fitted to every trial, until the
+    # candidate passes with the output path at the metric ceiling.
+    rng = np.random.default_rng(seed)
+    length = 1 << table.shapes[(size, shape)].log2_n
+
+    def score(result):
+        return (result.passed, result.fail_index if result.early_end else length, result.best_metric)
+
+    llrs = saturating_llrs(table, size, shape, seed)
+    rnti, best = fitted_rnti(table, size, shape, llrs)
+    for _ in range(limit):
+        if best.passed and best.best_metric == METRIC_MAX:
+            return llrs, rnti
+        trial = llrs.copy()
+        flips = rng.integers(0, length, rng.integers(1, 4))
+        trial[flips] = np.where(trial[flips] < 0, 31, -32)
+        trial_rnti, result = fitted_rnti(table, size, shape, trial)
+        if result.saturations and score(result) >= score(best):
+            best = result
+            llrs = trial
+            rnti = trial_rnti
+    raise AssertionError("no passing saturated candidate found for size %d shape %d" % (size, shape))
+
+
 def ties(table):
     builder = Builder(table, 606)
     builder.add(builder.descriptor(1, 0), [0] * 128)
@@ -336,12 +381,19 @@ def ties(table):
     for size, shape, seed in ((0, 2, 1), (2, 2, 1), (1, 2, 1)):
         builder.add(builder.descriptor(size, shape), list(saturating_llrs(table, size, shape, seed)))
 
+    # passing, with the output path at the metric ceiling
+    for size, shape, seed in ((0, 2, 2), (2, 2, 2)):
+        llrs, rnti = passing_saturated_llrs(table, size, shape, seed)
+        builder.add(builder.descriptor(size, shape, rnti=rnti), list(llrs))
+
     stream = write_case("ties", table, builder.beats,
-                        "zero LLRs, minimum-magnitude codewords and strong LLRs that drive path metrics to 1023")
+                        "zero LLRs, minimum-magnitude codewords, strong LLRs that drive path metrics to 1023 and end"
+                        " early, and two candidates that pass with their output path at 1023")
     check_payloads("ties", stream, builder.payloads)
     results = stream.results
     assert all(r.ties for r in results[:4])
-    assert all(r.saturations for r in results[4:])
+    assert all(r.saturations and r.early_end for r in results[4:7])
+    assert all(r.passed and r.saturations and r.best_metric == METRIC_MAX for r in results[7:])
 
 
 # The standard masks at N = 512 leave the first quarter frozen except leaf 127, so the saved first

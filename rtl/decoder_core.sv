@@ -35,6 +35,12 @@ module decoder_core #(
   output logic [1:0]   result_beats
 );
 
+  // SIZING
+  // Only four elements per path are built, so elaboration stops on any other value.
+  if (ELEMENTS_PER_PATH != 4) begin : g_unsupported_elements
+    $fatal(1, "ELEMENTS_PER_PATH must be 4, the only value built");
+  end
+
   // CONTROL
   logic         begin_decode;
   logic         compute;

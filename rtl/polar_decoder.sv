@@ -24,6 +24,12 @@ module polar_decoder #(
   output logic [15:0]  scan_out
 );
 
+  // SIZING
+  // Only four elements per path are built, so elaboration stops on any other value.
+  if (ELEMENTS_PER_PATH != 4) begin : g_unsupported_elements
+    $fatal(1, "ELEMENTS_PER_PATH must be 4, the only value built");
+  end
+
   // RESETS
   logic core_reset;
   logic ring_reset;

@@ -824,7 +824,46 @@ module polar_decoder_tb;
   task automatic test_errors();
     decode_case("errors", GAPS_NONE, READY_HIGH, 100);
     if (framing_stray == 0 || framing_short == 0) fail($sformatf("case errors has %0d stray beats and %0d short candidates", framing_stray, framing_short));
+    if (failures == 0) check_rejected_latency();
     if (failures == 0) saturate_stray_beats();
+  endtask
+
+  // REJECTED RESULT LATENCY
+  // Each descriptor that the loader rejects is sent alone to an idle block, and its status beat must
+  // be offered exactly REJECTED_LATENCY cycles after the descriptor is taken. A clock gate that opens
+  // a cycle late delays a port by a cycle and changes no data, so only a cycle count shows it. The
+  // interface leaves this latency open, and the figure is the one the RTL gives.
+  localparam int REJECTED_LATENCY = 8;
+
+  task automatic check_rejected_latency();
+    int checked;
+    int waited;
+    checked = 0;
+    set_enable(1'b1);
+    for (int c = 0; c < candidate_count; c++) begin
+      if (!(expected_code(c) inside {3'd1, 3'd2, 3'd3, 3'd4, 3'd5})) continue;
+      waited = -1;
+      fork
+        offer_beat(1'b1, input_beats[candidate_descriptor[c]][95:0], c, 1'b0);
+        begin
+          do @(negedge core_clk); while (!(llr_in_valid && llr_in_ready));
+          waited = 0;
+          while (!dci_out_valid && waited < 1000) begin
+            @(negedge core_clk);
+            waited++;
+          end
+        end
+      join
+      if (waited != REJECTED_LATENCY)
+        fail($sformatf("status beat of rejected candidate %0d (code %0d) offered %0d cycles after its descriptor was taken, expected %0d",
+                       c, expected_code(c), waited, REJECTED_LATENCY));
+      wait_drained(1000);
+      core_wait(20);
+      checked++;
+    end
+    if (checked == 0) fail("case errors has no descriptor that the loader rejects");
+    $display("rejected result latency checked on %0d descriptors", checked);
+    check_counters();
   endtask
 
   // FRAMING COUNTER SATURATION
