@@ -52,9 +52,22 @@ picture: place
 	openroad -no_splash -exit <(echo "read_db $(PLACED_ODB); write_def build/placed.def")
 	$$PYTHON_EXE scripts/layout_picture.py build/placed.def runs/placed.png
 
+# The marker picture is drawn only when the detailed router left a report.
+# RUN names the run in the titles (make picture-routed RUN=R7).
+ROUTE_REPORT = $(FLOW_WORK)/reports/asap7/polar_decoder/base/5_route_drc.rpt
+
 picture-routed:
+	test -f $(FLOW_RESULTS)/6_final.odb
+	mkdir -p build
+	rm -f build/routed.def
 	openroad -no_splash -exit <(echo "read_db $(FLOW_RESULTS)/6_final.odb; write_def build/routed.def")
-	$$PYTHON_EXE scripts/layout_picture.py build/routed.def runs/routed.png M8,M9,V7,V8
+	$$PYTHON_EXE scripts/layout_picture.py build/routed.def runs/routed.png --label "$(RUN)"
+	if [ -f $(ROUTE_REPORT) ]; then \
+	  $$PYTHON_EXE scripts/marker_picture.py build/routed.def $(ROUTE_REPORT) runs/routed_markers.png \
+	    --label "$(RUN)" --table build/routed_markers.rst; \
+	else \
+	  echo "no router report at $(ROUTE_REPORT), so runs/routed_markers.png is not drawn"; \
+	fi
 
 # SIGN-OFF
 # The whole block from the RTL to GDS, the sign-off command on it, and then the
