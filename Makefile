@@ -127,6 +127,15 @@ $(OWN)/power-ratio.verdict: $(OWN)/final.v
 	  --build $(OWN)/power 2>&1 | tee $(OWN)/power-ratio.log
 	grep -E 'PASS|FAIL' $(OWN)/power-ratio.log | tail -n 1 > $@
 
+# POWER SUMMARY
+# Rewrites the generated tables of doc/power.rst from the power-ratio check's
+# dumps, at TT and SS. RUN names the run in the tables (make power-summary RUN=R7).
+.PHONY: power-summary
+power-summary: $(OWN)/power-ratio.verdict
+	$(PYTHON) scripts/power_summary.py $(OWN)/final.v --run "$(RUN)" --dumps $(OWN)/power \
+	  --spef TT=$(PARASITICS)/TT.spef --spef SS=$(PARASITICS)/SS.spef \
+	  --build $(OWN)/power_summary --doc doc/power.rst
+
 ci: model-test parameter-check mutants coverage reset-four-state reset-paths early check-floorplan
 
 clean:

@@ -540,8 +540,8 @@ puts "POWER PARASITICS MISSING $missing"
 """
 
 
-def power_script(netlist, odb, spef, dump, script):
-    lines = ["# LIBRARIES"] + [f"read_liberty {path}" for path in typical_libraries()]
+def power_script(netlist, odb, spef, dump, script, libraries=None):
+    lines = ["# LIBRARIES"] + [f"read_liberty {path}" for path in libraries or typical_libraries()]
 
     lines += ["", "# DESIGN"]
     if odb:
