@@ -72,7 +72,9 @@ picture-routed:
 # SIGN-OFF
 # The whole block from the RTL to GDS, the sign-off command on it, and then the
 # project's own measurements on the same database. Each own check prints its
-# verdict; the summary fails if any of them failed or did not run.
+# verdict; the summary fails if any of them failed or did not run. The hand-off
+# views are built from the same database, and -k keeps the own checks running
+# when one of them fails.
 FINAL_ODB = $(FLOW_RESULTS)/6_final.odb
 SIGNOFF_OUT = build/signoff/full
 OWN = build/own
@@ -81,7 +83,7 @@ OWN_CHECKS = reset-paths scan-shift reset-four-state utilization clock-tree slvt
 
 signoff: finish
 	-signoff run $(SIGNOFF_CONFIG) -j $(FLOW_CORES) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS)
-	$(MAKE) own-checks
+	$(MAKE) -k handoff own-checks
 
 $(OWN)/final.v: $(FINAL_ODB)
 	mkdir -p $(OWN)
@@ -135,6 +137,88 @@ power-summary: $(OWN)/power-ratio.verdict
 	$(PYTHON) scripts/power_summary.py $(OWN)/final.v --run "$(RUN)" --dumps $(OWN)/power \
 	  --spef TT=$(PARASITICS)/TT.spef --spef SS=$(PARASITICS)/SS.spef \
 	  --build $(OWN)/power_summary --doc doc/power.rst
+
+# HAND-OFF
+# Views of the final block for chip integration, from the final database and
+# sign-off's parasitics. None of them is committed. The SPEF files are copies of
+# sign-off's extraction, which are the same at all three corners because the kit
+# has one RC rule file. The SDC files are func.sdc and shift.sdc as written back
+# by OpenROAD at TT, so that they need no helper script and name the reference
+# registers of the port budgets directly.
+HANDOFF = build/handoff
+HANDOFF_LOGS = $(HANDOFF)/logs
+HANDOFF_CORNERS = SS TT FF
+HANDOFF_PLATFORM = $(FLOW_HOME)/platforms/asap7
+HANDOFF_MACROS := $(shell sed -n 's/^MACRO_NAMES *= *//p' flow/config.mk)
+HANDOFF_LIBS = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/polar_decoder_$(corner).lib)
+HANDOFF_SPEFS = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/polar_decoder_$(corner).spef)
+HANDOFF_SDCS = $(HANDOFF)/polar_decoder_func.sdc $(HANDOFF)/polar_decoder_shift.sdc
+HANDOFF_NETLISTS = $(HANDOFF)/polar_decoder.v $(HANDOFF)/polar_decoder_supplies.v
+HANDOFF_OPENROAD = openroad -no_splash -threads 1 -exit
+HANDOFF_SESSION = PLATFORM_DIR=$(HANDOFF_PLATFORM) MACRO_NAMES="$(HANDOFF_MACROS)" ODB=$(FINAL_ODB)
+
+.PHONY: handoff handoff-check
+handoff: $(HANDOFF)/polar_decoder.gds $(HANDOFF)/polar_decoder.lef $(HANDOFF_LIBS) $(HANDOFF_NETLISTS) \
+  $(HANDOFF_SPEFS) $(HANDOFF_SDCS)
+
+# The flow's GDS holds the macros as empty cells. The script gives each one its
+# LEF outline on the boundary layer and its name as a label.
+$(HANDOFF)/polar_decoder.gds: $(FLOW_RESULTS)/6_final.gds $(FINAL_ODB) scripts/handoff/black_box_gds.py
+	mkdir -p $(HANDOFF_LOGS)
+	klayout -b -r scripts/handoff/black_box_gds.py -rd in_gds=$< -rd out_gds=$@.part \
+	  -rd lefs="$(foreach name,$(HANDOFF_MACROS),$(HANDOFF_PLATFORM)/lef/$(name).lef)" \
+	  > $(HANDOFF_LOGS)/gds.log 2>&1 || { tail -n 5 $(HANDOFF_LOGS)/gds.log; exit 1; }
+	mv $@.part $@
+
+$(HANDOFF)/polar_decoder.lef: $(FINAL_ODB) flow/scripts/handoff_lef.tcl
+	mkdir -p $(HANDOFF_LOGS)
+	ODB=$(FINAL_ODB) OUT=$@.part $(HANDOFF_OPENROAD) flow/scripts/handoff_lef.tcl \
+	  > $(HANDOFF_LOGS)/lef.log 2>&1 || { tail -n 5 $(HANDOFF_LOGS)/lef.log; exit 1; }
+	mv $@.part $@
+
+$(HANDOFF_NETLISTS) &: $(FINAL_ODB) flow/scripts/handoff_netlist.tcl
+	mkdir -p $(HANDOFF_LOGS)
+	ODB=$(FINAL_ODB) OUT=$(HANDOFF)/polar_decoder.v.part OUT_SUPPLIES=$(HANDOFF)/polar_decoder_supplies.v.part \
+	  $(HANDOFF_OPENROAD) flow/scripts/handoff_netlist.tcl \
+	  > $(HANDOFF_LOGS)/netlist.log 2>&1 || { tail -n 5 $(HANDOFF_LOGS)/netlist.log; exit 1; }
+	mv $(HANDOFF)/polar_decoder.v.part $(HANDOFF)/polar_decoder.v
+	mv $(HANDOFF)/polar_decoder_supplies.v.part $(HANDOFF)/polar_decoder_supplies.v
+
+# The models read func.sdc without a driving cell on the clock ports, so that
+# the clock tree arcs start at the pins and carry no port driver.
+$(HANDOFF)/model.sdc: flow/constraints/func.sdc
+	mkdir -p $(HANDOFF)
+	sed 's/^\(set_driving_cell .*\)\[all_inputs\]$$/\1[all_inputs -no_clocks]/' $< > $@.part
+	grep -q -- '-no_clocks' $@.part
+	! grep '^set_driving_cell' $@.part | grep -v -- '-no_clocks'
+	mv $@.part $@
+
+# One session per corner, with that corner's cells and parasitics only.
+$(HANDOFF_LIBS): $(HANDOFF)/polar_decoder_%.lib: $(FINAL_ODB) $(PARASITICS)/%.spef $(HANDOFF)/model.sdc \
+  flow/scripts/handoff_model.tcl flow/scripts/handoff_load.tcl
+	mkdir -p $(HANDOFF_LOGS)
+	$(HANDOFF_SESSION) CORNER=$* SPEF=$(PARASITICS)/$*.spef SDC=$(HANDOFF)/model.sdc OUT=$@.part \
+	  $(HANDOFF_OPENROAD) flow/scripts/handoff_model.tcl \
+	  > $(HANDOFF_LOGS)/model_$*.log 2>&1 || { tail -n 5 $(HANDOFF_LOGS)/model_$*.log; exit 1; }
+	mv $@.part $@
+
+$(HANDOFF_SDCS): $(HANDOFF)/polar_decoder_%.sdc: $(FINAL_ODB) $(PARASITICS)/TT.spef flow/constraints/%.sdc \
+  flow/scripts/handoff_sdc.tcl flow/scripts/handoff_load.tcl
+	mkdir -p $(HANDOFF_LOGS)
+	$(HANDOFF_SESSION) CORNER=TT SPEF=$(PARASITICS)/TT.spef SDC=flow/constraints/$*.sdc OUT=$@.part \
+	  $(HANDOFF_OPENROAD) flow/scripts/handoff_sdc.tcl \
+	  > $(HANDOFF_LOGS)/sdc_$*.log 2>&1 || { tail -n 5 $(HANDOFF_LOGS)/sdc_$*.log; exit 1; }
+	mv $@.part $@
+
+$(HANDOFF_SPEFS): $(HANDOFF)/polar_decoder_%.spef: $(PARASITICS)/%.spef
+	mkdir -p $(HANDOFF)
+	cp $< $@.part
+	mv $@.part $@
+
+# Reads the LEF and each model on a wrapper with one instance of the block.
+# It builds nothing, so run it after handoff.
+handoff-check:
+	TECH_LEF=$(HANDOFF_PLATFORM)/lef/asap7_tech_1x_201209.lef tests/handoff/check.sh $(HANDOFF) $(HANDOFF)/check
 
 ci: model-test parameter-check mutants coverage reset-four-state reset-paths early check-floorplan
 
