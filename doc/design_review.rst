@@ -7,9 +7,12 @@ against the plan, and the plan was fixed before the RTL was written. The last
 column names the bench run or flow run that covers the fix. Bench runs are
 ``+test=NAME`` runs of ``tb/polar_decoder_tb.sv``.
 
-Items R1 and R2 come from a second pass over the plan during design work.
-Their fixes are not in the RTL yet, so the checks that cover them fail until
-they are.
+Items S1 and S2 come from a second pass over the plan during design work
+(the S prefix keeps them apart from the runs R1 to R6 in ``runs/``). Both
+fixes are in the RTL since commit 5519c1c, the RTL that was frozen, and their
+checks pass in run R6: the bench runs on the RTL, the synthesized netlist
+and the final netlist, the reset-path check on the final netlist and the
+four-state reset check on the RTL.
 
 .. list-table::
    :header-rows: 1
@@ -111,7 +114,7 @@ they are.
      - One basis, as in the flow's floorplan step: scan-inserted standard
        cells plus macros over the core.
      - ``scripts/floorplan_check.py`` in CI
-   * - R1
+   * - S1
      - A DCI beat is offered when ``core_rst_n`` falls just before a
        ``core_clk`` edge. The synchronizer's asynchronous clear drives the
        synchronous resets and, through the reset OR of ``clock_gate``, the ICG
@@ -119,20 +122,25 @@ they are.
        clears the data, and a gate latch can give a runt pulse. Neither RTL
        simulation nor STA with clear arcs off shows it.
      - high
-     - The reset pin is sampled by the two synchronizer flops only, with no
-       asynchronous clear, so the logic enters reset on a clock edge. The
-       ports see it from the third edge.
-     - ``scripts/reset_paths.tcl`` on the synthesized netlist, and the reset
-       checks of every bench run
-   * - R2
+     - ``reset_sync`` samples the pin with its two flops and has no
+       asynchronous clear, so the logic and the gate enables enter reset on a
+       clock edge, and the ports see it from the third edge. Because every
+       gate is open during reset, the held read data of the core registers
+       keeps its own load enable (see L3).
+     - ``scripts/reset_paths.tcl`` (R6 final netlist: each reset pin reaches
+       its synchronizer's first flop and nothing else), the four-state reset
+       check, and ``resets`` and ``reset_random`` (R6: pass)
+   * - S2
      - A core reset in mid-traffic leaves ``DECODE_ENABLE`` at 0 while the
        sender goes on. The loader queues the descriptors, which cannot start,
        so ``IDLE`` never rises and the configuration cannot be loaded again.
        With the input open, a descriptor can also arrive between a read of
        ``IDLE`` and the table writes.
      - high
-     - With ``DECODE_ENABLE`` at 0 the loader queues no descriptor and holds
-       the next one at the input, and queued candidates still decode, so
-       ``IDLE`` rises and holds whatever the sender does.
+     - The loader takes a queue slot only while ``DECODE_ENABLE`` is set.
+       With it at 0 the loader holds the next descriptor at the input, and
+       queued candidates still decode, so ``IDLE`` rises and holds whatever
+       the sender does.
      - ``queue`` (disable and core reset with the sender offering, table load
-       under traffic), ``ring`` (disable with three candidates queued)
+       under traffic), ``ring`` (disable with three candidates queued), both
+       passing in R6

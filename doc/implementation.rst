@@ -2,9 +2,10 @@ Implementation plan
 ===================
 
 The block is hardened flat in ASAP7 with OpenROAD-flow-scripts and the
-project's own hooks under ``flow/``. This note gives the floorplan, clocking,
-power grid and scan structure, and derives the main sizes and margins. Figures
-measured by a run name that run in ``runs/``.
+project's own hooks under ``flow/``, at four processing elements per path.
+Figures measured by a run name that run in ``runs/``. The last whole run is
+R6 (commit 57d6016). What chip integration needs from the block is collected
+in ``doc/integration.rst``.
 
 Clocks and budgets
 ------------------
@@ -26,7 +27,9 @@ Clocks and budgets
      - 35 ps / 8 ps
 
 Timing is signed off at SS (0.63 V, 100 C) for setup and at SS and FF for
-hold, with 5 % OCV derates on cells and nets, early and late.
+hold, with 5 % OCV derates on cells and nets, early and late. The macros have
+a typical view only, so their own arcs get 10 % instead, and every path
+through a macro is an estimate.
 
 Port budgets count from the mean clock arrival at the registers, as the
 limits require. What is left inside the block at the slow corner:
@@ -78,7 +81,9 @@ gives a core of 238.626 x 190.890 um (54.04 %) in a die of 240.786 x
 193.050 um. ``flow/outline.mk`` holds it, written by
 ``flow/scripts/outline.tcl``. Run R1 itself was placed on the earlier
 outline of the trial netlist, 237.276 x 189.810 um, where the same cells
-fill 54.7 %. The macros take 10,273 um2:
+fill 54.7 %. With the unit clock gates added after freeze, the same outline
+holds 53.82 % at the floorplan and 55.16 % placed (run R6). The macros take
+10,273 um2:
 
 .. list-table::
    :header-rows: 1
@@ -118,9 +123,12 @@ Macro placement follows the data flow:
 * Every macro pin edge keeps a channel of about 8 um for hold buffers. No
   macro is rotated, because their pins are on M4.
 
-Pins follow the neighbours: LLR input west, DCI output east, ring and scan
-north, ``core_clk`` at the middle of the south edge with ``core_rst_n``
-beside it.
+Pins follow the neighbours: LLR input west between the channel macros, DCI
+output east, the ring north-east beside the table, scan north over the band
+between the stage columns, ``core_clk`` at the middle of the south edge with
+``core_rst_n`` beside it. ``flow/scripts/pins.tcl`` sets each group's region
+from the placed macros, and the pin placer puts the pins inside it on M4
+(west and east) and M5 (north and south).
 
 Power grid
 ----------
@@ -129,17 +137,32 @@ M1 and M2 carry the rails. Straps on M5 to M7 are sized from the 3 % static
 drop limit with the macro powers of the requirements (4.0 mW for each 64 x 256,
 2.5 mW for the 256 x 64 and 1.5 mW for the 64 x 64). A mesh on M8 and M9 sits
 above, and its M9 straps are the block's supply pins. Macros join the grid
-from M5 straps over their M4 rails. Signals route on M1 to M7.
+from M5 straps over their M4 rails, at three times the core strap density,
+because with the core straps alone ``u_psum`` had the worst drop. Signals
+route on M2 to M7.
+
+Sign-off's static analysis of run R6, with ideal supplies at the 11 VDD and
+11 VSS straps and the macro powers above, read 1.31 % on VDD and 1.18 % on
+VSS, both worst at ``u_psum``. This is an estimate, because the macro powers
+are stated rather than modelled.
 
 Clock tree
 ----------
 
 Clock gates are ICG cells behind ``clock_gate``, with the test enable on
 ``scan_en``. There are two levels. Six unit gates sit near the root, and the
-register-group gates of 16 to 71 flops sit behind them, or on the root clock
-in the units without one. Every enable comes straight from a flop, and
-``clock_gate`` ORs it with the domain's synchronized reset, so gates of both
-levels are open during reset and during shift.
+281 register-group gates sit behind them, or on the root clock in the units
+without one. Every enable comes straight from a flop, and ``clock_gate`` ORs
+it with the domain's synchronized reset, so gates of both levels are open
+during reset and during shift.
+
+A group gate drives 13 to 81 flops on the synthesized netlist of run R6. All
+but one stay within the 64 flops of the architecture. The exception is
+``u_core.u_controller`` gate ``g_control[2]`` with 81 flops.
+
+The unit gates were added after the RTL freeze (branch ``unit-gates``, run
+E5), because run R5, with group gates only, read an idle power of 24.7 % of
+full load against 15 %. Run R6 read 16.5 % with them (estimate).
 
 A unit gate's enable is a flop of its own on the root clock. Its input is the
 OR of the inputs of the group enables below, so it is set in every cycle in
@@ -152,7 +175,7 @@ is set while its unit enable is not. These are immediate assertions in a
 clocked process, because Icarus, which runs the four-state reset check, does
 not support concurrent ones.
 
-.. list-table:: Unit gates, counted on the synthesized netlist (``make synth``)
+.. list-table:: Unit gates, counted on the synthesized netlist of run R6
    :header-rows: 1
 
    * - Unit gate
@@ -221,122 +244,235 @@ After the tree (``post_cts.tcl``) the macros' clock pins join the register
 tree. The tree builder starts each tap's tree with a buffer of the tap's size
 beside it, so ``clock_balance.tcl`` takes the taps out and feeds those buffers
 from the hub (one stage less on the latest branch: run E6, trial T9). It then
-puts BUFx2 SLVT delay buffers ahead of every
-branch that ends early: once ahead of a unit gate or tap where all the
-branches below need it, else ahead of the group gate, the register leaf or
-the macro clock buffer. The target is the latest sink before any delay is
-added, at SS on placement estimates. The ring clock's tree gets delay at its
-root up to 40 ps under that target, so that the shift-mode paths between the
-two clocks, which the tester clocks from one edge, need few hold buffers. The
-ring clock is asynchronous to the core clock in functional mode, and its port
-budgets follow its mean arrival.
+puts BUFx2 SLVT delay buffers ahead of every branch that ends early: once
+ahead of a unit gate or tap where all the branches below need it, else ahead
+of the group gate, the register leaf or the macro clock buffer. The target is
+the latest sink before any delay is added, at SS on placement estimates. The
+ring clock's tree gets delay at its root up to 40 ps under that target, so
+that the shift-mode paths between the two clocks, which the tester clocks
+from one edge, need few hold buffers. The ring clock is asynchronous to the
+core clock in functional mode, and its port budgets follow its mean arrival.
+In run R6 the balancing added 531 delay buffers in five passes to a target
+of 349.3 ps, and 5 at the ring clock's root. Those five took the ring clock's
+latest sink from 133.1 ps to 219.9 ps at SS (placement estimates, the second
+figure after the tree step's repair), about 17 ps a buffer in a chain at the
+port against the 30.7 ps that the balancing had measured on loaded branches.
+The ring tree therefore ended 129 ps under the target rather than 40 ps.
 
 Timing repair then runs twice: with the functional SDC, and with the shift
 SDC for hold alone, since the functional SDC has no hold check between the
 two clocks (run R5 missed shift-mode hold by 119.5 ps on 76 ring-to-core
-paths). The functional SDC is read back afterwards.
+paths). The shift-mode repair leaves ``scan_en`` free rather than at 1,
+because with the enable held OpenSTA passes no clock edge through the clock
+gates and the gated ring registers go untimed (run R6 saw 2 of the 76 paths
+that sign-off failed). This change (commit a688a84) has not yet been through
+a run. The functional SDC is read back afterwards.
 
-Clock nets route on M4 to M7. The project's ``scripts/clock_tree.sh``
-reports insertion and skew over every register and macro clock pin, one
+Repair aims past the limits, because extracted parasitics came out slower
+than the global-route estimates (run R5): setup to 25 ps of slack, slew and
+capacitance to 20 % and 10 % under their limits, and hold to 8 ps.
+
+The project's ``scripts/clock_tree.sh`` reports insertion and skew over every register and macro clock pin, one
 corner to a session. After the tree step of run R6 (placement estimates) the
 core clock reached 308.2 to 352.4 ps at SS with 44.2 ps of skew, and 214.2 to
 253.2 ps at FF with 39.0 ps; the latest sinks sit behind root-clock group
 gates, on the branch of the gate tap's first buffer, which sets the target.
 
+On sign-off's extracted parasitics the same tree reads:
+
+.. list-table:: Core clock on the final database of run R6 (``scripts/clock_tree.sh``)
+   :header-rows: 1
+
+   * - Corner
+     - Insertion (ps)
+     - Skew (ps)
+     - Target
+   * - SS
+     - 308.9 to 367.9
+     - 59.0
+     - insertion missed (350 ps)
+   * - TT
+     - 247.2 to 294.6
+     - 47.5
+     - met
+   * - FF
+     - 211.7 to 259.0
+     - 47.3
+     - met
+
+The latest sinks at SS are the registers of one leaf of
+``u_core.u_memories/write_word_128``, which also breaks the 60 ps clock slew
+limit at TT (89.3 ps on 15 pins). That leaf is the first target of an ECO.
+
+Routing
+-------
+
+Signals route on M2 to M7 and clock nets on M4 to M7. With M5 as the lowest
+clock layer the first global route of run R1 overflowed every leaf cluster.
+The global router keeps more room on the pin layers (adjustments of 0.60 on
+M2, 0.45 on M3, 0.25 on M4 and 0.15 on M5 to M7). In a global-route trial
+on run R1's database the first two took M2 demand down by 44 % and M3 by
+23 %. Detailed routing is capped at one pass, because a second pass
+does not fit a sign-off run (run R2). Run R6 left 29,596 violations after
+that pass, so routing, DRC and LVS stay open.
+
 Scan
 ----
 
-Every flop but the reset synchronizers is a scan flop from the first placed
-run. Sixteen chains of balanced length are stitched by location after global
-placement, with a DLLx1 lockup latch where a chain passes from ``ring_clk`` to
-``core_clk`` flops. Scan pins are on the north edge.
+Every flop but the four reset synchronizer flops is a scan flop from the
+first placed run (``scan_swap.tcl`` before the floorplan). Sixteen chains of
+balanced length are stitched by location after global placement. The
+``ring_clk`` flops come first in the order, so only chain 0 passes between
+the clocks, from ``ring_clk`` to ``core_clk``, through one lockup latch on
+the ring clock. No chain ends on a synchronizer's first stage. Scan pins are
+on the north edge, over the band between the stage columns.
 
 Once the tree is built, the chains are stitched again (``scan_restitch.tcl``
-in the hook after the tree): each chain keeps its length and its ``ring_clk``
-flops first, and its flops are ordered by clock gate, then by leaf, then by
-location. A link between two clock gates parts near the root, where the 5 %
-derate on about 200 ps of clock path finds no reconvergence credit, and such
-links took about 10,850 hold buffers in run R1. Stitched by gate and leaf, the
-tree step of run R3 needed 5,980 hold buffers in all, against 14,943 in run
-R2 (run E4).
+in the hook after the tree): each chain keeps its length, the ``ring_clk``
+flops stay first, and the flops are ordered by clock gate, then by leaf, then
+by location. A link between two clock gates parts near the root, where the
+5 % derate on about 200 ps of clock path finds no reconvergence credit, and
+such links took about 10,850 hold buffers in run R1. Stitched by gate and
+leaf, the tree step of run R3 needed 5,980 hold buffers in all, against
+14,943 in run R2 (run E4).
 
 The re-stitch moves chain ends, so a chain port can meet a flop with no
 buffer between (nine ports in run R5, which sign-off's port check failed).
-Each such port then gets a BUFx4 at its pin.
+Each such port then gets a BUFx4 at its pin (26 ports in run R6).
+
+.. list-table:: Chains of run R6, traced on the final database
+   :header-rows: 1
+
+   * - Chains
+     - Flops each
+     - Content
+   * - 0
+     - 939
+     - 178 ``ring_clk`` flops, the lockup latch, 761 ``core_clk`` flops
+   * - 1 to 11
+     - 939
+     - ``core_clk`` flops
+   * - 12 to 15
+     - 938
+     - ``core_clk`` flops
+
+The stitch places a DLLx1 as the lockup latch. Placement repair resized it
+to DLLx2 in run R6, which changes nothing in its function. The scan shift
+simulation (``scripts/scan_shift.py``) passes through all 16 chains on the
+final netlist of run R6.
 
 Size
 ----
 
-The plan counted about 51,700 cells at four elements per path. The first
-synthesis of the full RTL gave 111,626 cells (run P1), and the RTL of run P3
-gives 98,467, of which these units hold the most:
+The planned size is about 100,000 cells and 15,000 flops at four elements per
+path. The architecture estimated about 51,700 cells and 13,200 flops, in line
+with the requirement's figure of about 50,000 cells. The first synthesis of
+the full RTL gave 111,626 cells (run P1), the RTL of run P3 98,467, and the
+RTL of run R6, with the unit gates, 100,521 cells and 15,032 flops. The
+limits' ceiling is 100,000 planned cells with a synthesis margin of 1.5.
 
-.. list-table:: Cells by unit at synthesis, run P3
+.. list-table:: Standard cells by unit at synthesis, run R6
    :header-rows: 1
 
    * - Unit
      - Plan
      - Cells
+     - Flops
      - Area (um2)
    * - decision store
      - 6,500
-     - 18,957
-     - 2,157
-   * - partial sums
+     - 19,702
+     - 1,122
+     - 2,218
+   * - partial sums (without ``u_psum``)
      - 4,500
-     - 17,669
-     - 2,030
+     - 17,985
+     - 1,148
+     - 2,054
    * - stage registers
      - 16,000
-     - 13,420
-     - 2,980
-   * - list unit
+     - 13,423
+     - 7,283
+     - 2,973
+   * - list unit, with metric compare and survivor select
      - 5,000
-     - 10,903
-     - 1,251
+     - 11,000
+     - 499
+     - 1,243
    * - element array
      - 9,000
-     - 9,663
-     - 1,053
+     - 9,178
+     - 57
+     - 986
    * - loader
      - 3,000
-     - 5,747
-     - 749
+     - 6,708
+     - 1,035
+     - 821
    * - decode controller, with its information queue
      - 2,000
-     - 5,924
-     - 802
+     - 6,050
+     - 1,282
+     - 808
    * - path pointers
      - 800
-     - 4,614
-     - 508
+     - 4,736
+     - 282
+     - 518
    * - stage memory control
      - (in the array)
      - 3,631
-     - 472
+     - 907
+     - 471
    * - CRC syndromes
      - 1,500
-     - 3,280
-     - 392
-   * - channel buffer, output unit, ring node and registers
+     - 3,312
+     - 201
+     - 401
+   * - channel buffer, output unit, ring node, core registers and top
      - 3,700
-     - 4,659
-     - 669
+     - 4,796
+     - 1,216
+     - 668
    * - total
      - 51,700
-     - 98,467
-     - 13,063
+     - 100,521
+     - 15,032
+     - 13,160
 
-The decision store and the partial sums are three to four times the plan,
-because every one of their flops has a copy-on-split multiplexer and a
-synchronous reset gate, which ASAP7 builds from several cells. The count is
-inside the limits' ceiling of 100,000 planned cells with the synthesis margin
-of 1.5, but it is twice the requirement's estimate of 50,000.
+The counts come from the synthesis statistics of run R6 (``synth_stat.txt``
+in the flow reports, before scan flops are swapped in). Most of the
+difference from the estimate lies in the decision store and the partial
+sums, which are three to four times their estimates:
 
-``ELEMENTS_PER_PATH`` stays at 4. Two elements would save about a tenth of the
-element array and stage muxes, far from the 50,000 mark, and would take the
-candidate to about 2,500 cycles, beyond the 2,000-cycle limit. The RTL
-supports only the value 4 so far, and this is listed as a gap.
+* Each of the 1,120 payload flops of the decision store (140 bits for each of
+  eight paths) loads through an 8:1 copy-on-split multiplexer that takes the
+  bit of the parent slot, merged with the new decision at its position, and
+  has a synchronous-reset gate in front of D.
+* Each of the 1,024 codeword flops of the partial sums has a synchronous
+  clear (reset or start of a candidate) and the level multiplexer of the leaf
+  update. The 504 flops of levels 0 to 5 also carry the copy-on-split
+  multiplexer. Level 6 is copied through a slot pointer instead.
+
+ASAP7 has no flop with a synchronous reset or a load enable, so these
+functions become AO and OA gates in front of every flop. Without buffers and
+flops, the decision store holds about 13 logic cells per flop and the partial
+sums about 14, most of them in these multiplexers and gates. The two units
+also hold 3,537 and 2,174 buffers, which synthesis adds on high-fanout nets
+such as the parent selects that reach every bit of a path. The stage
+registers, which the estimate took as the largest unit, came out smaller than
+planned.
+
+Only ``ELEMENTS_PER_PATH`` = 4 is built, and this is a rule: elaboration
+stops with an error on any other value. The size is no reason to go lower.
+Two elements would halve the element array (9,178 cells) and narrow the
+stage read multiplexers, a saving of well under 10,000 cells (estimate),
+which leaves the block above 90,000. The cycle budget rules it out. The
+bench measures 1,734 cycles for the full-load candidate at four elements
+(run R6) against the goal of 2,000, and the model's schedule estimate for
+the same candidate rises from 1,690 cycles at four elements to 2,457 at two
+(``schedule_estimate`` with two elements). The architecture allows 2 to 4
+elements, and 3 does not divide the stage sizes.
 
 Changes against the architecture
 --------------------------------
@@ -351,12 +487,22 @@ Changes against the architecture
   unit gate, not behind it (see Clock tree).
 * The reset synchronizers sample the reset pins on clock edges for assertion
   as well as release, so every synchronous reset and clock-gate enable sees a
-  reset that changes only on an edge.
+  reset that changes only on an edge (design review item S1). Both clocks
+  must therefore run while a reset is asserted.
+* One group gate, ``g_control[2]`` of the decode controller, drives 81 flops
+  where the architecture allows 64.
+* The clock tree uses SLVT buffers from the start (BUFx24 trunk, BUFx12f and
+  BUFx16f tree, BUFx2 delay buffers) rather than LVT, and its nets route on
+  M4 to M7 at default width rather than on M5 and M6 at double width (see
+  Clock tree and Routing).
+* The core clock has a trunk of its own to a hub at the core centre, with the
+  unit gates beside the hub, and the branches are balanced by delay buffers
+  after the tree builder (see Clock tree).
 
 Ungated flops
 -------------
 
-Of the 15,032 flops in the synthesized netlist (``make synth``), 14,851
+Of the 15,032 flops in the synthesized netlist of run R6, 14,851
 (98.8 %) sit behind a clock gate (``scripts/gated_flop_share.tcl`` on
 ``1_synth.odb``). The 181 that do not are the ones that must see every edge,
 or that decide whether a gate opens:
@@ -397,4 +543,6 @@ or that decide whether a gate opens:
 
 The group counts are read from the script's list (``LIST=1``) and rounded
 where a group spans several units. Lockup latches are not counted as flops.
-The share will be measured again on the routed netlist.
+On the final database of run R6 the script counts 14,843 of 15,024 flops
+(98.8 %) behind a gate. The flow removed eight flops, all of them gated, and
+the same 181 remain ungated.

@@ -127,7 +127,7 @@ Ports
      - 1
      -
      - north
-     - scan shift enable, 0 in functional mode
+     - scan shift enable, held at 0 in functional mode
    * - ``scan_in``
      - in
      - 16
@@ -139,7 +139,9 @@ Ports
      - 16
      -
      - north
-     - scan chain outputs, driven low until the chains are stitched
+     - scan chain outputs, tied low in the RTL and driven by the last flop of
+       each chain in the netlist of the flow, where they also toggle in
+       functional mode
 
 Every output is driven from a flop. Every input is registered before it
 reaches more than a few gates, except ``dci_out_ready``, which steers the
@@ -470,7 +472,10 @@ Resets
 Each reset pin is sampled by a two-stage synchronizer in its own clock
 domain, and no other flop or clock gate sees the pin. Assertion and release
 therefore both take effect on clock edges of that domain. The length covers
-the synchronizer and three cycles of the other clock to see it.
+the synchronizer and three cycles of the other clock to see it, with both
+clocks running at their functional periods, so neither clock may stop while
+a reset is asserted. The two resets are independent, and either may be
+released first.
 
 * ``llr_in_ready`` and ``dci_out_valid`` are low from the third ``core_clk``
   edge after ``core_rst_n`` falls until at least two edges after it rises. A

@@ -309,10 +309,14 @@ The AL4 mask, with its first information bit at u189, gives 1,483. The limit
 is 2,000 cycles. The bench measures the real figure as ``FIGURE
 candidate_cycles`` in the full-load run.
 
-The RTL spends three cycles on each channel or macro read where the estimate
-counts one, so the bench measures 1,734 cycles for the full-load candidate
-(commit 60224de) against the estimate of 1,690. Both are within the limit of
-2,000.
+The bench measures 1,734 cycles for the full-load candidate, first on the RTL
+of commit 60224de and again in sign-off's bench of run R6, against the
+estimate of 1,690. Both are within the limit of 2,000. The RTL spends three cycles on
+each channel or macro read where the estimate counts one, which accounts for
+26 of the 44 cycles between them. The rest has not been traced.
+
+These figures hold for four elements per path, the only value built. With two
+elements the estimate for the same candidate is 2,457 cycles, over the limit.
 
 Power ratios
 ------------
@@ -397,3 +401,12 @@ target of 45 %. The busy fractions are model results. The power shares are
 estimates, and the power-ratio script on the final netlist replaces both
 ratios with measured ones. ``python3 model/workload.py`` prints the figures
 of this section.
+
+Run R6 measured 16.5 % at idle and 42.6 % at partial load, on its final
+netlist with extracted parasitics at TT (``scripts/power_ratio.py``,
+estimates). Partial load meets its target and idle misses it. The idle
+figure is above the 12 % derived here because part of the clock tree keeps
+toggling at idle: on R6's global-route netlist the clock cells took 1.632 mW
+of the 2.071 mW at idle. The 536 delay buffers of the balancing took
+0.368 mW, and the 156 of them that sit ahead of the unit gates or on the root
+branches toggle at idle. The ungated flops number 181, not 400.
