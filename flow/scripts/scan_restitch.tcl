@@ -67,8 +67,11 @@ proc output_net {flop} {
 }
 
 # Removes a buffer, and the buffers before it, once its output drives nothing.
+# It stops at a chain's start net, which may lie behind several port buffers
+# (seen on a placement with two buffers between scan_in and the first flop).
 proc remove_unloaded {net} {
-  while {$net ne "NULL" && [llength [$net getBTerms]] == 0 && [llength [$net getITerms]] == 1} {
+  while {$net ne "NULL" && [llength [$net getBTerms]] == 0 && [llength [$net getITerms]] == 1
+         && [lsearch -exact $::scan_start_nets [$net getName]] < 0} {
     set driver [net_driver $net]
     if {$driver eq "" || ![is_buffer [$driver getInst]]} {
       return
@@ -255,6 +258,7 @@ set start_nets {}
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   lappend start_nets [[port_net "scan_in\[$chain\]"] getName]
 }
+set ::scan_start_nets $start_nets
 set old_nets {}
 foreach inst $order {
   set si [$inst findITerm SI]
@@ -282,7 +286,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 }
 foreach name [lsort -unique [lmap net $old_nets {$net getName}]] {
   set net [$block findNet $name]
-  if {$net ne "NULL" && [lsearch -exact $start_nets $name] < 0} {
+  if {$net ne "NULL"} {
     remove_unloaded $net
   }
 }
