@@ -28,6 +28,8 @@ export CORNER          = WC
 export CORNERS         = slow fast
 export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+# The ECO step on the routed block also repairs at the typical corner.
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # LVT gives the flops and clock buffers, SLVT is there for repair.
 export ASAP7_USE_VT    = LVT SLVT
@@ -103,8 +105,10 @@ export CAP_MARGIN        = 10
 # tree reached 415 ps at SS for 99 % of the registers.
 export CTS_BUF_LIST      = BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
 # Further tree builder flags. The hook before the tree sets CTS_ARGS itself
-# (clock_trunk.tcl).
-export CTS_TREE_ARGS    ?=
+# (clock_trunk.tcl). Without a diameter the builder clusters sinks by buffer
+# load alone, and one leaf of a write_word_128 gate spread over 19 x 39 um
+# with 89.3 ps of slew at TT on extracted parasitics (run R6).
+export CTS_TREE_ARGS    ?= -sink_clustering_size 20 -sink_clustering_max_diameter 25
 
 # ROUTING OF CLOCK NETS
 # Clock nets route on M4 to M7. With M5 as their lowest layer the global

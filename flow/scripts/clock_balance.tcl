@@ -2,8 +2,11 @@
 # clock_trunk.tcl). Here every branch gets delay buffers ahead of it, so that
 # its latest sink meets the latest sink of the whole tree. A branch starts at
 # a group gate, a leaf of the register tap or a macro clock buffer. The delay
-# that every branch below a unit gate or tap needs goes ahead of that gate or
-# tap once. Arrivals are the slow corner's, with placement estimates.
+# that every branch below a unit gate or tap needs is added once, behind the
+# unit gate or ahead of the tap's buffer, and a group gate takes its own delay
+# behind it too. Delay behind a gate stops with the gate (run R6: 156 delay
+# buffers ahead of the gates toggled at idle). Arrivals are the slow
+# corner's, with placement estimates.
 #
 # The target is the latest sink before any delay is added. Run E6 (trial T6)
 # let it follow the latest sink after each pass, and it crept up by 10 ps,
@@ -79,6 +82,46 @@ proc add_delay {iterm count} {
   }
 }
 
+# Puts count delay buffers between a clock gate's output and its loads, so
+# that they stop with the gate.
+proc add_delay_after {inst count} {
+  set block [ord::get_db_block]
+  lassign [$inst getLocation] x y
+  set net [output_net $inst]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  for {set index 0} {$index < $count} {incr index} {
+    set name "clkdelay_$::delay_count"
+    incr ::delay_count
+    set buffer [odb::dbInst_create $block $::delay_master $name]
+    set output [odb::dbNet_create $block "${name}_net"]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    $buffer setLocation [expr {$x + 1500 * ($index + 1)}] $y
+    $buffer setPlacementStatus PLACED
+    set net $output
+  }
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $net
+  }
+}
+
+# A clock gate takes its delay behind it, where it stops with the gate. A
+# buffer takes it ahead.
+proc delay_branch {inst count} {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    add_delay_after $inst $count
+  } else {
+    add_delay [clock_input $inst] $count
+  }
+}
+
 proc clock_input {inst} {
   set input [$inst findITerm CLK]
   if {$input eq "NULL"} {
@@ -87,10 +130,15 @@ proc clock_input {inst} {
   return $input
 }
 
-# The first gates below an instance, past the tree's buffers.
+# The first gates below an instance, past the tree's buffers. The tree
+# builder's dummy loads are buffers without an output net.
 proc first_gates {inst} {
   set gates {}
-  foreach load [[output_net $inst] getITerms] {
+  set net [output_net $inst]
+  if {$net eq "NULL"} {
+    return {}
+  }
+  foreach load [$net getITerms] {
     if {[$load isOutputSignal]} {
       continue
     }
@@ -109,7 +157,11 @@ proc first_gates {inst} {
 proc register_leaves {inst} {
   set leaves {}
   set leaf 0
-  foreach load [[output_net $inst] getITerms] {
+  set net [output_net $inst]
+  if {$net eq "NULL"} {
+    return {}
+  }
+  foreach load [$net getITerms] {
     if {[$load isOutputSignal]} {
       continue
     }
@@ -187,6 +239,7 @@ foreach iterm $trunk_loads {
 set ::delay_count 0
 set step 27.0
 set target 0.0
+set target_branch ""
 for {set pass 0} {$pass < 6} {incr pass} {
   estimate_parasitics -placement
 
@@ -196,10 +249,14 @@ for {set pass 0} {$pass < 6} {incr pass} {
     foreach inst [dict get $branches [$top getName]] {
       set arrival [latest_arrival [branch_sinks $inst]]
       dict set latest [$inst getName] $arrival
-      if {$pass == 0} {
-        set target [expr {max($target, $arrival)}]
+      if {$pass == 0 && $arrival > $target} {
+        set target $arrival
+        set target_branch [$inst getName]
       }
     }
+  }
+  if {$pass == 0} {
+    utl::info FLW 970 [format "Clock balance: the latest branch, %s, sets the target." $target_branch]
   }
   if {$pass == 1} {
     set sum 0.0
@@ -222,14 +279,14 @@ for {set pass 0} {$pass < 6} {incr pass} {
     }
     set count [expr {int($shared / $step)}]
     if {$count > 0} {
-      add_delay [clock_input $top] $count
+      delay_branch $top $count
       incr added $count
     }
     foreach inst $below {
       set remaining [expr {$target - [dict get $latest [$inst getName]] - $count * $step}]
       set extra [expr {int($remaining / $step + 0.1)}]
       if {$extra > 0} {
-        add_delay [clock_input $inst] $extra
+        delay_branch $inst $extra
         incr added $extra
       }
     }
@@ -249,7 +306,9 @@ for {set pass 0} {$pass < 6} {incr pass} {
 # so that the paths in both directions need few hold buffers. The ring clock is
 # asynchronous to the core clock in functional mode, and its port budgets
 # follow its mean arrival (see the SDC), so the delay costs only its power at
-# the ring's clock rate.
+# the ring's clock rate. A buffer of the chain at the port adds less than one
+# in the tree (run R6: the chain sized by the tree's step left the latest ring
+# sink at 219.9 ps, 129 ps under the target), so the chain grows in passes.
 set ring_net [[$block findBTerm ring_clk] getNet]
 set ring_pins {}
 foreach iterm [$ring_net getITerms] {
@@ -258,34 +317,51 @@ foreach iterm [$ring_net getITerms] {
     lappend ring_pins [inst_pin $iterm]
   }
 }
-estimate_parasitics -placement
-set ring_latest [latest_arrival $ring_pins]
-set ring_count [expr {int(($target - 40.0 - $ring_latest) / $step)}]
-if {$ring_count > 0} {
-  # One chain at the port drives every load of the port's net.
-  set loads {}
-  foreach iterm [$ring_net getITerms] {
-    lappend loads $iterm
+set port_box [[lindex [[$block findBTerm ring_clk] getBPins] 0] getBBox]
+set ring_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
+set ring_y [expr {([$port_box yMin] + [$port_box yMax]) / 2}]
+set ring_end $ring_net
+set ring_count 0
+set ring_step $step
+for {set pass 0} {$pass < 4} {incr pass} {
+  estimate_parasitics -placement
+  set ring_latest [latest_arrival $ring_pins]
+  if {$pass == 0} {
+    set ring_first $ring_latest
+  } elseif {$ring_count > 0} {
+    set ring_step [expr {([get_property [get_pins clkdelay_ring_[expr {$ring_count - 1}]/Y] arrival_max_rise] \
+      - [get_property [get_pins clkdelay_ring_0/A] arrival_max_rise]) / $ring_count}]
   }
-  set port_box [[lindex [[$block findBTerm ring_clk] getBPins] 0] getBBox]
-  set x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
-  set y [expr {([$port_box yMin] + [$port_box yMax]) / 2}]
-  set net $ring_net
-  for {set index 0} {$index < $ring_count} {incr index} {
-    set name "clkdelay_ring_$index"
+  set count [expr {int(($target - 40.0 - $ring_latest) / $ring_step)}]
+  if {$count <= 0} {
+    break
+  }
+
+  # The chain at the port drives every load of the port's net.
+  set loads {}
+  foreach iterm [$ring_end getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  for {set index 0} {$index < $count} {incr index} {
+    set name "clkdelay_ring_$ring_count"
     set buffer [odb::dbInst_create $block $::delay_master $name]
     set output [odb::dbNet_create $block "${name}_net"]
     $output setSigType CLOCK
-    [$buffer findITerm A] connect $net
+    [$buffer findITerm A] connect $ring_end
     [$buffer findITerm Y] connect $output
-    $buffer setLocation $x $y
+    $buffer setLocation $ring_x $ring_y
     $buffer setPlacementStatus PLACED
-    set net $output
+    set ring_end $output
+    incr ring_count
   }
   foreach iterm $loads {
     $iterm disconnect
-    $iterm connect $net
+    $iterm connect $ring_end
   }
 }
-utl::info FLW 973 [format "Ring clock: latest sink %.1f ps, %d delay buffers at its root (%d sinks)." \
-  $ring_latest [expr {max($ring_count, 0)}] [llength $ring_pins]]
+estimate_parasitics -placement
+set ring_latest [latest_arrival $ring_pins]
+utl::info FLW 973 [format "Ring clock: latest sink %.1f ps, then %.1f ps with %d delay buffers at its root (%.1f ps each, %d sinks)." \
+  $ring_first $ring_latest $ring_count $ring_step [llength $ring_pins]]
