@@ -52,15 +52,19 @@ picture: place
 	openroad -no_splash -exit <(echo "read_db $(PLACED_ODB); write_def build/placed.def")
 	$$PYTHON_EXE scripts/layout_picture.py build/placed.def runs/placed.png
 
-# The marker picture is drawn only when the detailed router left a report.
-# RUN names the run in the titles (make picture-routed RUN=R7).
-ROUTE_REPORT = $(FLOW_WORK)/reports/asap7/polar_decoder/base/5_route_drc.rpt
+# The final database is the ECO step's (flow/flow.mk). The marker picture is
+# drawn from the last router report, the ECO step's or else the flow's, and only
+# when one exists. RUN names the run in the titles (make picture-routed RUN=R7).
+FINAL_ODB = $(ECO_RESULTS)/6_final.odb
+FINAL_GDS = $(ECO_RESULTS)/6_final.gds
+ROUTE_REPORT = $(firstword $(wildcard $(FLOW_WORK)/reports/asap7/polar_decoder/eco/6_0_eco_drc.rpt) \
+  $(FLOW_WORK)/reports/asap7/polar_decoder/base/5_route_drc.rpt)
 
 picture-routed:
-	test -f $(FLOW_RESULTS)/6_final.odb
+	test -f $(FINAL_ODB)
 	mkdir -p build
 	rm -f build/routed.def
-	openroad -no_splash -exit <(echo "read_db $(FLOW_RESULTS)/6_final.odb; write_def build/routed.def")
+	openroad -no_splash -exit <(echo "read_db $(FINAL_ODB); write_def build/routed.def")
 	$$PYTHON_EXE scripts/layout_picture.py build/routed.def runs/routed.png --label "$(RUN)"
 	if [ -f $(ROUTE_REPORT) ]; then \
 	  $$PYTHON_EXE scripts/marker_picture.py build/routed.def $(ROUTE_REPORT) runs/routed_markers.png \
@@ -75,13 +79,12 @@ picture-routed:
 # verdict; the summary fails if any of them failed or did not run. The hand-off
 # views are built from the same database, and -k keeps the own checks running
 # when one of them fails.
-FINAL_ODB = $(FLOW_RESULTS)/6_final.odb
 SIGNOFF_OUT = build/signoff/full
 OWN = build/own
 PARASITICS = $(SIGNOFF_OUT)/parasitics
 OWN_CHECKS = reset-paths scan-shift reset-four-state utilization clock-tree slvt-share gated-flop-share power-ratio
 
-signoff: finish
+signoff: eco
 	-signoff run $(SIGNOFF_CONFIG) -j $(FLOW_CORES) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS)
 	$(MAKE) -k handoff own-checks
 
@@ -163,7 +166,7 @@ handoff: $(HANDOFF)/polar_decoder.gds $(HANDOFF)/polar_decoder.lef $(HANDOFF_LIB
 
 # The flow's GDS holds the macros as empty cells. The script gives each one its
 # LEF outline on the boundary layer and its name as a label.
-$(HANDOFF)/polar_decoder.gds: $(FLOW_RESULTS)/6_final.gds $(FINAL_ODB) scripts/handoff/black_box_gds.py
+$(HANDOFF)/polar_decoder.gds: $(FINAL_GDS) $(FINAL_ODB) scripts/handoff/black_box_gds.py
 	mkdir -p $(HANDOFF_LOGS)
 	klayout -b -r scripts/handoff/black_box_gds.py -rd in_gds=$< -rd out_gds=$@.part \
 	  -rd lefs="$(foreach name,$(HANDOFF_MACROS),$(HANDOFF_PLATFORM)/lef/$(name).lef)" \

@@ -56,3 +56,42 @@ outline: floorplan
 flow-report:
 	$(ORFS) DONT_USE_CELLS='$(FLOW_DONT_USE)' run RUN_SCRIPT=$(FLOW_ROOT)/scripts/report.tcl \
 	  RUN_LOG_NAME_STEM=report
+
+# ECO
+# Repair on the routed block (eco.tcl), written as the fill step of its own
+# variant, whose final report and GDS the flow then makes. The step is redone
+# only when the content of its inputs changes.
+ECO_RESULTS = $(FLOW_WORK)/results/asap7/polar_decoder/eco
+ECO_INPUTS  = $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.sdc $(FLOW_ROOT)/scripts/eco.tcl \
+  $(FLOW_ROOT)/scripts/layer_rc.tcl $(FLOW_ROOT)/constraints/func.sdc $(FLOW_ROOT)/constraints/shift.sdc \
+  $(FLOW_ROOT)/config.mk
+ECO = $(ORFS) DONT_USE_CELLS='$(FLOW_DONT_USE)' FLOW_VARIANT=eco
+
+.PHONY: eco eco-inputs
+eco: finish
+	$(MAKE) -f $(FLOW_ROOT)/flow.mk eco-inputs
+	$(MAKE) -f $(FLOW_ROOT)/flow.mk $(ECO_RESULTS)/6_final.gds
+
+eco-inputs:
+	mkdir -p $(ECO_RESULTS)
+	sha256sum $(ECO_INPUTS) | cut -d ' ' -f 1 > $(ECO_RESULTS)/inputs.sha.new
+	if cmp -s $(ECO_RESULTS)/inputs.sha.new $(ECO_RESULTS)/inputs.sha; then \
+	  rm $(ECO_RESULTS)/inputs.sha.new; else mv $(ECO_RESULTS)/inputs.sha.new $(ECO_RESULTS)/inputs.sha; fi
+
+$(ECO_RESULTS)/6_1_fill.odb: $(ECO_RESULTS)/inputs.sha
+	rm -f $@ $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.*
+	cp $(FLOW_RESULTS)/6_final.odb $(ECO_RESULTS)/6_0_eco_input.odb
+	cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_0_eco_input.sdc
+	$(ECO) CORNERS='slow typical fast' run RUN_SCRIPT=$(FLOW_ROOT)/scripts/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+	test -f $@ && test -f $(ECO_RESULTS)/6_1_fill.sdc
+
+# The flow's own SDC step would copy the routing step's SDC, which this variant
+# lacks, so the ECO's SDC is copied here.
+$(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/6_1_fill.odb
+	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
+	$(ECO) do-6_report
+	test -f $@
+
+$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.odb
+	$(ECO) do-gds
+	test -f $@
