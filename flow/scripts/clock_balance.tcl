@@ -203,10 +203,18 @@ foreach name {clkbuf_tap_gates clkbuf_tap_registers} {
     continue
   }
   set hub_net [[$tap findITerm A] getNet]
+  set tap_location [$tap getLocation]
   $root disconnect
   odb::dbInst_destroy $tap
   odb::dbNet_destroy $tap_net
   $root connect $hub_net
+
+  # The tree builder put the root buffer at the center of its sinks, so the
+  # hub drove long wires to both roots, and the unit gates beside the hub saw
+  # 141 ps of slew and 43 ps of wire delay (trial T12e, placement estimates).
+  # The root buffer takes the tap's place beside the hub and drives that wire
+  # itself (trial T13f: 2,540 functional hold buffers at the tree, not 3,414).
+  [$root getInst] setLocation {*}$tap_location
   if {$name eq "clkbuf_tap_registers"} {
     set register_top [[$root getInst] getName]
   }
