@@ -116,6 +116,20 @@ is an estimate, since the macros are models.
      - +4.50 (T8, estimate)
      - not run
      - T8 SS 332.3 to 365.2 ps, skew 33.0 ps; T9 (taps out) 303.4 to 350.3 ps, skew 46.8 ps (``runs/e6_two_level_tree.rst``)
+   * - E7, T11a to T11c
+     - 674b79c, with the re-stitch and dummy-load fixes from the tree step (R6's synthesis and floorplan)
+     - placement at densities 0.56 and 0.50, and one site of padding a side at 0.60; global routing, and for T11c detailed routing at the default iteration limit
+     - -9.77 (T11c, tree, estimate)
+     - +5.96 (T11c, tree, estimate)
+     - T11c: 1,531 and 1,181 (shift) at the tree, 206 at global routing
+     - T11c's first detailed-routing pass left 41,427 violations; lower densities delayed the tree's target to 373.9 and 389.8 ps; padding cut the first pass from 73 to 61 min with the same mix of violations (``runs/e7_routing_trials.rst``)
+   * - E7, T12d to T13f
+     - c6b879b (as d919c71) to 14a78ff (R6's placement)
+     - tree step: delay behind the gates, leaves within 25 um, ring delay in passes, tap roots beside the hub
+     - +9.93 (T13f, estimate)
+     - +4.21 (T13f, estimate)
+     - T13f: 2,540 and 503 (shift) at the tree
+     - T13f SS 318.3 to 351.3 ps, skew 33.1 ps (placement estimates); delay buffers at idle 151 to 72 (``runs/e7_routing_trials.rst``)
 
 .. list-table:: First full pass
    :header-rows: 1

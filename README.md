@@ -7,8 +7,10 @@ eight SRAM macros, OpenROAD-flow-scripts and the project's own floorplan, power-
 
 ![Routed block](runs/routed.png)
 
-The picture is run R6 after detailed routing and fill, drawn without M8, M9 and their vias. The
-placed view of run R1 is `runs/placed.png`.
+The picture is run R6's final database (`make picture-routed RUN=R6`): the macros, a heat map of the
+standard-cell area, and the M5 to M7 signal wiring over faint M8 and M9 straps. `runs/routed_markers.png`
+draws the detailed router's markers of R6 over the same view, and `runs/placed.png` is the placed
+view of run R1.
 
 ## Status
 
@@ -22,6 +24,12 @@ OPEN**: 22 checks passed, and routing, DRC, LVS, slack (hold only), clocks (cloc
 idle power (16.5 % of full load against 15 %, estimate) (`runs/r6_two_level_tree.rst`). `runs/signoff.csv` holds the figures that R6's `signoff run --record`
 wrote.
 
+No whole run has been made since R6. The flow has since gained the ECO step on the routed block,
+the hand-off views (`make handoff`), a balancing that puts the delay behind the clock gates, leaves
+of at most 25 um and the ring delay in passes; the trials behind these are in
+`runs/e7_routing_trials.rst`. Detailed routing still does not converge within a sign-off run, and
+this is the main open item.
+
 RTL freeze: the RTL of commit 5519c1c was frozen. One change has been made since, with its reason
 from a report: the unit clock gates above the register-group gates (merged from branch
 `unit-gates`, run E5), because R5's idle power was 24.7 % of full load against 15 %
@@ -32,38 +40,53 @@ scan-inserted standard cells and 10,273 um2 of macros, which gives a core of 238
 Known gaps:
 
 - Detailed routing is capped at one pass (`DETAILED_ROUTE_END_ITERATION = 0` in `flow/config.mk`),
-  because a second pass does not fit a sign-off run (R2: 30 % in 29 min). R6's routed database keeps
-  29,596 router violations (the router's own count 44,057, 14,043 of them M2 end-of-line
-  keep-outs), and the GDS has 1,578 traced shorts and 1,426 DRC markers on the windows checked.
+  because the passes do not converge within a sign-off run. R6's routed database keeps 29,596 router
+  violations (the router's own count 44,057, 14,043 of them M2 end-of-line keep-outs), spread over
+  every area with cells, and the GDS has 1,578 traced shorts and 1,426 DRC markers on the windows
+  checked. Run E7 (`runs/e7_routing_trials.rst`) tried lower placement densities, which delayed the
+  clock tree by 25 to 40 ps, and one site of padding on each side of every cell at R6's density
+  (trial T11c), whose first pass took 61 min instead of 73 and left 41,427 violations with the same
+  mix of types. The padding is not in the flow.
 - Hold misses on extracted parasitics: -4.6 ps at SS in func on 2 endpoints (scan_in[1] to a chain
   input), and -77.6 ps at SS (-87.5 ps at FF) in shift on 76 ring-to-core data paths. The flow's
   shift-mode hold repair held the scan enable at 1, where OpenSTA passes no clock edge through the
-  clock gates, so it saw 2 of these paths; the enable is left free since commit a688a84, which no
-  run has used yet. There is no ECO stage on the routed database yet.
+  clock gates. Since R6 the repair leaves the enable free (commit a688a84), the ring clock's delay is
+  sized in passes (trial T12e: shift hold before repair -52.7 ps instead of -69.3 ps), and the ECO
+  step (`make eco`, inside `make signoff`) repairs slew and hold in both modes and setup on the
+  routed block. No whole run has used them. On R6's unconverged database the ECO step's router works
+  over the whole block.
 - 5 pins at TT and 39 at FF exceed the 0.32 ns signal slew limit (SS passes), and 15 clock pins of
-  one leaf of `u_core.u_memories/write_word_128` exceed the 60 ps clock slew at TT (89.3 ps).
+  one leaf of `u_core.u_memories/write_word_128` exceed the 60 ps clock slew at TT (89.3 ps). That
+  leaf spread over 19 x 39 um; the tree builder now keeps leaves within 25 um (trial T12d).
 - The core clock tree misses insertion at SS on extracted parasitics (R6: 308.9 to 367.9 ps against
   350; skew 59.0 ps meets 80), with the latest sinks on that same leaf. At TT and FF it meets both
-  (247.2 to 294.6 ps and 211.7 to 259.0 ps, skew 47.5 and 47.3 ps). After the tree step, on placement estimates, the same tree read 308.2
-  to 352.4 ps.
+  (247.2 to 294.6 ps and 211.7 to 259.0 ps, skew 47.5 and 47.3 ps). After the tree step, on
+  placement estimates, the same tree read 308.2 to 352.4 ps. The balancing target is set by the
+  branch of the group gate `u_core.u_sums/g_slot[1].u_gate_high` (349.3 ps, trial T12e).
 - Idle power is 16.5 % of full load (R6, estimate), over 15 %; partial load, 42.6 %, meets 45 %.
-  R5, with group gates only, read 24.7 % and 47.9 %. At idle most of what is left is clock: on the
-  global-route netlist the 536 delay buffers took 0.368 mW of 2.071, 156 of them toggling ahead of
-  the unit gates or on the root branches. Moving that delay behind the unit gates is not yet tried.
-- `ELEMENTS_PER_PATH` is accepted but only the value 4 is implemented.
-- The synthesized size is about twice the plan's 50,000 cells (`doc/implementation.rst`, Size).
+  At idle most of what is left is clock: 151 delay buffers ahead of the clock gates and on the
+  register tap toggle. The flow now puts a gate's delay behind it, which leaves 49 running at idle
+  (trial T12d), and 72 once the tap trees' roots sit beside the hub (trial T13f); the ratio has not
+  been measured on a final netlist since.
+- Only `ELEMENTS_PER_PATH = 4` is implemented, and any other value stops elaboration
+  (`make parameter-check`, in CI).
+- The synthesized size, about 100,000 cells, is twice the requirements' estimate of 50,000
+  (`doc/implementation.rst`, Size, gives the cause).
 - The reference model's cycle estimate (1,690) counts one cycle per macro read, while the RTL spends three;
   the bench measures 1,734.
-- Four of the 30 drawn mutants survive (R6's mutants check): a term of the output unit's unit-gate
-  enable stuck at 0, the element array's unit enable stuck at 1, a bit of a partial-sum write mask,
-  and a ring-node flag that only a second frame during a request would show, which the ring rule
-  forbids. Two of the 20 control mutants survive: a list-unit hold enable and a partial-sum group
-  enable, both stuck at 1. The bars are met. Why the output unit's enable term escapes the bench and
-  the unit-gate assertions has not been traced.
+- Three of the 30 drawn mutants survive `make mutants` (commit f72fe2e), and none changes a port
+  under the interface's rules: a partial-sum write mask bit whose spill into the high nibble the next
+  chunk rewrites before any read, the ring node's receive flag held high, which only a second frame
+  during a request would show, and the element array's unit enable stuck at 1. One of the 20 control
+  mutants survives, the partial sums' high-half enable stuck at 1, which reloads the same value. The
+  bars are met.
+- The interface gives no output latency. The bench holds a rejected descriptor on an idle block to
+  the RTL's own 8 cycles from input to status beat, and only this check sees a gate that opens a
+  cycle late on the output path (the output unit's unit-gate enable term that survived in R6). Mutant
+  runs use a flattened design without assertions, so the unit-gate assertions catch no mutant.
 - Coverage leaves six branch points: two hold arms reached only with `scan_en` high, ring-node states
   reached only if the master broke the one-request rule, and the short-candidate counter at saturation
   (about 460,000 cycles of stimulus, left out for time).
-- The `ties` case reaches metric saturation only in candidates that end early.
 
 ## Targets
 
@@ -93,7 +116,7 @@ sign-off's, on extracted parasitics. Figures that rest on the SRAM models are es
 | Reset | no control output unknown after reset | passes | R6, `make reset-four-state` | met |
 | Cells | about 50,000 (ceiling 100,000) | 100,521 at synthesis, 101,420 placed and routed | R6 | over the estimate |
 | Coverage | 90 % lines and branches | 99.9 % lines, 98.9 % branches | R6, `signoff run` coverage | met |
-| Mutants | 26 of 30, 14 of 20 | 26 of 30, 18 of 20 | R6, `signoff run` mutants | met |
+| Mutants | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | commit f72fe2e, `make mutants` (R6 read 26 and 18) | met |
 | Bench | every run passes | 16 of 16 bench items | R6, `signoff run` | met |
 
 ## Using it
@@ -110,8 +133,12 @@ sign-off's, on extracted parasitics. Figures that rest on the SRAM models are es
 | `make flow-report` | slack by corner, cells by unit, utilization of the placed design |
 | `make early` | `signoff run --early` on the globally placed database |
 | `make check-floorplan` | holds the placed design and flow settings to the floorplan and scan targets |
-| `make signoff` | the block to GDS, the whole `signoff run`, then the project's own checks (`make own-checks`) |
-| `make picture`, `make picture-routed` | layout pictures of the placed and the routed block |
+| `make signoff` | the block to GDS, the ECO step, the whole `signoff run`, the hand-off views, then the project's own checks (`make own-checks`) |
+| `make eco` | the ECO step on the routed block (`flow/scripts/eco.tcl`), rerun when its inputs' content changes |
+| `make handoff`, `make handoff-check` | the hand-off views in `build/handoff/`, and a reading check of the LEF and Liberty on a wrapper |
+| `make power-summary RUN=NAME` | regenerates the tables of `doc/power.rst` from the power-ratio check |
+| `make parameter-check` | elaboration passes with `ELEMENTS_PER_PATH = 4` and stops with 2 and 3 |
+| `make picture`, `make picture-routed RUN=NAME` | layout pictures of the placed and the routed block, and the router's markers |
 | `make ci` | what `.ci/run` runs |
 
 The own checks are: scan shift through every chain (`scripts/scan_shift.py`), the four-state reset
@@ -140,5 +167,5 @@ Python 3 with numpy.
 | `flow/` | ORFS configuration, SDC by mode, hook scripts |
 | `scripts/` | the project's own checks and the layout picture |
 | `signoff/` | sign-off configuration, locked limits, open items |
-| `doc/` | specification, interface, decoding rules, implementation plan, design review |
+| `doc/` | specification, interface, decoding rules, implementation plan, design review, integration notes, power summary |
 | `runs/` | run table, run records, layout picture |
