@@ -221,10 +221,29 @@ foreach name {clkbuf_tap_gates clkbuf_tap_registers} {
   utl::info FLW 974 "Tap $name taken out: the hub now feeds [[$root getInst] getName]."
 }
 
+# UNIT GATES
+# The tree builder also moves the unit gates to the center of their trees'
+# sinks, up to 100 um from the hub, and the hub then drove 84 fF with 141 ps of
+# slew at the gates (trial T13f, placement estimates). They go back beside the
+# hub, one row above or below it as clock_trunk.tcl placed them, and each drives
+# the wire to its own tree.
+set hub [$block findInst clkbuf_trunk_hub]
+lassign [$hub getLocation] hub_x hub_y
+set index 0
+foreach iterm [[[$hub findITerm Y] getNet] getITerms] {
+  set inst [$iterm getInst]
+  if {[$iterm isOutputSignal] || ![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  $inst setLocation [expr {$hub_x - 4000 + ($index % 3) * 4000}] [expr {$hub_y + ($index < 3 ? 2 : -2) * 270}]
+  $inst setPlacementStatus PLACED
+  incr index
+}
+utl::info FLW 975 "Unit gates placed beside the hub: $index."
+
 # BRANCHES
 set tops {}
 set branches {}
-set hub [$block findInst clkbuf_trunk_hub]
 set trunk_loads [concat [[[[$block findInst clkbuf_trunk_port] findITerm Y] getNet] getITerms] \
   [[[$hub findITerm Y] getNet] getITerms]]
 foreach iterm $trunk_loads {
