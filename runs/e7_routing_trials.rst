@@ -97,6 +97,14 @@ Trials
        shift hold buffers; insertion 318.3 to 351.3 ps at SS on placement
        estimates, skew 33.1 ps, target 347.4 ps; ring sinks up to 299.5 ps;
        72 delay buffers run at idle; setup +9.9 ps, hold +4.2 ps
+   * - T13g
+     - T13f with the unit gates moved back beside the hub after the tree
+       (commit 276f6cb)
+     - balancing in the tree step (stopped then, to free memory for T11c's
+       detailed routing)
+     - the tree builder had moved the six unit gates to their sinks' centers,
+       up to 100 um from the hub, which drove 84 fF; target 343.4 ps
+       (T13f 347.4 ps)
    * - ECO try
      - ``flow/scripts/eco.tcl`` on R6's final database
      - detailed routing's first pass, stopped
@@ -135,6 +143,16 @@ after 25 min with no progress line when it was stopped: on R6's unconverged
 database the router works over the whole block, so an ECO costs about a full
 pass until the routing is clean. The variant's final report and GDS ran
 separately on R6's database in 8 min.
+
+Where the insertion goes
+------------------------
+
+On T13f's placement estimates the latest sinks hang below group gates on the
+root clock (``u_core.u_sums/g_slot[*]``). Their path is the trunk (91 ps to the
+hub's output), four levels of the gate tap's tree to reach the 65 group gates
+spread over the block (about 100 ps), the gate (36 ps), the balancing delay
+and the gate's own tree. The gate tap's tree is the next place to take delay
+out; the unit gates and tap roots beside the hub took 6 ps together.
 
 Not done
 --------
