@@ -69,7 +69,8 @@ Trials
      - HPWL +7.8 %; balancing target 389.8 ps
    * - T11c
      - ``PLACE_DENSITY`` 0.60, one site of padding on each side
-     - detailed routing, default iteration limit (see below)
+     - detailed routing at the default iteration limit, stopped in the
+       third pass (see below)
      - HPWL +8.2 %; target 349.9 ps; 1,531 functional and 1,181 shift hold
        buffers at the tree (shift repair with the enable free); global route
        with no overflow, 1,289,581 um, M2 59.5 %, M3 54.7 %, 206 hold buffers
@@ -127,8 +128,51 @@ Detailed routing of T11c
 
 Pin access took 3 min 21 s at 12 threads against R6's 10 min 39 s: with a
 site free on each side of every cell the router finds access points without
-its neighbours. The first pass reached 30 % with 10,149 violations (R6
-10,477).
+its neighbours. The router ran at its default iteration limit and was stopped
+during the third pass, when the session had to end.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - Time
+     - Peak memory
+     - Violations
+     - R6 (one pass)
+   * - pin access
+     - 3 min 21 s
+     - 1.8 GB
+     -
+     - 10 min 39 s
+   * - first
+     - 61 min
+     - 40.0 GB
+     - 41,427
+     - 72 min 44 s, 39.9 GB, 44,057
+   * - second
+     - 85 min
+     - 45.5 GB
+     - 6,323
+     - not run
+
+The mix after the first pass is R6's: M2 end-of-line keep-outs (13,107 of
+41,427), then rechecks, spacing and shorts on M2 to M4. After the second pass
+the M2 keep-outs are still the largest group:
+
+========  ============  =====  =======  =======  =====  =====
+Layer     EOL keep-out  EOL    Spacing  Recheck  Short  Cut
+========  ============  =====  =======  =======  =====  =====
+M1        0             0      232      15       0      0
+M2        2,271         449    109      438      198    3
+M3        178           46     715      258      97     198
+M4        413           101    184      16       82     129
+M5, M6    76            20     49       0        17     29
+========  ============  =====  =======  =======  =====  =====
+
+The second pass came within 2.5 GB of the machine's 48 GB, so the next run
+routes at fewer threads or with nothing beside it. At 146 min for two passes,
+detailed routing does not yet fit a 6 hour ``make signoff`` with the rest of
+the flow (about 3 h 40 min without it).
 
 ECO try
 -------

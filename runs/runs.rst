@@ -122,7 +122,7 @@ is an estimate, since the macros are models.
      - -9.77 (T11c, tree, estimate)
      - +5.96 (T11c, tree, estimate)
      - T11c: 1,531 and 1,181 (shift) at the tree, 206 at global routing
-     - T11c's first detailed-routing pass left 41,427 violations; lower densities delayed the tree's target to 373.9 and 389.8 ps; padding cut the first pass from 73 to 61 min with the same mix of violations (``runs/e7_routing_trials.rst``)
+     - T11c's detailed routing left 41,427 violations after the first pass (61 min) and 6,323 after the second (85 min, 45.5 GB), and was stopped in the third; lower densities delayed the tree's target to 373.9 and 389.8 ps; padding cut the first pass from 73 to 61 min with the same mix of violations (``runs/e7_routing_trials.rst``)
    * - E7, T12d to T13f
      - c6b879b (as d919c71) to 14a78ff (R6's placement)
      - tree step: delay behind the gates, leaves within 25 um, ring delay in passes, tap roots beside the hub

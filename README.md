@@ -46,7 +46,8 @@ Known gaps:
   checked. Run E7 (`runs/e7_routing_trials.rst`) tried lower placement densities, which delayed the
   clock tree by 25 to 40 ps, and one site of padding on each side of every cell at R6's density
   (trial T11c), whose first pass took 61 min instead of 73 and left 41,427 violations with the same
-  mix of types. The padding is not in the flow.
+  mix of types. Its second pass took 85 min and left 6,323, at a peak of 45.5 GB on the 48 GB
+  machine; the third was stopped when the session ended. The padding is not in the flow yet.
 - Hold misses on extracted parasitics: -4.6 ps at SS in func on 2 endpoints (scan_in[1] to a chain
   input), and -77.6 ps at SS (-87.5 ps at FF) in shift on 76 ring-to-core data paths. The flow's
   shift-mode hold repair held the scan enable at 1, where OpenSTA passes no clock edge through the
