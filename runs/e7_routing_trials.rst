@@ -154,6 +154,11 @@ during the third pass, when the session had to end.
      - 45.5 GB
      - 6,323
      - not run
+   * - third, stopped at 60 %
+     - 40 min
+     - 42.7 GB
+     - 5,309 counted so far
+     - not run
 
 The mix after the first pass is R6's: M2 end-of-line keep-outs (13,107 of
 41,427), then rechecks, spacing and shorts on M2 to M4. After the second pass
