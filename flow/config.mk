@@ -76,6 +76,15 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/scripts/connect_supplies.tcl
 export PLACE_DENSITY     = 0.60
 
+# One site of padding on each side of every cell, in global and detailed
+# placement. On R6's synthesis (trial T11c of run E7) the router's pin access
+# then took 3 min 21 s instead of 10 min 39 s, and its first pass 61 min
+# instead of 73, with 41,427 violations instead of 44,057. Lower densities
+# without padding (0.56, 0.50) spread the registers and delayed the clock tree
+# by 25 to 40 ps.
+export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
+export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
+
 # Routability mode inflated cells by 220 % around the macro pin edges and then
 # diverged (GPL-0305). Congestion is left to the pin channels and the router.
 export GPL_ROUTABILITY_DRIVEN = 0
@@ -130,9 +139,7 @@ export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/scripts/port_nets.tcl
 export SKIP_REPORT_METRICS = 1
 
 # DETAILED ROUTING
-# One search-and-repair pass only (the count starts at 0). Run R2's first pass
-# took 61 to 68 min at 40.5 GB and left 45,547 violations, and the second pass
-# had reached 30 % after 29 min, so the full default of 64 passes does not fit
-# a sign-off run. The routed database is therefore not clean: its violations
-# are listed in signoff/pending until detailed routing converges.
-export DETAILED_ROUTE_END_ITERATION = 0
+# The router runs to its default iteration limit. Runs R2 and R6 stopped it
+# after one pass (61 to 86 min at 40 to 41 GB, 44,057 to 45,547 violations);
+# on trial T11c of run E7 the second pass took 85 min and peaked at 45.5 GB,
+# so nothing else should run beside it on a 48 GB machine.

@@ -106,4 +106,4 @@ reason = "sampled by two ring_clk stages, assertion and release alike"
 [[allow]]
 what = "latch"
 names = ["scan_lockup_*"]
-reason = "DLLx1 lockup latch where a scan chain passes from ring_clk to core_clk flops"
+reason = "lockup latch (stitched as DLLx1, sized to DLLx2 by placement repair) where a scan chain passes from ring_clk to core_clk flops"
