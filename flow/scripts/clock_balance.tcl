@@ -226,7 +226,11 @@ foreach name {clkbuf_tap_gates clkbuf_tap_registers} {
 # sinks, up to 100 um from the hub, and the hub then drove 84 fF with 141 ps of
 # slew at the gates (trial T13f, placement estimates). They go back beside the
 # hub, one row above or below it as clock_trunk.tcl placed them, and each drives
-# the wire to its own tree.
+# the wire to its own tree. Only the gates that the hub drives itself move: in
+# run R7 the builder's wire repair had put a repeater ahead of three of them,
+# which stay where the builder left them. Putting those back on the hub's net
+# as well (trial T15 of run E8) raised the balancing target from 373.1 to
+# 378.6 ps, so the repeater stays.
 set hub [$block findInst clkbuf_trunk_hub]
 lassign [$hub getLocation] hub_x hub_y
 set index 0
