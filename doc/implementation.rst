@@ -243,7 +243,10 @@ BUFx12f and BUFx16f.
 After the tree (``post_cts.tcl``) the macros' clock pins join the register
 tree. The tree builder starts each tap's tree with a buffer of the tap's size
 beside it, so ``clock_balance.tcl`` takes the taps out and feeds those buffers
-from the hub (one stage less on the latest branch: run E6, trial T9). It then
+from the hub (one stage less on the latest branch: run E6, trial T9). The
+gate tap's buffer, whose branch is the latest, is fed from the trunk's port
+buffer beside the hub instead, one more stage less (run E8, trial T16: the
+target fell from 373.1 to 342.8 ps on run R7's placement). It then
 puts BUFx2 SLVT delay buffers ahead of every branch that ends early: once
 ahead of a unit gate or tap where all the branches below need it, else ahead
 of the group gate, the register leaf or the macro clock buffer. The target is

@@ -180,6 +180,13 @@ the six unit gates were moved beside the hub.
   gate's output (the last tap buffer drives eight gates on 57.4 fF, so most
   of that stage is wire), and 68.6 ps later at the register through the
   gate's own three levels. The gate's 85 registers spread over 101 x 66 um.
+* Trial T16 ran the same balancing on R7's placement with the gate tap's
+  root buffer fed by the trunk's port buffer, beside the hub, instead of by
+  the hub: the gate tap's branch skips the hub's stage (46.9 ps on that path,
+  the hub driving 19.6 fF). The target fell from 373.1 to 342.8 ps, still set
+  by ``g_control[2]``, and the balancing ended in four passes (284, 107, 15
+  and 2 delay buffers). This is in the flow (``clock_balance.tcl``). No
+  repair, extraction or routing has followed it yet.
 * The tree step added 3,292 functional hold buffers (T11c: 1,531) and 591 in
   shift mode; the functional repair took 34 min of the step's 57.
 
@@ -191,4 +198,6 @@ Not done
 * R7's insertion on extracted parasitics, its router passes and everything
   after them are in R7's own record once it ends.
 * The spread of ``g_control[2]``'s registers and the last tap stage's wire
-  were not changed.
+  were not changed. R6 read 15 to 18 ps more on extracted parasitics than on
+  placement estimates, so T16's 342.8 ps leaves no certain margin under
+  350 ps.

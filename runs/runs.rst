@@ -130,13 +130,13 @@ is an estimate, since the macros are models.
      - +4.21 (T13f, estimate)
      - T13f: 2,540 and 503 (shift) at the tree
      - T13f SS 318.3 to 351.3 ps, skew 33.1 ps (placement estimates); delay buffers at idle 151 to 72 (``runs/e7_routing_trials.rst``)
-   * - E8, D1 to D3, A70, T14, T15
+   * - E8, D1 to D3, A70, T14 to T16
      - 5bd04d1 and 93974a1 (T11c's databases for D, A and T14; R7's placement for T15)
      - router's first pass, stopped early; global routing; balancing in the tree step
      - not read
      - not read
      - not counted
-     - router memory follows the routed share of the block, not threads (12.3 GB at 10 % with 15 threads, 11.6 GB with 12); adjustments 0.70, 0.55, 0.35 on M2 to M4: M2 demand -26 %, first-pass count -12 % at 60 %, in the flow (93974a1); a two-level gate-tap tree raised the target from 349.9 to 372.5 ps; R7's target 373.1 ps comes from its placement (``runs/e8_router_and_tree.rst``)
+     - router memory follows the routed share of the block, not threads (12.3 GB at 10 % with 15 threads, 11.6 GB with 12); adjustments 0.70, 0.55, 0.35 on M2 to M4: M2 demand -26 %, first-pass count -12 % at 60 %, in the flow (93974a1); a two-level gate-tap tree raised the target from 349.9 to 372.5 ps; R7's target 373.1 ps comes from its placement; the gate tap fed from the trunk's port buffer (T16) took it to 342.8 ps, in the flow (``runs/e8_router_and_tree.rst``)
 
 .. list-table:: First full pass
    :header-rows: 1

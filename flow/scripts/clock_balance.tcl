@@ -207,6 +207,14 @@ foreach name {clkbuf_tap_gates clkbuf_tap_registers} {
   $root disconnect
   odb::dbInst_destroy $tap
   odb::dbNet_destroy $tap_net
+
+  # The gate tap's branch is the latest, so its root skips the hub and is fed
+  # by the trunk's port buffer, as the hub is: on run R7's placement the
+  # balancing target fell from 373.1 to 342.8 ps (trial T16 of run E8,
+  # placement estimates). The other branches below the hub take delay anyway.
+  if {$name eq "clkbuf_tap_gates"} {
+    set hub_net [[[$block findInst clkbuf_trunk_hub] findITerm A] getNet]
+  }
   $root connect $hub_net
 
   # The tree builder put the root buffer at the center of its sinks, so the
@@ -218,7 +226,7 @@ foreach name {clkbuf_tap_gates clkbuf_tap_registers} {
   if {$name eq "clkbuf_tap_registers"} {
     set register_top [[$root getInst] getName]
   }
-  utl::info FLW 974 "Tap $name taken out: the hub now feeds [[$root getInst] getName]."
+  utl::info FLW 974 "Tap $name taken out: [$hub_net getName] now feeds [[$root getInst] getName]."
 }
 
 # UNIT GATES
