@@ -312,12 +312,21 @@ Routing
 
 Signals route on M2 to M7 and clock nets on M4 to M7. With M5 as the lowest
 clock layer the first global route of run R1 overflowed every leaf cluster.
-The global router keeps more room on the pin layers (adjustments of 0.60 on
-M2, 0.45 on M3, 0.25 on M4 and 0.15 on M5 to M7). In a global-route trial
-on run R1's database the first two took M2 demand down by 44 % and M3 by
-23 %. Detailed routing is capped at one pass, because a second pass
-does not fit a sign-off run (run R2). Run R6 left 29,596 violations after
-that pass, so routing, DRC and LVS stay open.
+The global router keeps more room on the pin layers (adjustments of 0.70 on
+M2, 0.55 on M3, 0.35 on M4 and 0.15 on M5 to M7). In a global-route trial
+on run R1's database 0.60 and 0.45 on the first two took M2 demand down by
+44 % and M3 by 23 %; on trial T11c's database the present values took it
+down by 26 % and 16 % more, with no overflow, and the router's first pass
+counted 12 % fewer violations at 60 % of the block (run E8). Every cell has
+one site of padding on each side in placement, which cut the router's pin
+access from 10:39 to 3:21 min and its first pass from 73 to 61 min (run
+E7, trial T11c). Runs R2 to R6 capped detailed routing at one pass, and R6
+left 29,596 violations after it, so routing, DRC and LVS stay open. The
+router now runs to its default iteration limit. On T11c its first two passes
+took 61 and 85 min at 12 threads, and the third had reached 60 % after
+40 min when it was stopped. Its memory grows with the routed share of the
+block, about equally at 12 and 15 threads (run E8), and peaked at 45.5 GB in
+T11c's second pass.
 
 Scan
 ----
