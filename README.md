@@ -24,11 +24,15 @@ OPEN**: 22 checks passed, and routing, DRC, LVS, slack (hold only), clocks (cloc
 idle power (16.5 % of full load against 15 %, estimate) (`runs/r6_two_level_tree.rst`). `runs/signoff.csv` holds the figures that R6's `signoff run --record`
 wrote.
 
-No whole run has been made since R6. The flow has since gained the ECO step on the routed block,
-the hand-off views (`make handoff`), a balancing that puts the delay behind the clock gates, leaves
-of at most 25 um and the ring delay in passes; the trials behind these are in
-`runs/e7_routing_trials.rst`. Detailed routing still does not converge within a sign-off run, and
-this is the main open item.
+Run R7 (`runs/r7_padded_routing.rst`), the first whole `make signoff` since R6, was started from a
+clean clone of the present flow (commit 93974a1's files): one site of cell padding in placement,
+global-route adjustments of 0.70, 0.55 and 0.35 on M2 to M4, the ECO step, the hand-off views, a
+balancing that puts the delay behind the clock gates, leaves of at most 25 um, the ring delay in
+passes, and the detailed router at its default iteration limit. It reached the router after 2 h 0 min
+and was still routing when this was written, so it has no verdict yet, and every figure in the
+targets table below is still R6's. The trials behind these changes are in
+`runs/e7_routing_trials.rst` and `runs/e8_router_and_tree.rst`. Detailed routing, and with it the
+6 hour limit on `make signoff`, is the main open item.
 
 RTL freeze: the RTL of commit 5519c1c was frozen. One change has been made since, with its reason
 from a report: the unit clock gates above the register-group gates (merged from branch
@@ -39,15 +43,19 @@ scan-inserted standard cells and 10,273 um2 of macros, which gives a core of 238
 
 Known gaps:
 
-- Detailed routing is capped at one pass (`DETAILED_ROUTE_END_ITERATION = 0` in `flow/config.mk`),
-  because the passes do not converge within a sign-off run. R6's routed database keeps 29,596 router
-  violations (the router's own count 44,057, 14,043 of them M2 end-of-line keep-outs), spread over
-  every area with cells, and the GDS has 1,578 traced shorts and 1,426 DRC markers on the windows
-  checked. Run E7 (`runs/e7_routing_trials.rst`) tried lower placement densities, which delayed the
-  clock tree by 25 to 40 ps, and one site of padding on each side of every cell at R6's density
-  (trial T11c), whose first pass took 61 min instead of 73 and left 41,427 violations with the same
-  mix of types. Its second pass took 85 min and left 6,323, at a peak of 45.5 GB on the 48 GB
-  machine; the third was stopped when the session ended. The padding is not in the flow yet.
+- Detailed routing has not yet converged in any run. R6 capped it at one pass and keeps 29,596
+  router violations (the router's own count 44,057, 14,043 of them M2 end-of-line keep-outs),
+  spread over every area with cells; its GDS has 1,578 traced shorts and 1,426 DRC markers on the
+  windows checked. The flow now pads every cell by one site (trial T11c of run E7: pin access 10:39
+  to 3:21 min, first pass 73 to 61 min), keeps the global router further off M2 to M4 (run E8:
+  6 to 12 % fewer violations part-way through the first pass) and lets the router run to its default limit. R7's first
+  pass took 60.5 min at 12 threads and left 38,387 violations (T11c: 41,427), at a peak of 39.0 GB.
+  T11c's second pass had taken 85 min at a peak of 45.5 GB on the 48 GB machine, and the router's
+  memory follows the routed share of the block, not the thread count (run E8). With 2 h 0 min to
+  reach the router, about 3.5 h for its first three passes (T11c's first two took
+  2 h 26 min, and its third had reached 60 % after 40 min) and, by R6's times and the ECO
+  try, about 2 h after it for the ECO step, sign-off, hand-off and own checks (an estimate),
+  `make signoff` does not yet fit its 6 hours.
 - Hold misses on extracted parasitics: -4.6 ps at SS in func on 2 endpoints (scan_in[1] to a chain
   input), and -77.6 ps at SS (-87.5 ps at FF) in shift on 76 ring-to-core data paths. The flow's
   shift-mode hold repair held the scan enable at 1, where OpenSTA passes no clock edge through the
@@ -62,8 +70,11 @@ Known gaps:
 - The core clock tree misses insertion at SS on extracted parasitics (R6: 308.9 to 367.9 ps against
   350; skew 59.0 ps meets 80), with the latest sinks on that same leaf. At TT and FF it meets both
   (247.2 to 294.6 ps and 211.7 to 259.0 ps, skew 47.5 and 47.3 ps). After the tree step, on
-  placement estimates, the same tree read 308.2 to 352.4 ps. The balancing target is set by the
-  branch of the group gate `u_core.u_sums/g_slot[1].u_gate_high` (349.3 ps, trial T12e).
+  placement estimates, the same tree read 308.2 to 352.4 ps. R7's placement put the latest branch
+  below the group gate `u_core.u_controller/g_control[2].u_gate` and raised the balancing target to
+  373.1 ps, so R7 will miss again. Feeding the gate tap's root from the trunk's port buffer instead
+  of the hub (trial T16, run E8, now in the flow) took that target to 342.8 ps on R7's placement;
+  R6 read 15 to 18 ps more on extracted parasitics, so this may still not be enough.
 - Idle power is 16.5 % of full load (R6, estimate), over 15 %; partial load, 42.6 %, meets 45 %.
   At idle most of what is left is clock: 151 delay buffers ahead of the clock gates and on the
   register tap toggle. The flow now puts a gate's delay behind it, which leaves 49 running at idle
@@ -111,7 +122,7 @@ sign-off's, on extracted parasitics. Figures that rest on the SRAM models are es
 | Utilization | 54 % | 53.82 % at the floorplan, 55.16 % placed | R6, `scripts/floorplan_check.py` | met |
 | Outline | 1.25:1 | core 238.626 x 190.890 um | `flow/outline.mk` | fixed |
 | Static IR drop | <= 3 % per rail | 1.31 % (estimate, macro powers as specified) | R6, `signoff run` | met |
-| Routing layers | M1 to M7, M8 and M9 for power | one detailed-routing pass on M2 to M7, 29,596 violations | R6 | missed: not converged |
+| Routing layers | M1 to M7, M8 and M9 for power | one detailed-routing pass on M2 to M7, 29,596 violations; R7's first of its uncapped passes left 38,387 (router's count) | R6; R7 (commit 93974a1, running) | missed: not converged |
 | DRC and LVS | clean | 1,426 DRC markers (100 of 500 windows), 1,578 shorts | R6, `signoff run` | missed |
 | Scan | 16 balanced chains at 100 MHz | 16 chains of 938 to 939 flops, shift simulation passes on the final netlist | R6, `scripts/scan_shift.py` | met |
 | Reset | no control output unknown after reset | passes | R6, `make reset-four-state` | met |
