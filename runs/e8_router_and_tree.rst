@@ -185,8 +185,12 @@ the six unit gates were moved beside the hub.
   the hub: the gate tap's branch skips the hub's stage (46.9 ps on that path,
   the hub driving 19.6 fF). The target fell from 373.1 to 342.8 ps, still set
   by ``g_control[2]``, and the balancing ended in four passes (284, 107, 15
-  and 2 delay buffers). This is in the flow (``clock_balance.tcl``). No
-  repair, extraction or routing has followed it yet.
+  and 2 delay buffers). This is in the flow (``clock_balance.tcl``). A whole
+  tree step with it (trial T16b, 2 threads beside R7's router) built the
+  same target and ring delay (292.6 ps at the ring's latest sink) and was
+  stopped during its setup repair, at +5.6 ps, when R7's second router pass
+  left under 3 GB free. No hold repair, extraction or routing has followed
+  the change yet.
 * The tree step added 3,292 functional hold buffers (T11c: 1,531) and 591 in
   shift mode; the functional repair took 34 min of the step's 57.
 
