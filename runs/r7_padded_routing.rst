@@ -8,8 +8,9 @@ checkout before the global-route step began, and no earlier step reads that
 file, so every step ran on 93974a1's files. It is the first run with one site
 of cell padding in placement, the layer adjustments of 0.70, 0.55 and 0.35 on
 M2 to M4, and the detailed router at its default iteration limit. It was
-still routing when this record was last written; the figures below are the
-flow's own, on placement or global-route estimates, not sign-off's.
+stopped in the router's third pass; the figures below are the flow's own, on
+placement or global-route estimates, and the router's counts, not
+sign-off's.
 
 Stages
 ------
@@ -41,7 +42,7 @@ Stages
        adjusted capacity; setup repair took 32 min and ended at +14.4 ps,
        hold +8.0 ps after 17 more hold buffers
    * - detailed route
-     - running
+     - stopped in the third pass
      - see below
 
 From the clean clone to the router took 2 h 0 min, against 1 h 25 min for
@@ -79,6 +80,11 @@ Detailed routing
      - 39.0 GB
      - 38,387
      - 41,427 in 61 min 02 s, 40.0 GB
+   * - second
+     - 85 min 25 s
+     - 43.7 GB
+     - 4,881
+     - 6,323 in 84 min 37 s, 45.5 GB
 
 After the first pass the mix is T11c's, with fewer on M2 and more on M5:
 
@@ -97,6 +103,24 @@ The cut column adds the cut-spacing and cut-short counts of the via layer
 above each metal (V2 under M2's row, and so on). The router's wire after the
 first pass is 1,085,022 um, with 117,343 um on M2 (T11c: 149,712 um).
 
+After the second pass M2's end-of-line keep-outs are still the largest
+type, and M3 spacing the second:
+
+========  ============  =====  =======  =======  =====  =====
+Layer     EOL keep-out  EOL    Spacing  Recheck  Short  Cut
+========  ============  =====  =======  =======  =====  =====
+M1        0             0      245      9        0      0
+M2        1,812         351    90       265      132    0
+M3        122           27     481      189      56     168
+M4        276           66     120      21       40     176
+M5        84            17     55       0        14     36
+M6        6             1      6        0        3      13
+========  ============  =====  =======  =======  =====  =====
+
+R7 was stopped in the router's third pass, when the time set aside for it
+ran out, so it has no routed database, ECO step, sign-off run or own checks.
+Two passes took 2 h 26 min, as in T11c, with 23 % fewer violations left.
+
 The tree
 --------
 
@@ -112,5 +136,5 @@ change came after R7 started and is not in it, so R7's insertion will miss
 Not done
 --------
 
-* The router's later passes, the ECO step, the sign-off run and the own
-  checks had not run when this record was written.
+* The router's third and later passes, the ECO step, the sign-off run, the
+  hand-off views and the own checks did not run.

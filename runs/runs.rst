@@ -223,9 +223,17 @@ is an estimate, since the macros are models.
      - 0
      - 29,596
      - 101,420
+   * - R7
+     - 93974a1 (R6's RTL with the elaboration check of f72fe2e, clean clone)
+     - whole ``make signoff`` with padding, new layer adjustments and the router uncapped; stopped in the router's third pass
+     - +14.4 (global route, estimate)
+     - +8.0 (global route, estimate)
+     - 0
+     - router's count 38,387 after the first pass, 4,881 after the second
+     - 95,569 after detailed placement
 
-R6's record is ``runs/r6_two_level_tree.rst``, and ``runs/signoff.csv`` now
-holds the figures of its ``signoff run --record``.
+R7's record is ``runs/r7_padded_routing.rst``. R6's record is
+``runs/r6_two_level_tree.rst``, and ``runs/signoff.csv`` now holds the figures of its ``signoff run --record``.
 
 R5's slack is sign-off's, on extracted parasitics; its verdict and misses are
 in ``runs/r5_first_verdict.rst``.

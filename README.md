@@ -28,11 +28,11 @@ Run R7 (`runs/r7_padded_routing.rst`), the first whole `make signoff` since R6, 
 clean clone of the present flow (commit 93974a1's files): one site of cell padding in placement,
 global-route adjustments of 0.70, 0.55 and 0.35 on M2 to M4, the ECO step, the hand-off views, a
 balancing that puts the delay behind the clock gates, leaves of at most 25 um, the ring delay in
-passes, and the detailed router at its default iteration limit. It reached the router after 2 h 0 min
-and was still routing when this was written, so it has no verdict yet, and every figure in the
-targets table below is still R6's. The trials behind these changes are in
-`runs/e7_routing_trials.rst` and `runs/e8_router_and_tree.rst`. Detailed routing, and with it the
-6 hour limit on `make signoff`, is the main open item.
+passes, and the detailed router at its default iteration limit. It reached the router after 2 h 0 min,
+whose first two passes left 38,387 and then 4,881 violations in 2 h 26 min, and it was stopped in the
+third pass. R7 therefore has no verdict, and every figure in the targets table below is still R6's.
+The trials behind these changes are in `runs/e7_routing_trials.rst` and `runs/e8_router_and_tree.rst`.
+Detailed routing, and with it the 6 hour limit on `make signoff`, is the main open item.
 
 RTL freeze: the RTL of commit 5519c1c was frozen. One change has been made since, with its reason
 from a report: the unit clock gates above the register-group gates (merged from branch
@@ -49,9 +49,10 @@ Known gaps:
   windows checked. The flow now pads every cell by one site (trial T11c of run E7: pin access 10:39
   to 3:21 min, first pass 73 to 61 min), keeps the global router further off M2 to M4 (run E8:
   6 to 12 % fewer violations part-way through the first pass) and lets the router run to its default limit. R7's first
-  pass took 60.5 min at 12 threads and left 38,387 violations (T11c: 41,427), at a peak of 39.0 GB.
-  T11c's second pass had taken 85 min at a peak of 45.5 GB on the 48 GB machine, and the router's
-  memory follows the routed share of the block, not the thread count (run E8). With 2 h 0 min to
+  pass took 60.5 min at 12 threads and left 38,387 violations (T11c: 41,427), at a peak of 39.0 GB,
+  and its second took 85.4 min and left 4,881 (T11c: 6,323), at a peak of 43.7 GB on the 48 GB
+  machine, with M2 end-of-line keep-outs still the largest type (1,812). The router's memory follows
+  the routed share of the block, not the thread count (run E8). With 2 h 0 min to
   reach the router, about 3.5 h for its first three passes (T11c's first two took
   2 h 26 min, and its third had reached 60 % after 40 min) and, by R6's times and the ECO
   try, about 2 h after it for the ECO step, sign-off, hand-off and own checks (an estimate),
@@ -122,7 +123,7 @@ sign-off's, on extracted parasitics. Figures that rest on the SRAM models are es
 | Utilization | 54 % | 53.82 % at the floorplan, 55.16 % placed | R6, `scripts/floorplan_check.py` | met |
 | Outline | 1.25:1 | core 238.626 x 190.890 um | `flow/outline.mk` | fixed |
 | Static IR drop | <= 3 % per rail | 1.31 % (estimate, macro powers as specified) | R6, `signoff run` | met |
-| Routing layers | M1 to M7, M8 and M9 for power | one detailed-routing pass on M2 to M7, 29,596 violations; R7's first of its uncapped passes left 38,387 (router's count) | R6; R7 (commit 93974a1, running) | missed: not converged |
+| Routing layers | M1 to M7, M8 and M9 for power | one detailed-routing pass on M2 to M7, 29,596 violations; R7's uncapped router left 38,387 and then 4,881 after its first two passes, and was stopped in the third | R6; R7 (commit 93974a1) | missed: not converged |
 | DRC and LVS | clean | 1,426 DRC markers (100 of 500 windows), 1,578 shorts | R6, `signoff run` | missed |
 | Scan | 16 balanced chains at 100 MHz | 16 chains of 938 to 939 flops, shift simulation passes on the final netlist | R6, `scripts/scan_shift.py` | met |
 | Reset | no control output unknown after reset | passes | R6, `make reset-four-state` | met |
