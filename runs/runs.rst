@@ -137,6 +137,13 @@ is an estimate, since the macros are models.
      - not read
      - not counted
      - router memory follows the routed share of the block, not threads (12.3 GB at 10 % with 15 threads, 11.6 GB with 12); adjustments 0.70, 0.55, 0.35 on M2 to M4: M2 demand -26 %, first-pass count -12 % at 60 %, in the flow (93974a1); a two-level gate-tap tree raised the target from 349.9 to 372.5 ps; R7's target 373.1 ps comes from its placement; the gate tap fed from the trunk's port buffer (T16) took it to 342.8 ps, in the flow (``runs/e8_router_and_tree.rst``)
+   * - E9, clips A, B and S
+     - 93974a1 (a 40 x 40 um window of R7's global-routed database)
+     - router's first and second passes on the clip
+     - not read
+     - not read
+     - not counted
+     - a sparse M1-to-M2 via array on the rails left the router's counts and time as they were (memory -1.1 GB on the clip); spreading the cells by 1.21 in area cut violations by 2 to 5 % and raised CPU time by 13 to 22 %; neither goes into the flow (``runs/e9_router_clips.rst``)
 
 .. list-table:: First full pass
    :header-rows: 1

@@ -1,0 +1,28 @@
+# Router trial tool, not part of make signoff.
+# Global and detailed routing of a clip written by clip.tcl, with the
+# flow's layer range and global-route adjustments (pre_grt.tcl) and the
+# router's default settings.
+#   env CLIP     clip database
+#   env TAG      name of the marker report
+#   env THREADS  thread count
+#   env ITER     last router pass (0 is the first)
+#   env PREP     optional script sourced before routing (a trial's change)
+read_db $::env(CLIP)
+if {[info exists ::env(PREP)]} {
+  source $::env(PREP)
+}
+set_thread_count $::env(THREADS)
+foreach net [[ord::get_db_block] getNets] {
+  $net clearGuides
+}
+set_routing_layers -signal M2-M7 -clock M2-M7
+set_global_routing_layer_adjustment M2 0.70
+set_global_routing_layer_adjustment M3 0.55
+set_global_routing_layer_adjustment M4 0.35
+set_global_routing_layer_adjustment M5-M7 0.15
+set start [clock seconds]
+global_route -congestion_iterations 30 -verbose
+puts "CLIP global route [expr {[clock seconds] - $start}] s"
+set start [clock seconds]
+detailed_route -output_drc $::env(TAG).drc.rpt -verbose 1 -droute_end_iter $::env(ITER)
+puts "CLIP detailed route [expr {[clock seconds] - $start}] s"
