@@ -328,6 +328,16 @@ took 61 and 85 min at 12 threads, and the third had reached 60 % after
 block, about equally at 12 and 15 threads (run E8), and peaked at 45.5 GB in
 T11c's second pass.
 
+Two other causes were tried on a 40 x 40 um clip of R7's global-routed
+database and ruled out (run E9, ``flow/trials/``). The grid's full via array
+between the M1 and M2 rails, as in the platform's own grid, puts 3.8 million
+V1 shapes in the router's view; a cut every 0.54 um instead left the
+router's counts and time as they were. Spreading the cells to a local
+density of about 0.50 cut the violations by 2 to 5 % but raised the
+router's CPU time by 13 to 22 %, with 8 % more wire. The router's three
+full passes follow the wire and the pins of this netlist, so the grid and
+the placement density stay as they are.
+
 Scan
 ----
 

@@ -7,6 +7,8 @@
 #   env THREADS  thread count
 #   env ITER     last router pass (0 is the first)
 #   env PREP     optional script sourced before routing (a trial's change)
+#   env ADJ_M2 ADJ_M3 ADJ_M4  optional global-route adjustments in place of
+#                the flow's 0.70, 0.55 and 0.35
 read_db $::env(CLIP)
 if {[info exists ::env(PREP)]} {
   source $::env(PREP)
@@ -16,9 +18,12 @@ foreach net [[ord::get_db_block] getNets] {
   $net clearGuides
 }
 set_routing_layers -signal M2-M7 -clock M2-M7
-set_global_routing_layer_adjustment M2 0.70
-set_global_routing_layer_adjustment M3 0.55
-set_global_routing_layer_adjustment M4 0.35
+foreach {layer adjustment} {M2 0.70 M3 0.55 M4 0.35} {
+  if {[info exists ::env(ADJ_$layer)]} {
+    set adjustment $::env(ADJ_$layer)
+  }
+  set_global_routing_layer_adjustment $layer $adjustment
+}
 set_global_routing_layer_adjustment M5-M7 0.15
 set start [clock seconds]
 global_route -congestion_iterations 30 -verbose
