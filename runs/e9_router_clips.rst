@@ -20,7 +20,7 @@ committed ones only in comments, names and messages. The committed
 ``clip.tcl`` was run again on the same window and kept the same 5,711 cells
 and 6,543 nets; the committed ``prep_sparse_v1.tcl`` was run on the clip and
 stops with an error when the flow's grid script lacks the M1-to-M2
-connection. The committed ``route_clip.tcl`` has not been run as committed.
+connection. The committed ``route_clip.tcl`` ran the clips of run E10.
 
 The window is x 170 to 210 um, y 70 to 110 um, in the dense east of the
 block, where R7's first pass spent most of its time (run E8). It holds 5,711
@@ -90,5 +90,8 @@ Not done
 
 * Trial B was stopped in its first pass, once its counts matched A's, to
   give memory back to R7b's router.
+* A trial with global-route adjustments of 0.85, 0.65 and 0.45 on M2 to M4
+  (G1) took the clip's M2 demand from 11,001 to 4,217 and was stopped in its
+  first pass, when R7b's router left under 2 GB free. It gave no count.
 * No clip was routed to the end; the tail passes, which rework only the
   areas around violations, were not timed on a clip.

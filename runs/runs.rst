@@ -144,6 +144,13 @@ is an estimate, since the macros are models.
      - not read
      - not counted
      - a sparse M1-to-M2 via array on the rails left the router's counts and time as they were (memory -1.1 GB on the clip); spreading the cells by 1.21 in area cut violations by 2 to 5 % and raised CPU time by 13 to 22 %; neither goes into the flow (``runs/e9_router_clips.rst``)
+   * - E10, T18, clips D0 and D1
+     - 578fc20 with six complex-cell families on the don't-use list (T18); R6's report for the marker count
+     - placement (T18); router's first and second passes on clips of the placed blocks
+     - not read
+     - not read
+     - not counted
+     - ``AO221x1``, ``OA211x2`` and ``AO32x1`` carry 62 % of R6's M2 end-of-line markers on 9.8 % of the cell area; without them (3.9 % more cell area) a clip's router met 57 % and 90 % fewer violations after its first two passes, for 15 to 17 % less CPU time; not in the flow yet (``runs/e10_access_cells.rst``)
 
 .. list-table:: First full pass
    :header-rows: 1
@@ -238,8 +245,16 @@ is an estimate, since the macros are models.
      - 0
      - router's count 38,387 after the first pass, 4,881 after the second
      - 95,569 after detailed placement
+   * - R7b
+     - 93974a1 (R7's checkout and build folder, from its global-routed database)
+     - R7's router run again to its end: no violation after seven passes (4 h 52 min); ECO step started, not finished
+     - +0.3 (sign-off before the ECO step, extracted)
+     - -100.5 (sign-off before the ECO step)
+     - 0
+     - router's count 0; sign-off's routing and LVS checks pass, DRC not ended
+     - 108,827 in the router
 
-R7's record is ``runs/r7_padded_routing.rst``. R6's record is
+R7's record is ``runs/r7_padded_routing.rst``, R7b's ``runs/r7b_router_restart.rst``. R6's record is
 ``runs/r6_two_level_tree.rst``, and ``runs/signoff.csv`` now holds the figures of its ``signoff run --record``.
 
 R5's slack is sign-off's, on extracted parasitics; its verdict and misses are

@@ -7,10 +7,11 @@ eight SRAM macros, OpenROAD-flow-scripts and the project's own floorplan, power-
 
 ![Routed block](runs/routed.png)
 
-The picture is run R6's final database (`make picture-routed RUN=R6`): the macros, a heat map of the
-standard-cell area, and the M5 to M7 signal wiring over faint M8 and M9 straps. `runs/routed_markers.png`
-draws the detailed router's markers of R6 over the same view, and `runs/placed.png` is the placed
-view of run R1.
+The picture is run R7b's routed database before its ECO step (`make picture-routed RUN=R7b
+FINAL_ODB=...base/6_final.odb` in R7's checkout): the macros, a heat map of the standard-cell area,
+and the M5 to M7 signal wiring over faint M8 and M9 straps. R7b's router ended with no marker, so
+`runs/routed_markers.png` still draws run R6's markers over R6's layout. `runs/placed.png` is the
+placed view of run R1.
 
 ## Status
 
@@ -25,14 +26,24 @@ idle power (16.5 % of full load against 15 %, estimate) (`runs/r6_two_level_tree
 wrote.
 
 Run R7 (`runs/r7_padded_routing.rst`), the first whole `make signoff` since R6, was started from a
-clean clone of the present flow (commit 93974a1's files): one site of cell padding in placement,
-global-route adjustments of 0.70, 0.55 and 0.35 on M2 to M4, the ECO step, the hand-off views, a
-balancing that puts the delay behind the clock gates, leaves of at most 25 um, the ring delay in
-passes, and the detailed router at its default iteration limit. It reached the router after 2 h 0 min,
-whose first two passes left 38,387 and then 4,881 violations in 2 h 26 min, and it was stopped in the
-third pass. R7 therefore has no verdict, and every figure in the targets table below is still R6's.
-The trials behind these changes are in `runs/e7_routing_trials.rst` and `runs/e8_router_and_tree.rst`.
-Detailed routing, and with it the 6 hour limit on `make signoff`, is the main open item.
+clean clone of commit 93974a1's files: one site of cell padding in placement, global-route
+adjustments of 0.70, 0.55 and 0.35 on M2 to M4, the ECO step, the hand-off views, a balancing that
+puts the delay behind the clock gates, leaves of at most 25 um, the ring delay in passes, and the
+detailed router at its default iteration limit. It reached the router after 2 h 0 min and was stopped
+in the router's third pass when its session ended. Run R7b (`runs/r7b_router_restart.rst`) ran
+`make signoff` again in R7's checkout and build folder, so that it went on from R7's global-routed
+database: **detailed routing converged with no violation** after seven passes in 4 h 52 min at
+12 threads (peak 43.7 GB), for the first time in any run. R7b's ECO step had started when the
+session's time ran out; sign-off read R7b's routed database before the ECO step in two partial
+runs: routing and LVS passed; setup met by +0.3 ps at SS; hold missed on 55 to 64 endpoints at the macro inputs, worst -100.5 ps at SS into `u_table_port.u_table`; 80 pins over the signal slew limit at SS, 41 at TT and 27 at FF, worst 0.414 ns; DRC and the clock check had not ended when the session's time ran out. R7b has no whole verdict, so the targets table below still gives R6's
+figures where R7b has none.
+
+By R7's and R7b's times, `make signoff` reaches a routed database after about 6 h 25 min, and so
+misses its 6 h limit (the two attempts and the trials are in the gaps below). Run E10
+(`runs/e10_access_cells.rst`) traced 62 % of the M2 end-of-line markers to three complex cells
+(`AO221x1`, `OA211x2`, `AO32x1`); on a clip of the placed block, synthesis without them left 57 % fewer
+violations after the router's first pass and 90 % fewer after its second, for 15 to 17 % less CPU
+time and 3.9 % more cell area. That is the next whole run's change.
 
 RTL freeze: the RTL of commit 5519c1c was frozen. One change has been made since, with its reason
 from a report: the unit clock gates above the register-group gates (merged from branch
@@ -43,20 +54,18 @@ scan-inserted standard cells and 10,273 um2 of macros, which gives a core of 238
 
 Known gaps:
 
-- Detailed routing has not yet converged in any run. R6 capped it at one pass and keeps 29,596
-  router violations (the router's own count 44,057, 14,043 of them M2 end-of-line keep-outs),
-  spread over every area with cells; its GDS has 1,578 traced shorts and 1,426 DRC markers on the
-  windows checked. The flow now pads every cell by one site (trial T11c of run E7: pin access 10:39
-  to 3:21 min, first pass 73 to 61 min), keeps the global router further off M2 to M4 (run E8:
-  6 to 12 % fewer violations part-way through the first pass) and lets the router run to its default limit. R7's first
-  pass took 60.5 min at 12 threads and left 38,387 violations (T11c: 41,427), at a peak of 39.0 GB,
-  and its second took 85.4 min and left 4,881 (T11c: 6,323), at a peak of 43.7 GB on the 48 GB
-  machine, with M2 end-of-line keep-outs still the largest type (1,812). The router's memory follows
-  the routed share of the block, not the thread count (run E8). With 2 h 0 min to
-  reach the router, about 3.5 h for its first three passes (T11c's first two took
-  2 h 26 min, and its third had reached 60 % after 40 min) and, by R6's times and the ECO
-  try, about 2 h after it for the ECO step, sign-off, hand-off and own checks (an estimate),
-  `make signoff` does not yet fit its 6 hours.
+- Run time. Detailed routing converged in R7b (no violation after seven passes; pin access 3 min,
+  passes of 64, 101, 68, 34, 19, 0.3 and 5.5 min at 12 threads, the first two slowed by about 6 and
+  18 % by trials that ran beside them), but with R7's 2 h 0 min to reach the router, `make signoff`
+  reaches a routed database after about 6 h 25 min, before the ECO step, sign-off, hand-off and own
+  checks (about 2 h more by R6's times): the 6 hour limit is missed. Attempts: one site of cell
+  padding (T11c, run E7: first pass 73 to 61 min), global-route adjustments kept off M2 to M4 (run
+  E8, in R7: first pass 60.5 min, 12 % fewer violations part-way); ruled out on a clip of the block
+  (run E9): a sparse rail via array (no change) and a lower placement density (13 to 22 % more CPU
+  time). The third, synthesis without the three cells that carry 62 % of the M2 end-of-line
+  markers (run E10: 57 % and 90 % fewer violations after the first two passes, 15 to 17 % less CPU
+  time on a clip), has not had a whole run. No session can hold a whole run of this length, since
+  a stop ends every run.
 - Hold misses on extracted parasitics: -4.6 ps at SS in func on 2 endpoints (scan_in[1] to a chain
   input), and -77.6 ps at SS (-87.5 ps at FF) in shift on 76 ring-to-core data paths. The flow's
   shift-mode hold repair held the scan enable at 1, where OpenSTA passes no clock edge through the
@@ -123,8 +132,8 @@ sign-off's, on extracted parasitics. Figures that rest on the SRAM models are es
 | Utilization | 54 % | 53.82 % at the floorplan, 55.16 % placed | R6, `scripts/floorplan_check.py` | met |
 | Outline | 1.25:1 | core 238.626 x 190.890 um | `flow/outline.mk` | fixed |
 | Static IR drop | <= 3 % per rail | 1.31 % (estimate, macro powers as specified) | R6, `signoff run` | met |
-| Routing layers | M1 to M7, M8 and M9 for power | one detailed-routing pass on M2 to M7, 29,596 violations; R7's uncapped router left 38,387 and then 4,881 after its first two passes, and was stopped in the third | R6; R7 (commit 93974a1) | missed: not converged |
-| DRC and LVS | clean | 1,426 DRC markers (100 of 500 windows), 1,578 shorts | R6, `signoff run` | missed |
+| Routing layers | M1 to M7, M8 and M9 for power | R7b: detailed routing on M2 to M7 converged with no violation after seven passes (4 h 52 min); sign-off's routing check passes on that database before the ECO step | R7b (commit 93974a1), partial `signoff run` | met before the ECO step; no whole run yet |
+| DRC and LVS | clean | R7b: LVS passes before the ECO step, DRC not ended; R6: 1,426 DRC markers (100 of 500 windows), 1,578 shorts | R7b, partial `signoff run`; R6, `signoff run` | open |
 | Scan | 16 balanced chains at 100 MHz | 16 chains of 938 to 939 flops, shift simulation passes on the final netlist | R6, `scripts/scan_shift.py` | met |
 | Reset | no control output unknown after reset | passes | R6, `make reset-four-state` | met |
 | Cells | about 50,000 (ceiling 100,000) | 100,521 at synthesis, 101,420 placed and routed | R6 | over the estimate |
