@@ -110,7 +110,13 @@ parasitics,slack,clocks,electrical``, 6 cores each):
      - FAIL, 7 of 13 items: 80 pins over the 0.32 ns slew limit at SS (worst
        0.414 ns at hold buffers of ``u_table_port.u_table``), 41 at TT and 27
        at FF (worst 0.358 ns in ``u_ring``)
-   * - drc, clocks
+   * - drc
+     - FAIL, 3 of 4 items (1,960 s, on 100 of the die's 500 windows): one
+       marker of V1.S.2 (corner-to-corner spacing of two V1 with a 5 nm M2
+       end-cap) at (89.48, 68.21) um, a rule stock blocks do not break; the
+       68,692 markers in the 17 rules that stock blocks break too are not
+       judged (R6: 1,426 judged markers in 17 rules)
+   * - clocks
      - not ended when the session's time ran out
 
 The hold and slew misses are what the ECO step exists to repair on the

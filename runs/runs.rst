@@ -251,7 +251,7 @@ is an estimate, since the macros are models.
      - +0.3 (sign-off before the ECO step, extracted)
      - -100.5 (sign-off before the ECO step)
      - 0
-     - router's count 0; sign-off's routing and LVS checks pass, DRC not ended
+     - router's count 0; sign-off's routing and LVS checks pass, DRC one V1.S.2 marker on 100 of 500 windows
      - 108,827 in the router
 
 R7's record is ``runs/r7_padded_routing.rst``, R7b's ``runs/r7b_router_restart.rst``. R6's record is

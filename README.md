@@ -35,7 +35,7 @@ in the router's third pass when its session ended. Run R7b (`runs/r7b_router_res
 database: **detailed routing converged with no violation** after seven passes in 4 h 52 min at
 12 threads (peak 43.7 GB), for the first time in any run. R7b's ECO step had started when the
 session's time ran out; sign-off read R7b's routed database before the ECO step in two partial
-runs: routing and LVS passed; setup met by +0.3 ps at SS; hold missed on 55 to 64 endpoints at the macro inputs, worst -100.5 ps at SS into `u_table_port.u_table`; 80 pins over the signal slew limit at SS, 41 at TT and 27 at FF, worst 0.414 ns; DRC and the clock check had not ended when the session's time ran out. R7b has no whole verdict, so the targets table below still gives R6's
+runs: routing and LVS passed; setup met by +0.3 ps at SS; hold missed on 55 to 64 endpoints at the macro inputs, worst -100.5 ps at SS into `u_table_port.u_table`; 80 pins over the signal slew limit at SS, 41 at TT and 27 at FF, worst 0.414 ns; DRC found one V1.S.2 marker on the 100 windows it checked (R6: 1,426); the clock check had not ended when the session's time ran out. R7b has no whole verdict, so the targets table below still gives R6's
 figures where R7b has none.
 
 By R7's and R7b's times, `make signoff` reaches a routed database after about 6 h 25 min, and so
@@ -133,7 +133,7 @@ sign-off's, on extracted parasitics. Figures that rest on the SRAM models are es
 | Outline | 1.25:1 | core 238.626 x 190.890 um | `flow/outline.mk` | fixed |
 | Static IR drop | <= 3 % per rail | 1.31 % (estimate, macro powers as specified) | R6, `signoff run` | met |
 | Routing layers | M1 to M7, M8 and M9 for power | R7b: detailed routing on M2 to M7 converged with no violation after seven passes (4 h 52 min); sign-off's routing check passes on that database before the ECO step | R7b (commit 93974a1), partial `signoff run` | met before the ECO step; no whole run yet |
-| DRC and LVS | clean | R7b: LVS passes before the ECO step, DRC not ended; R6: 1,426 DRC markers (100 of 500 windows), 1,578 shorts | R7b, partial `signoff run`; R6, `signoff run` | open |
+| DRC and LVS | clean | R7b, before the ECO step: LVS passes, DRC one V1.S.2 marker on 100 of 500 windows; R6: 1,426 DRC markers (100 of 500 windows), 1,578 shorts | R7b, partial `signoff run`; R6, `signoff run` | open |
 | Scan | 16 balanced chains at 100 MHz | 16 chains of 938 to 939 flops, shift simulation passes on the final netlist | R6, `scripts/scan_shift.py` | met |
 | Reset | no control output unknown after reset | passes | R6, `make reset-four-state` | met |
 | Cells | about 50,000 (ceiling 100,000) | 100,521 at synthesis, 101,420 placed and routed | R6 | over the estimate |
