@@ -9,7 +9,13 @@ FLOW_RESULTS = $(FLOW_WORK)/results/asap7/polar_decoder/base
 # The platform sets DONT_USE_CELLS itself, so the list goes on the command line.
 # DFFHQx4 has no scan twin. Synthesis also leaves out the scan flops and SLVT,
 # which only repair may use.
-FLOW_DONT_USE  = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7*
+# AO221, AO32, OA211, OA222, AO222 and OA33 are left out everywhere: on R6's
+# router report AO221x1, OA211x2 and AO32x1 held 62 % of the M2 end-of-line
+# keep-outs on 9.8 % of the cell area, and on a clip of the placed block the
+# router's first two passes left 57 % and 90 % fewer violations without these
+# families, for 3.9 % more cell area at synthesis (run E10).
+FLOW_DONT_USE  = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7* \
+  AO221x*_ASAP7* AO32x*_ASAP7* OA211x*_ASAP7* OA222x*_ASAP7* AO222x*_ASAP7* OA33x*_ASAP7*
 SYNTH_DONT_USE = $(FLOW_DONT_USE) SDF* *_ASAP7_75t_SL
 
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
