@@ -338,6 +338,17 @@ router's CPU time by 13 to 22 %, with 8 % more wire. The router's three
 full passes follow the wire and the pins of this netlist, so the grid and
 the placement density stay as they are.
 
+The pins of a few complex cells are the cause that remained. On R6's router
+report, ``AO221x1``, ``OA211x2`` and ``AO32x1`` held 62 % of the M2
+end-of-line keep-outs on 9.8 % of the cell area (0.93 markers a cell on
+``AO221x1``, against 0.03 on the scan flops). With
+``OA222``, ``AO222`` and ``OA33`` they held 48.6 % of the M2 markers (run
+E10). Synthesis and repair now leave these six families out (the flow's
+don't-use list). On a clip of the placed block that cut the router's
+violations by 57 % after its first pass and by 90 % after its second, and
+its CPU time by 15 to 17 %, for 3.9 % more cell area at synthesis. Run R8 is
+the first whole run with it.
+
 Scan
 ----
 
