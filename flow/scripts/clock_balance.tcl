@@ -62,10 +62,130 @@ proc latest_arrival {pins} {
   return $latest
 }
 
-# Puts count delay buffers between the input pin and its net.
+# ROOM FOR THE DELAY
+# In run R7 the legalizer moved the delay chain of one macro clock buffer,
+# which sits in the packed channel beside its macro, 25 to 30 um away, so that
+# its three buffers drove 6 to 9 fF each and the macro's clock came 57 ps after
+# the balancing target on placement estimates (429.7 against 373.1 ps, and
+# -100.5 ps of hold at the macro's inputs after routing). A chain therefore
+# goes to the nearest bin with room, and each pass is legalized before the
+# next one measures.
+# The room is the cell area, with a site of padding a side, in bins of 5 um;
+# macros and their halos are full.
+proc bin_key {x y} {
+  return "[expr {int($x) / $::bin}],[expr {int($y) / $::bin}]"
+}
+
+proc use_room {inst} {
+  set box [$inst getBBox]
+  set area [expr {double([$box xMax] - [$box xMin] + 2 * $::site_width) * ([$box yMax] - [$box yMin])}]
+  set key [bin_key [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  if {[dict exists $::room_used $key]} {
+    set area [expr {$area + [dict get $::room_used $key]}]
+  }
+  dict set ::room_used $key $area
+}
+
+proc build_room {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set ::bin [expr {5 * $dbu}]
+  set ::site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+  set core [$block getCoreArea]
+  set ::core_box [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]]
+  set ::room_used [dict create]
+  set ::room_full [dict create]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] eq "BLOCK"} {
+      set box [$inst getBBox]
+      set halo_x 0
+      set halo_y 0
+      set halo [$inst getHalo]
+      if {$halo ne "NULL"} {
+        set halo_x [expr {max([$halo xMin], [$halo xMax])}]
+        set halo_y [expr {max([$halo yMin], [$halo yMax])}]
+      }
+      for {set i [expr {([$box xMin] - $halo_x) / $::bin}]} {$i <= ([$box xMax] + $halo_x) / $::bin} {incr i} {
+        for {set j [expr {([$box yMin] - $halo_y) / $::bin}]} {$j <= ([$box yMax] + $halo_y) / $::bin} {incr j} {
+          dict set ::room_full "$i,$j" 1
+        }
+      }
+    } else {
+      use_room $inst
+    }
+  }
+}
+
+# The share of a bin's core area that cells take; 2.0 for a full bin.
+proc bin_use {x y} {
+  set key [bin_key $x $y]
+  if {[dict exists $::room_full $key]} {
+    return 2.0
+  }
+  lassign [split $key ,] i j
+  lassign $::core_box cx0 cy0 cx1 cy1
+  set w [expr {min(($i + 1) * $::bin, $cx1) - max($i * $::bin, $cx0)}]
+  set h [expr {min(($j + 1) * $::bin, $cy1) - max($j * $::bin, $cy0)}]
+  if {$w <= 0 || $h <= 0} {
+    return 2.0
+  }
+  set used 0.0
+  if {[dict exists $::room_used $key]} {
+    set used [dict get $::room_used $key]
+  }
+  return [expr {$used / (double($w) * $h)}]
+}
+
+# The center of a bin under 80 % used within 30 um of the branch at (x0, y0)
+# whose wire from the other end at (x1, y1) is the shortest, counting the
+# length that the weak delay buffer drives to the branch at twice the rest; or
+# else the branch's own point, for the legalizer.
+proc room_point {x0 y0 x1 y1} {
+  set reach [expr {6 * $::bin}]
+  set best [list $x0 $y0]
+  set best_cost 1e18
+  for {set i [expr {(int($x0) - $reach) / $::bin}]} {$i <= (int($x0) + $reach) / $::bin} {incr i} {
+    for {set j [expr {(int($y0) - $reach) / $::bin}]} {$j <= (int($y0) + $reach) / $::bin} {incr j} {
+      set x [expr {$i * $::bin + $::bin / 2}]
+      set y [expr {$j * $::bin + $::bin / 2}]
+      set near [expr {hypot($x - $x0, $y - $y0)}]
+      if {$near > $reach || [bin_use $x $y] >= 0.8} {
+        continue
+      }
+      set cost [expr {2 * $near + hypot($x1 - $x, $y1 - $y)}]
+      if {$cost < $best_cost} {
+        set best_cost $cost
+        set best [list $x $y]
+      }
+    }
+  }
+  return $best
+}
+
+proc inst_center {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc place_delay {buffer x y} {
+  $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+  $buffer setPlacementStatus PLACED
+  use_room $buffer
+  dict set ::delay_points [$buffer getName] [list [expr {int($x)}] [expr {int($y)}]]
+}
+
+# Puts count delay buffers between the input pin and its net, on the way from
+# the pin's cell to the net's driver.
 proc add_delay {iterm count} {
   set block [ord::get_db_block]
-  lassign [[$iterm getInst] getLocation] x y
+  lassign [inst_center [$iterm getInst]] x0 y0
+  set driver [net_driver [$iterm getNet]]
+  if {$driver ne ""} {
+    lassign [inst_center [$driver getInst]] x1 y1
+  } else {
+    lassign [list $x0 $y0] x1 y1
+  }
+  lassign [room_point $x0 $y0 $x1 $y1] x y
   for {set index 0} {$index < $count} {incr index} {
     set net [$iterm getNet]
     set name "clkdelay_$::delay_count"
@@ -77,23 +197,34 @@ proc add_delay {iterm count} {
     [$buffer findITerm A] connect $net
     [$buffer findITerm Y] connect $output
     $iterm connect $output
-    $buffer setLocation [expr {$x - 1500 * ($index + 1)}] $y
-    $buffer setPlacementStatus PLACED
+    place_delay $buffer $x $y
   }
 }
 
 # Puts count delay buffers between a clock gate's output and its loads, so
-# that they stop with the gate.
+# that they stop with the gate, on the way from the gate to its loads' center.
 proc add_delay_after {inst count} {
   set block [ord::get_db_block]
-  lassign [$inst getLocation] x y
+  lassign [inst_center $inst] x0 y0
   set net [output_net $inst]
   set loads {}
+  set sx 0.0
+  set sy 0.0
   foreach iterm [$net getITerms] {
     if {![$iterm isOutputSignal]} {
       lappend loads $iterm
+      lassign [inst_center [$iterm getInst]] lx ly
+      set sx [expr {$sx + $lx}]
+      set sy [expr {$sy + $ly}]
     }
   }
+  set x1 $x0
+  set y1 $y0
+  if {[llength $loads] > 0} {
+    set x1 [expr {int($sx / [llength $loads])}]
+    set y1 [expr {int($sy / [llength $loads])}]
+  }
+  lassign [room_point $x0 $y0 $x1 $y1] x y
   for {set index 0} {$index < $count} {incr index} {
     set name "clkdelay_$::delay_count"
     incr ::delay_count
@@ -102,8 +233,7 @@ proc add_delay_after {inst count} {
     $output setSigType CLOCK
     [$buffer findITerm A] connect $net
     [$buffer findITerm Y] connect $output
-    $buffer setLocation [expr {$x + 1500 * ($index + 1)}] $y
-    $buffer setPlacementStatus PLACED
+    place_delay $buffer $x $y
     set net $output
   }
   foreach iterm $loads {
@@ -276,6 +406,8 @@ foreach iterm $trunk_loads {
 # by the mean delay of the buffers of the first pass, since a guess under the
 # true delay leaves branches late, which no later pass can undo.
 set ::delay_count 0
+set ::delay_points [dict create]
+build_room
 set step 27.0
 set target 0.0
 set target_branch ""
@@ -334,7 +466,22 @@ for {set pass 0} {$pass < 6} {incr pass} {
   if {$added == 0} {
     break
   }
+  detailed_placement
 }
+
+# How far the legalizer moved the delay buffers from the points chosen.
+set moved_most 0
+set moved_name ""
+dict for {name point} $::delay_points {
+  lassign [inst_center [$block findInst $name]] x y
+  set distance [expr {hypot($x - [lindex $point 0], $y - [lindex $point 1]) / [$block getDbUnitsPerMicron]}]
+  if {$distance > $moved_most} {
+    set moved_most $distance
+    set moved_name $name
+  }
+}
+utl::info FLW 976 [format "Clock balance: %d delay buffers, legalized at most %.1f um from their points (%s)." \
+  $::delay_count $moved_most $moved_name]
 
 # RING CLOCK
 # In shift mode the tester clocks both pins from the same edge, and the data
