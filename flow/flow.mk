@@ -65,10 +65,14 @@ flow-report:
 
 # ECO
 # Repair on the routed block (eco.tcl), written as the fill step of its own
-# variant, whose final report and GDS the flow then makes. The step is redone
-# only when the content of its inputs changes.
+# variant, whose final report and GDS the flow then makes. When the repair
+# moved or added cells, the router (eco_route.tcl) and then the fill and the
+# extraction (eco_finish.tcl) run in processes of their own, since the router
+# keeps its memory to its end. The step is redone only when the content of
+# its inputs changes.
 ECO_RESULTS = $(FLOW_WORK)/results/asap7/polar_decoder/eco
 ECO_INPUTS  = $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.sdc $(FLOW_ROOT)/scripts/eco.tcl \
+  $(FLOW_ROOT)/scripts/eco_common.tcl $(FLOW_ROOT)/scripts/eco_route.tcl $(FLOW_ROOT)/scripts/eco_finish.tcl \
   $(FLOW_ROOT)/scripts/layer_rc.tcl $(FLOW_ROOT)/constraints/func.sdc $(FLOW_ROOT)/constraints/shift.sdc \
   $(FLOW_ROOT)/config.mk
 ECO = $(ORFS) DONT_USE_CELLS='$(FLOW_DONT_USE)' FLOW_VARIANT=eco
@@ -85,10 +89,16 @@ eco-inputs:
 	  rm $(ECO_RESULTS)/inputs.sha.new; else mv $(ECO_RESULTS)/inputs.sha.new $(ECO_RESULTS)/inputs.sha; fi
 
 $(ECO_RESULTS)/6_1_fill.odb: $(ECO_RESULTS)/inputs.sha
-	rm -f $@ $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.*
+	rm -f $@ $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.* $(ECO_RESULTS)/6_0_eco_unrouted.* \
+	  $(ECO_RESULTS)/6_0_eco_routed.* $(FLOW_WORK)/reports/asap7/polar_decoder/eco/6_0_eco_drc.rpt
 	cp $(FLOW_RESULTS)/6_final.odb $(ECO_RESULTS)/6_0_eco_input.odb
 	cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_0_eco_input.sdc
 	$(ECO) CORNERS='slow typical fast' run RUN_SCRIPT=$(FLOW_ROOT)/scripts/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+	if test -f $(ECO_RESULTS)/6_0_eco_unrouted.odb; then \
+	  $(ECO) CORNERS='slow typical fast' run RUN_SCRIPT=$(FLOW_ROOT)/scripts/eco_route.tcl \
+	    RUN_LOG_NAME_STEM=6_0_eco_route && \
+	  $(ECO) CORNERS='slow typical fast' run RUN_SCRIPT=$(FLOW_ROOT)/scripts/eco_finish.tcl \
+	    RUN_LOG_NAME_STEM=6_0_eco_finish; fi
 	test -f $@ && test -f $(ECO_RESULTS)/6_1_fill.sdc
 
 # The flow's own SDC step would copy the routing step's SDC, which this variant

@@ -152,6 +152,14 @@ is an estimate, since the macros are models.
      - not counted
      - ``AO221x1``, ``OA211x2`` and ``AO32x1`` carry 62 % of R6's M2 end-of-line markers on 9.8 % of the cell area; without them (3.9 % more cell area) a clip's router met 57 % and 90 % fewer violations after its first two passes, for 15 to 17 % less CPU time; not in the flow yet (``runs/e10_access_cells.rst``)
 
+   * - E11, T19
+     - 81af49f (R7's placement, the tree stage to the balancing)
+     - balancing with delay chains placed where there is room, each pass legalized
+     - not read
+     - not read
+     - not counted
+     - the table macro's hold misses in R7b trace to a delay chain spread 30 um across the macro channel by the tree stage's legalization (its clock 429.7 ps against a 373.1 ps target, placement estimates); with the change every macro clock came at 323.8 to 338.4 ps and the latest sink at 344.6 ps against a 342.8 ps target (``runs/e11_macro_clock_chain.rst``)
+
 .. list-table:: First full pass
    :header-rows: 1
 
@@ -253,8 +261,16 @@ is an estimate, since the macros are models.
      - 0
      - router's count 0; sign-off's routing and LVS checks pass, DRC one V1.S.2 marker on 100 of 500 windows
      - 108,827 in the router
+   * - R7c
+     - 93974a1 (R7's checkout and build folder, R7b's routed database)
+     - ECO step: extraction and repair done, then ended by the kernel for want of memory at 46.5 GB a fifth of the way through the router's first pass over the whole block
+     - +0.26 before repair, extracted
+     - -100.46 before repair
+     - 0
+     - not routed after the ECO's changes (400 cells new, resized or moved)
+     - not counted
 
-R7's record is ``runs/r7_padded_routing.rst``, R7b's ``runs/r7b_router_restart.rst``. R6's record is
+R7's record is ``runs/r7_padded_routing.rst``, R7b's ``runs/r7b_router_restart.rst``. R7c's is ``runs/r7c_eco_step.rst``. R6's record is
 ``runs/r6_two_level_tree.rst``, and ``runs/signoff.csv`` now holds the figures of its ``signoff run --record``.
 
 R5's slack is sign-off's, on extracted parasitics; its verdict and misses are

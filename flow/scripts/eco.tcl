@@ -2,32 +2,22 @@ utl::set_metrics_stage "eco__{}"
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_0_eco_input.odb 6_0_eco_input.sdc
 set block [ord::get_db_block]
-set sdc_folder [file dirname $::env(DESIGN_SDC_FILE)]
 
-proc read_mode {mode} {
-  set ::clock_tree_built 1
-  read_sdc [file join $::sdc_folder $mode.sdc]
-}
+source [file join [file dirname [info script]] eco_common.tcl]
 
-proc slack_report {title} {
-  puts "ECO $title"
-  report_worst_slack -max -digits 2
-  report_worst_slack -min -digits 2
-  puts "ECO slew violators [sta::max_slew_violation_count], capacitance violators [sta::max_capacitance_violation_count]"
-}
+# MARGINS
+# The step reads the same extraction as sign-off, so its margins only cover
+# the small change that its own cells make to the wiring, not the gap between
+# placement estimates and extraction that the flow's margins are for (setup
+# 25 ps, hold 8 ps, slew 20 %, capacitance 10 %).
+set ::env(SETUP_SLACK_MARGIN) 2
+set ::env(HOLD_SLACK_MARGIN) 2
+set ::env(SLEW_MARGIN) 5
+set ::env(CAP_MARGIN) 5
 
 # PARASITICS
-# The same extraction as the final report, whose SPEF then serves every
-# corner: the rules file has one corner only.
-source $::env(LAYER_PARASITICS_FILE)
+# The same extraction as the final report (eco_common.tcl).
 set spef $::env(RESULTS_DIR)/6_0_eco_input.spef
-proc extract {spef} {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $spef
-  foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $spef
-  }
-}
 extract $spef
 read_mode func
 slack_report "before repair, func mode"
@@ -62,13 +52,15 @@ repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 read_mode func
 
 # SETUP
-repair_timing_helper -setup
+# Only threshold-voltage swaps, which keep the cell's footprint and pins, so
+# that the wires stay as routed.
+repair_timing_helper -setup -sequence vt_swap -skip_last_gasp
 
 # PLACEMENT
 set moved 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
+  if {[dict exists $before $name] && [vt_base [lindex [dict get $before $name] 0]] eq [vt_base [[$inst getMaster] getName]]
       && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
   }
@@ -87,11 +79,23 @@ foreach inst [$block getInsts] {
 check_placement -verbose
 
 # TOUCHED NETS
+# A cell that only changed its threshold voltage (the same cell name but for
+# the _L, _SL or _R ending, at the same place) keeps its wires (see
+# vt_base above).
 set touched {}
+set swapped 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
-    continue
+  set now [list [[$inst getMaster] getName] [$inst getLocation]]
+  if {[dict exists $before $name]} {
+    set was [dict get $before $name]
+    if {$was eq $now} {
+      continue
+    }
+    if {[vt_base [lindex $was 0]] eq [vt_base [lindex $now 0]] && [lindex $was 1] eq [lindex $now 1]} {
+      incr swapped
+      continue
+    }
   }
   incr moved
   foreach iterm [$inst getITerms] {
@@ -109,31 +113,23 @@ dict for {name net} $touched {
     incr destroyed
   }
 }
-utl::info FLW 990 "ECO: $moved cells new, resized or moved; wires of $destroyed of [dict size $touched] touched nets removed."
+utl::info FLW 990 "ECO: $moved cells new, resized or moved, $swapped swapped in threshold voltage only; wires of $destroyed of [dict size $touched] touched nets removed."
 global_connect
 global_route -end_incremental
 
 # ROUTING
-set route_args {}
-append_env_var route_args dbProcessNode -db_process_node 1
-append_env_var route_args OR_SEED -or_seed 1
-append_env_var route_args OR_K -or_k 1
-append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-append_env_var route_args ECO_ROUTE_END_ITERATION -droute_end_iter 1
-detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -verbose 1 {*}$route_args
-if {![design_is_routed]} {
-  utl::error FLW 991 "ECO: the design has unrouted nets."
+# The router works over the whole block even for a few nets. On R7b's routed
+# block, in this step's process beside its timing data, it was stopped by the
+# machine's memory at 46.5 GB a fifth of the way through its first pass (run
+# R7c). It therefore runs only when a net lost its wires, and then in a
+# process of its own (eco_route.tcl), from the database written here with
+# its global routes; the fill and the extraction follow in a third
+# (eco_finish.tcl).
+if {$moved == 0} {
+  utl::info FLW 992 "ECO: no cell new, resized or moved; the routing stays as it is."
+  finish_eco
+} else {
+  utl::info FLW 993 "ECO: $moved cells to route; the router runs in a process of its own."
+  orfs_write_db $::env(RESULTS_DIR)/6_0_eco_unrouted.odb
+  write_sdc -no_timestamp $::env(RESULTS_DIR)/6_0_eco_unrouted.sdc
 }
-
-# FILL
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
-
-# RESULT
-extract $::env(RESULTS_DIR)/6_0_eco_output.spef
-read_mode func
-slack_report "after repair, func mode"
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
-write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
