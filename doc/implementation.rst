@@ -255,7 +255,16 @@ ring clock's tree gets delay at its root up to 40 ps under that target, so
 that the shift-mode paths between the two clocks, which the tester clocks
 from one edge, need few hold buffers. The ring clock is asynchronous to the
 core clock in functional mode, and its port budgets follow its mean arrival.
-In run R6 the balancing added 531 delay buffers in five passes to a target
+
+Each delay chain goes to the nearest 5 um bin within 30 um of its branch
+that cells fill to less than 80 %, and each pass is legalized before the
+next one measures. In run R7 the chain ahead of the table macro's clock
+buffer sat in the packed channel beside the macro, the tree stage's final
+legalization spread it 30 um across the channel, and the macro's clock came
+at 429.7 ps against a target of 373.1 ps on placement estimates (569 ps
+extracted, and hold -100.5 ps at the macro's inputs, run R7b). With the
+change, on the same placement every macro clock came at 323.8 to 338.4 ps
+against a target of 342.8 ps (run E11, trial T19). In run R6 the balancing added 531 delay buffers in five passes to a target
 of 349.3 ps, and 5 at the ring clock's root. Those five took the ring clock's
 latest sink from 133.1 ps to 219.9 ps at SS (placement estimates, the second
 figure after the tree step's repair), about 17 ps a buffer in a chain at the
@@ -273,7 +282,21 @@ a run. The functional SDC is read back afterwards.
 
 Repair aims past the limits, because extracted parasitics came out slower
 than the global-route estimates (run R5): setup to 25 ps of slack, slew and
-capacitance to 20 % and 10 % under their limits, and hold to 8 ps.
+capacitance to 20 % and 10 % under their limits, and hold to 8 ps. On run
+R7b's routed block the extracted slew was 1.24 times the placement estimate
+at the median of the 3,371 input pins over 200 ps, 1.77 times at the 90th
+percentile and up to 3.3 times, so a few long nets still miss after routing.
+
+The ECO step (``make eco``, inside ``make signoff``) repairs the routed block
+on the extraction that sign-off reads, so its margins are small: setup and
+hold 2 ps, slew and capacitance 5 %. Setup is repaired by threshold-voltage
+swaps alone, which keep the cell's pins, so the wires stay. Slew and hold
+repairs add cells, and then the router runs again; it works over the whole
+block, and beside the step's timing data it ran out of the machine's memory
+at 46.5 GB a fifth of the way through its first pass (run R7c). It therefore
+runs in a process of its own (``eco_route.tcl``), and the fill and the final
+extraction in a third (``eco_finish.tcl``); with no cell added or moved the
+router does not run at all.
 
 The project's ``scripts/clock_tree.sh`` reports insertion and skew over every register and macro clock pin, one
 corner to a session. After the tree step of run R6 (placement estimates) the
