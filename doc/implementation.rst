@@ -283,9 +283,11 @@ a run. The functional SDC is read back afterwards.
 Repair aims past the limits, because extracted parasitics came out slower
 than the global-route estimates (run R5): setup to 25 ps of slack, slew and
 capacitance to 20 % and 10 % under their limits, and hold to 8 ps. On run
-R7b's routed block the extracted slew was 1.24 times the placement estimate
-at the median of the 3,371 input pins over 200 ps, 1.77 times at the 90th
-percentile and up to 3.3 times, so a few long nets still miss after routing.
+R7b's routed block, over the 3,357 input pins whose extracted slew was
+200 ps or more and whose placement estimate was 100 ps or more, the
+extracted slew was 1.24 times the estimate at the median, 1.77 times at the
+90th percentile and up to 3.3 times (run R7c), so a few long nets still miss
+after routing.
 
 The ECO step (``make eco``, inside ``make signoff``) repairs the routed block
 on the extraction that sign-off reads, so its margins are small: setup and

@@ -85,4 +85,9 @@ router. Sign-off's slews on R7b were two to three times the placement
 estimates on the nets that miss (``u_ring/net21798``: 204 ps estimated,
 409 ps extracted; ``config_data[37]``: 132 against 394 ps;
 ``config_data[36]``: 139 against 414 ps, SS), so the margins of the repairs
-before routing do not cover them.
+before routing do not cover them. Over the 3,357 input pins whose extracted
+slew was 200 ps or more and whose estimate was 100 ps or more, the ratio was
+1.24 at the median, 1.77 at the 90th percentile and 3.3 at most; 72 pins
+were over 320 ps. These figures came from an earlier form of
+``flow/trials/slew_compare.tcl`` run on R7b's ``6_final.odb`` and sign-off's
+SS SPEF; the tool as committed has not been run yet.
