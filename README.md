@@ -38,12 +38,27 @@ session's time ran out; sign-off read R7b's routed database before the ECO step 
 runs: routing and LVS passed; setup met by +0.3 ps at SS; hold missed on 55 to 64 endpoints at the macro inputs, worst -100.5 ps at SS into `u_table_port.u_table`; 80 pins over the signal slew limit at SS, 41 at TT and 27 at FF, worst 0.414 ns; DRC found one V1.S.2 marker on the 100 windows it checked (R6: 1,426); the clock check had not ended when the session's time ran out. R7b has no whole verdict, so the targets table below still gives R6's
 figures where R7b has none.
 
-By R7's and R7b's times, `make signoff` reaches a routed database after about 6 h 25 min, and so
-misses its 6 h limit (the two attempts and the trials are in the gaps below). Run E10
-(`runs/e10_access_cells.rst`) traced 62 % of the M2 end-of-line markers to three complex cells
-(`AO221x1`, `OA211x2`, `AO32x1`); on a clip of the placed block, synthesis without them left 57 % fewer
-violations after the router's first pass and 90 % fewer after its second, for 15 to 17 % less CPU
-time and 3.9 % more cell area. That is the next whole run's change.
+By R7's and R7b's times, `make signoff` reached a routed database only after about 6 h 25 min,
+over its 6 h limit (the attempts are in the gaps below). Run E10 (`runs/e10_access_cells.rst`)
+traced 62 % of the M2 end-of-line markers to three complex cells (`AO221x1`, `OA211x2`, `AO32x1`),
+and synthesis and repair now leave out their six families (commit a1c971e).
+
+Run R7c (`runs/r7c_eco_step.rst`) ran R7b's ECO step. Its repair worked, but its router, which walks
+the whole routed block even for a few hundred new cells, ran out of the machine's memory at 46.5 GB
+a fifth of the way through its first pass. The ECO step now repairs setup by threshold-voltage
+swaps alone, which keep the wires, uses margins meant for extracted parasitics, and runs the router
+only when cells were added or moved, then in a process of its own (commit 0d56465; that path has
+not run yet). Run E11 (`runs/e11_macro_clock_chain.rst`) traced R7b's hold misses at the table
+macro to a delay chain that the tree stage's legalization had spread 30 um across the macro channel
+(the macro's clock 429.7 ps against a 373.1 ps target); the balancing now places each chain where
+there is room and legalizes every pass (commit 81af49f), and on R7's placement every macro clock
+then came at 323.8 to 338.4 ps.
+
+Run R8 (`runs/r8_access_cells.rst`) is the first whole `make signoff` with these changes, from a
+clean clone at 15 threads. It reached the router after 1 h 58 min. The router's first pass took
+56 min and left 28,829 violations (R7: 60.5 min, 38,387), and its second took 76 min and left 2,651
+(R7: 85 min, 4,881), with a peak of 45.4 GB. The router had not finished when this was written, so
+R8 has no routed database, verdict or own checks yet.
 
 RTL freeze: the RTL of commit 5519c1c was frozen. One change has been made since, with its reason
 from a report: the unit clock gates above the register-group gates (merged from branch
@@ -54,26 +69,33 @@ scan-inserted standard cells and 10,273 um2 of macros, which gives a core of 238
 
 Known gaps:
 
-- Run time. Detailed routing converged in R7b (no violation after seven passes; pin access 3 min,
-  passes of 64, 101, 68, 34, 19, 0.3 and 5.5 min at 12 threads, the first two slowed by about 6 and
-  18 % by trials that ran beside them), but with R7's 2 h 0 min to reach the router, `make signoff`
-  reaches a routed database after about 6 h 25 min, before the ECO step, sign-off, hand-off and own
-  checks (about 2 h more by R6's times): the 6 hour limit is missed. Attempts: one site of cell
-  padding (T11c, run E7: first pass 73 to 61 min), global-route adjustments kept off M2 to M4 (run
-  E8, in R7: first pass 60.5 min, 12 % fewer violations part-way); ruled out on a clip of the block
-  (run E9): a sparse rail via array (no change) and a lower placement density (13 to 22 % more CPU
-  time). The third, synthesis without the three cells that carry 62 % of the M2 end-of-line
-  markers (run E10: 57 % and 90 % fewer violations after the first two passes, 15 to 17 % less CPU
-  time on a clip), has not had a whole run. No session can hold a whole run of this length, since
-  a stop ends every run.
+- Run time. R7b's router converged in 4 h 52 min at 12 threads (passes of 64, 101, 68, 34, 19, 0.3
+  and 5.5 min, the first two slowed by trials beside them), and with R7's 2 h 0 min to reach the
+  router, `make signoff` reached a routed database only after about 6 h 25 min, before the ECO step,
+  sign-off, hand-off and own checks (about 2 h more by R6's times). Attempts: one site of cell padding
+  (T11c, run E7: first pass 73 to 61 min), global-route adjustments kept off M2 to M4 (run E8, in R7:
+  first pass 60.5 min, 12 % fewer violations part-way), and synthesis without the six access-hostile
+  cell families (run E10; R8 at 15 threads: 1 h 58 min to the router, passes of 56 and 76 min, 2,651
+  violations after the second pass against R7's 4,881). Ruled out on a clip of the block (run E9): a
+  sparse rail via array (no change) and a lower placement density (13 to 22 % more CPU time). R8's
+  whole time is not known yet. A stop ends every run, so no session has held a whole run of this
+  length.
+- Router memory. R8's router peaked at 45.4 GB of the machine's 48.3 GB in its second pass, and the
+  ECO step's router beside its own timing data needed more than the machine has (run R7c). The ECO
+  router now runs alone in its own process, which has not run yet.
 - Hold misses on extracted parasitics: -4.6 ps at SS in func on 2 endpoints (scan_in[1] to a chain
   input), and -77.6 ps at SS (-87.5 ps at FF) in shift on 76 ring-to-core data paths. The flow's
   shift-mode hold repair held the scan enable at 1, where OpenSTA passes no clock edge through the
   clock gates. Since R6 the repair leaves the enable free (commit a688a84), the ring clock's delay is
   sized in passes (trial T12e: shift hold before repair -52.7 ps instead of -69.3 ps), and the ECO
   step (`make eco`, inside `make signoff`) repairs slew and hold in both modes and setup on the
-  routed block. No whole run has used them. On R6's unconverged database the ECO step's router works
-  over the whole block.
+  routed block. No whole verdict has used them. R7b missed hold by -100.5 ps at SS on the table
+  macro's inputs, behind the late macro clock that run E11 traced and the balancing now avoids; R7c's
+  ECO repair took that to +2.3 ps on its own extraction before its router ran out of memory.
+- Slew on extracted parasitics came out 1.24 times the placement estimate at the median on R7b's
+  routed block and up to 3.3 times on a few long nets (run R7c), past the repairs' 20 % margin
+  before routing; R7b had 80 pins over the 0.32 ns limit at SS, 41 at TT and 27 at FF, for the ECO
+  step to repair with buffers and so with its router.
 - 5 pins at TT and 39 at FF exceed the 0.32 ns signal slew limit (SS passes), and 15 clock pins of
   one leaf of `u_core.u_memories/write_word_128` exceed the 60 ps clock slew at TT (89.3 ps). That
   leaf spread over 19 x 39 um; the tree builder now keeps leaves within 25 um (trial T12d).
@@ -84,7 +106,9 @@ Known gaps:
   below the group gate `u_core.u_controller/g_control[2].u_gate` and raised the balancing target to
   373.1 ps, so R7 will miss again. Feeding the gate tap's root from the trunk's port buffer instead
   of the hub (trial T16, run E8, now in the flow) took that target to 342.8 ps on R7's placement;
-  R6 read 15 to 18 ps more on extracted parasitics, so this may still not be enough.
+  R6 read 15 to 18 ps more on extracted parasitics, so this may still not be enough. On R8's
+  placement the latest branch moved below the output unit's unit gate and the target came at
+  355.5 ps (placement estimates), so R8 is expected to miss insertion at SS.
 - Idle power is 16.5 % of full load (R6, estimate), over 15 %; partial load, 42.6 %, meets 45 %.
   At idle most of what is left is clock: 151 delay buffers ahead of the clock gates and on the
   register tap toggle. The flow now puts a gate's delay behind it, which leaves 49 running at idle
