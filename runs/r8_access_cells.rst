@@ -87,6 +87,34 @@ Detailed routing
      - 45.4 GB
      - 2,651
      - 85 min 25 s, 4,881
+   * - third
+     - 48 min 47 s
+     - 45.4 GB (peak of the run)
+     - 1,406
+     - stopped in this pass (R7b: 68 min 08 s, 3,455)
+   * - fourth
+     - 23 min 29 s
+     - 37.8 GB
+     - 27
+     - R7b: 34 min 25 s, 53
+   * - fifth to eighth (guide tiles)
+     - 4 min 23 s, 11 s, 7 s and 4 s
+     - 37.8 GB
+     - 16, 6, 5 and 5
+     - R7b: 19 min 00 s and 21 s, 8 and 8
+   * - ninth (stubborn tiles)
+     - 3 min 29 s
+     - 37.8 GB
+     - 0
+     - R7b: 5 min 27 s, 0
+
+**Detailed routing converged with no violation** in 3 h 32 min 57 s at 15
+threads (47 h 57 min of CPU; the routing stage 3 h 37 min 51 s with its
+reads and writes), against R7b's 4 h 52 min 17 s at 12 threads with trials
+beside its first two passes. The process peaked at 46.4 GB. Wire 1,112,733 um,
+1,313,823 vias (R7b: 1,082,233 um, 1,318,158 vias). The routed database
+(``5_2_route.odb``) was written at 23:03:43 UTC, 5 h 30 min after the run's
+start.
 
 After the first pass, M2 end-of-line keep-outs fell from R7b's 12,042 to
 4,608 and M2 end-of-line spacing from 1,269 to 479; the other classes stayed
@@ -97,3 +125,23 @@ spacing.
 
 The router's peak, 45.4 GB in the second pass at 15 threads, is 1.7 GB over
 R7b's at 12 and 2.9 GB under the machine's 48.3 GB.
+
+Run time
+--------
+
+The run reached a routed database after 5 h 30 min. By R6's and R7c's
+times the ECO step takes about 40 min without routing, and sign-off, the
+hand-off views and the own checks about 1 h more, so ``make signoff`` stays
+over its 6 h limit even if the ECO step needs no router; with the router it
+needs about 1 h 15 min more again. This is the third attempt at the limit,
+and it is missed.
+
+State at the end of the session
+-------------------------------
+
+The steps after the router (fill, the flow's final report, the GDS, then the
+ECO step) were running when the session's landing time came, and the stop
+ended them. The routed database
+and the steps before it are kept in R8's build folder, so that
+``make signoff FLOW_CORES=15`` in R8's checkout goes on from the report
+step. R8 has no ECO step, verdict, hand-off or own checks yet.

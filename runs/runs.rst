@@ -271,11 +271,11 @@ is an estimate, since the macros are models.
      - not counted
    * - R8
      - a1c971e, 81af49f from the tree stage, 0d56465 from global routing (clean clone, 15 threads)
-     - whole ``make signoff`` without six complex-cell families; in detailed routing at the time of this record
+     - whole ``make signoff`` without six complex-cell families: detailed routing converged with no violation after nine passes (3 h 33 min, routed database after 5 h 30 min); stopped in the steps after the router
      - +21.6 (global route, estimate)
      - +8.0 (global route, estimate)
      - 0
-     - router's count 28,829 after the first pass (56 min), 2,651 after the second (76 min), peak 45.4 GB
+     - router's count 0 (28,829 after the first pass, 2,651 after the second), peak 45.4 GB
      - 105,289 after global routing
 
 R7's record is ``runs/r7_padded_routing.rst``, R7b's ``runs/r7b_router_restart.rst``. R8's is ``runs/r8_access_cells.rst``. R7c's is ``runs/r7c_eco_step.rst``. R6's record is

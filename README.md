@@ -57,8 +57,10 @@ then came at 323.8 to 338.4 ps.
 Run R8 (`runs/r8_access_cells.rst`) is the first whole `make signoff` with these changes, from a
 clean clone at 15 threads. It reached the router after 1 h 58 min. The router's first pass took
 56 min and left 28,829 violations (R7: 60.5 min, 38,387), and its second took 76 min and left 2,651
-(R7: 85 min, 4,881), with a peak of 45.4 GB. The router had not finished when this was written, so
-R8 has no routed database, verdict or own checks yet.
+(R7: 85 min, 4,881), with a peak of 45.4 GB. **Detailed routing converged with no violation** after
+nine passes in 3 h 33 min (R7b: 4 h 52 min at 12 threads), and the routed database was written 5 h
+30 min after the run's start. The steps after the router were stopped when the session ended, so R8
+has no ECO step, verdict or own checks yet; its build folder keeps the routed database.
 
 RTL freeze: the RTL of commit 5519c1c was frozen. One change has been made since, with its reason
 from a report: the unit clock gates above the register-group gates (merged from branch
@@ -75,11 +77,11 @@ Known gaps:
   sign-off, hand-off and own checks (about 2 h more by R6's times). Attempts: one site of cell padding
   (T11c, run E7: first pass 73 to 61 min), global-route adjustments kept off M2 to M4 (run E8, in R7:
   first pass 60.5 min, 12 % fewer violations part-way), and synthesis without the six access-hostile
-  cell families (run E10; R8 at 15 threads: 1 h 58 min to the router, passes of 56 and 76 min, 2,651
-  violations after the second pass against R7's 4,881). Ruled out on a clip of the block (run E9): a
-  sparse rail via array (no change) and a lower placement density (13 to 22 % more CPU time). R8's
-  whole time is not known yet. A stop ends every run, so no session has held a whole run of this
-  length.
+  cell families (run E10; R8 at 15 threads: 1 h 58 min to the router, which converged in 3 h 33 min,
+  a routed database after 5 h 30 min). Ruled out on a clip of the block (run E9): a sparse rail via
+  array (no change) and a lower placement density (13 to 22 % more CPU time). With the ECO step
+  (about 40 min without its router) and sign-off, hand-off and own checks (about 1 h), R8's pace
+  still misses the 6 h limit: the third attempt has missed it.
 - Router memory. R8's router peaked at 45.4 GB of the machine's 48.3 GB in its second pass, and the
   ECO step's router beside its own timing data needed more than the machine has (run R7c). The ECO
   router now runs alone in its own process, which has not run yet.
@@ -156,7 +158,7 @@ sign-off's, on extracted parasitics. Figures that rest on the SRAM models are es
 | Utilization | 54 % | 53.82 % at the floorplan, 55.16 % placed | R6, `scripts/floorplan_check.py` | met |
 | Outline | 1.25:1 | core 238.626 x 190.890 um | `flow/outline.mk` | fixed |
 | Static IR drop | <= 3 % per rail | 1.31 % (estimate, macro powers as specified) | R6, `signoff run` | met |
-| Routing layers | M1 to M7, M8 and M9 for power | R7b: detailed routing on M2 to M7 converged with no violation after seven passes (4 h 52 min); sign-off's routing check passes on that database before the ECO step | R7b (commit 93974a1), partial `signoff run` | met before the ECO step; no whole run yet |
+| Routing layers | M1 to M7, M8 and M9 for power | R8: detailed routing on M2 to M7 converged with no violation after nine passes (3 h 33 min at 15 threads); R7b: the same after seven passes (4 h 52 min), and sign-off's routing check passes on R7b's database before the ECO step | R8 (commit a1c971e to 0d56465), router's count; R7b (commit 93974a1), partial `signoff run` | met before the ECO step; no whole verdict yet |
 | DRC and LVS | clean | R7b, before the ECO step: LVS passes, DRC one V1.S.2 marker on 100 of 500 windows; R6: 1,426 DRC markers (100 of 500 windows), 1,578 shorts | R7b, partial `signoff run`; R6, `signoff run` | open |
 | Scan | 16 balanced chains at 100 MHz | 16 chains of 938 to 939 flops, shift simulation passes on the final netlist | R6, `scripts/scan_shift.py` | met |
 | Reset | no control output unknown after reset | passes | R6, `make reset-four-state` | met |
