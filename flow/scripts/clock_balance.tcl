@@ -492,9 +492,16 @@ utl::info FLW 976 [format "Clock balance: %d delay buffers, legalized at most %.
 # so that the paths in both directions need few hold buffers. The ring clock is
 # asynchronous to the core clock in functional mode, and its port budgets
 # follow its mean arrival (see the SDC), so the delay costs only its power at
-# the ring's clock rate. A buffer of the chain at the port adds less than one
-# in the tree (run R6: the chain sized by the tree's step left the latest ring
-# sink at 219.9 ps, 129 ps under the target), so the chain grows in passes.
+# the ring's clock rate. A buffer of the chain adds less than one in the tree
+# (run R6: the chain sized by the tree's step left the latest ring sink at
+# 219.9 ps, 129 ps under the target), so the chain grows in passes.
+# In run R8 the chain's last buffer, a BUFx2 at the port, drove the tree's
+# root 55 um away (36 fF, a slew of 206 ps on extracted parasitics), and the
+# ring's sinks came at 417 ps instead of the 302 ps estimated after placement,
+# which left shift-mode hold misses into the ring registers. The loads of the
+# port's net are therefore driven by a tree buffer in the room nearest their
+# center, and the chain stands beside it, between the port and that buffer.
+# The long wire from the port to the chain is driven from outside the block.
 set ring_net [[$block findBTerm ring_clk] getNet]
 set ring_pins {}
 foreach iterm [$ring_net getITerms] {
@@ -506,6 +513,33 @@ foreach iterm [$ring_net getITerms] {
 set port_box [[lindex [[$block findBTerm ring_clk] getBPins] 0] getBBox]
 set ring_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
 set ring_y [expr {([$port_box yMin] + [$port_box yMax]) / 2}]
+set ring_loads {}
+set sx 0.0
+set sy 0.0
+foreach iterm [$ring_net getITerms] {
+  if {![$iterm isOutputSignal]} {
+    lappend ring_loads $iterm
+    lassign [inst_center [$iterm getInst]] lx ly
+    set sx [expr {$sx + $lx}]
+    set sy [expr {$sy + $ly}]
+  }
+}
+set ring_port_x $ring_x
+set ring_port_y $ring_y
+if {[llength $ring_loads] > 0} {
+  lassign [room_point [expr {int($sx / [llength $ring_loads])}] [expr {int($sy / [llength $ring_loads])}] \
+    $ring_x $ring_y] ring_x ring_y
+}
+set drive [odb::dbInst_create $block [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL] clkdelay_ring_drive]
+set drive_net [odb::dbNet_create $block clkdelay_ring_drive_net]
+$drive_net setSigType CLOCK
+foreach iterm $ring_loads {
+  $iterm disconnect
+  $iterm connect $drive_net
+}
+[$drive findITerm A] connect $ring_net
+[$drive findITerm Y] connect $drive_net
+place_delay $drive $ring_x $ring_y
 set ring_end $ring_net
 set ring_count 0
 set ring_step $step
@@ -523,7 +557,7 @@ for {set pass 0} {$pass < 4} {incr pass} {
     break
   }
 
-  # The chain at the port drives every load of the port's net.
+  # The chain drives the tree buffer's input (the load of its end's net).
   set loads {}
   foreach iterm [$ring_end getITerms] {
     if {![$iterm isOutputSignal]} {
@@ -537,8 +571,7 @@ for {set pass 0} {$pass < 4} {incr pass} {
     $output setSigType CLOCK
     [$buffer findITerm A] connect $ring_end
     [$buffer findITerm Y] connect $output
-    $buffer setLocation $ring_x $ring_y
-    $buffer setPlacementStatus PLACED
+    place_delay $buffer $ring_x $ring_y
     set ring_end $output
     incr ring_count
   }
@@ -551,3 +584,7 @@ estimate_parasitics -placement
 set ring_latest [latest_arrival $ring_pins]
 utl::info FLW 973 [format "Ring clock: latest sink %.1f ps, then %.1f ps with %d delay buffers at its root (%.1f ps each, %d sinks)." \
   $ring_first $ring_latest $ring_count $ring_step [llength $ring_pins]]
+set dbu [$block getDbUnitsPerMicron]
+utl::info FLW 977 [format "Ring clock: chain and its tree buffer at (%.1f, %.1f) um, port at (%.1f, %.1f) um." \
+  [expr {double($ring_x) / $dbu}] [expr {double($ring_y) / $dbu}] \
+  [expr {double($ring_port_x) / $dbu}] [expr {double($ring_port_y) / $dbu}]]

@@ -39,12 +39,13 @@ global_route -start_incremental
 repair_design_helper
 
 # HOLD IN BOTH MODES
-# As after the tree (post_cts.tcl): the shift SDC is read with the hold
-# exceptions between the clocks taken out and the scan enable free.
+# As after the tree (post_cts.tcl): the shift SDC is read with the
+# functional exceptions between the clocks (hold false paths and maximum
+# delays) taken out and the scan enable free.
 repair_timing_helper -hold
 read_mode func
-unset_path_exceptions -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
-unset_path_exceptions -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
+unset_path_exceptions -from [get_clocks ring_clk] -to [get_clocks core_clk]
+unset_path_exceptions -from [get_clocks core_clk] -to [get_clocks ring_clk]
 read_sdc [file join $sdc_folder shift.sdc]
 unset_case_analysis [get_ports scan_en]
 slack_report "shift mode before hold repair"

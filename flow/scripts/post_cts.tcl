@@ -21,10 +21,15 @@ repair_timing_helper
 # asynchronous there, and the flow repairs with it alone. In shift mode the
 # tester clocks both pins from one edge, so the paths between them have hold
 # checks (run R5: -119.5 ps at SS on 76 ring to core paths). The shift SDC is
-# read over the functional one with those two exceptions removed, hold is
-# repaired with the same margin, and the functional SDC is read back.
-unset_path_exceptions -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
-unset_path_exceptions -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
+# read over the functional one with the functional exceptions between the two
+# clocks removed, hold is repaired with the same margin, and the functional
+# SDC is read back. Both the hold false paths and the functional 1,176 ps
+# maximum delays go: with the maximum delays left in place, a scan input timed
+# at the shift budget of 3,000 ps into a ring register read -2,252 ps of setup
+# slack, and the repair, which keeps setup, left that register's hold miss of
+# -81.3 ps alone (run R8's ECO step, RSZ-0064).
+unset_path_exceptions -from [get_clocks ring_clk] -to [get_clocks core_clk]
+unset_path_exceptions -from [get_clocks core_clk] -to [get_clocks ring_clk]
 read_sdc [file join [file dirname $::env(DESIGN_SDC_FILE)] shift.sdc]
 # With the scan enable held at 1, OpenSTA passes no clock edge through a clock
 # gate, so the registers behind gates are untimed here, while sign-off times
