@@ -33,23 +33,43 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 
-# DESIGN RULES
-# Each corner keeps its own slews, and sign-off judges slew at SS, TT and FF,
-# so the typical corner is loaded too (CORNERS of this step).
-repair_design_helper
+# CELLS FOR THE ROUTER
+# The design-rule and hold repairs add buffers, which the router must then
+# connect. On R8's routed block the router, alone in its own process, grew to
+# 49.0 GB a fifth of the way through its first pass and was ended by the
+# kernel; with guides only on the changed nets, jemalloc or two glibc arenas
+# it still grew too fast or stalled (run R8). On this machine the step
+# therefore only swaps threshold voltages, which keep every wire, and reports
+# the design-rule and hold violators it leaves. ECO_ADD_CELLS=1 adds the two
+# repairs, for a machine with the memory.
+set add_cells 0
+if {[info exists ::env(ECO_ADD_CELLS)]} {
+  set add_cells $::env(ECO_ADD_CELLS)
+}
 
-# HOLD IN BOTH MODES
-# As after the tree (post_cts.tcl): the shift SDC is read with the
-# functional exceptions between the clocks (hold false paths and maximum
-# delays) taken out and the scan enable free.
-repair_timing_helper -hold
+if {$add_cells} {
+  # DESIGN RULES
+  # Each corner keeps its own slews, and sign-off judges slew at SS, TT and
+  # FF, so the typical corner is loaded too (CORNERS of this step).
+  repair_design_helper
+
+  # HOLD IN BOTH MODES
+  # As after the tree (post_cts.tcl): the shift SDC is read with the
+  # functional exceptions between the clocks (hold false paths and maximum
+  # delays) taken out and the scan enable free.
+  repair_timing_helper -hold
+}
 read_mode func
 unset_path_exceptions -from [get_clocks ring_clk] -to [get_clocks core_clk]
 unset_path_exceptions -from [get_clocks core_clk] -to [get_clocks ring_clk]
 read_sdc [file join $sdc_folder shift.sdc]
 unset_case_analysis [get_ports scan_en]
 slack_report "shift mode before hold repair"
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+if {$add_cells} {
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+} else {
+  utl::info FLW 995 "ECO: no design-rule or hold repair (ECO_ADD_CELLS is 0); the violators are those reported above."
+}
 read_mode func
 
 # SETUP
