@@ -136,12 +136,179 @@ over its 6 h limit even if the ECO step needs no router; with the router it
 needs about 1 h 15 min more again. This is the third attempt at the limit,
 and it is missed.
 
-State at the end of the session
--------------------------------
+The rest of the run
+-------------------
 
-The steps after the router (fill, the flow's final report, the GDS, then the
-ECO step) were running when the session's landing time came, and the stop
-ended them. The routed database
-and the steps before it are kept in R8's build folder, so that
-``make signoff FLOW_CORES=15`` in R8's checkout goes on from the report
-step. R8 has no ECO step, verdict, hand-off or own checks yet.
+The stop at the end of the first session ended the steps after the router.
+``make signoff FLOW_CORES=15`` was started again in R8's checkout and build
+folder at 00:09 UTC the next day, with the checkout at commit 7709034, whose
+flow files are those of commit 0d56465. It went on from the fill step: the
+final report, the GDS, then the ECO step.
+
+ECO step
+~~~~~~~~
+
+The step read the routed block's own extraction (``6_0_eco.log``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Result
+   * - before repair, func mode
+     - setup -6.28 ps, hold -38.76 ps, 101 slew violators
+   * - design rules (slew margin 5 %)
+     - 26 nets repaired, 8 buffers, 7 cells resized (68 s)
+   * - hold, func mode
+     - 71 endpoints, 73 buffers, worst +2.12 ps (160 s)
+   * - hold, shift mode
+     - before: hold -81.28 ps on 104 endpoints, setup -2,251.82 ps; 77 buffers,
+       and ``u_ring/core_data_high[8]$_SDFF_PP0_/SI`` left at -81.28 ps
+       (RSZ-0064)
+   * - setup, threshold-voltage swaps only
+     - 1 cell swapped, -6.28 to +11.03 ps (182 s)
+   * - placement
+     - 165 cells new, resized or moved (at most 29.0 um), the wires of 169
+       of the 327 nets they touch removed (FLW-0990, FLW-0993)
+
+The setup figure of -2,251.82 ps in the shift view gave the cause of the one
+hold miss left: that view kept the functional 1,176 ps maximum delays
+between the two clocks, against which a scan input at the shift budget of
+3,000 ps into a ring register reads about -2,250 ps, and the repair, which
+keeps setup, does not add delay to such a path. The flow's tree stage
+(``post_cts.tcl``) built its shift view the same way. Both now remove those
+maximum delays with the hold exceptions (commit 6b5b6ff).
+
+The router then ran alone in its own process, at 15 threads
+(``6_0_eco_route.log``): pin access 2 min 36 s, and in its first pass 10 %
+after 5 min 45 s at 21.6 GB and 20 % after 11 min 58 s at 38.2 GB. The
+kernel ended it for want of memory at 49.0 GB resident. The block's own
+router, from global routes, stood at 23.3 GB at 20 % of its first pass and
+peaked at 41.3 GB at that pass's end: on a routed block the router's first
+pass grows about 1.6 times as fast, and would need more than the machine
+has.
+
+Trials of the ECO router on a copy of the step's database, with nothing
+changed in the flow:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Threads
+     - Result
+   * - guides kept only on the 586 nets without wires (the other 105,720
+       lose theirs)
+     - 8, beside sign-off
+     - 10 % of the first pass after 17 min 08 s at 17.1 GB; stopped
+   * - ``MALLOC_ARENA_MAX=2``
+     - 11
+     - pin access unfinished after 14 min at about 4 cores' load (2 min 36 s
+       before); stopped
+   * - jemalloc (``LD_PRELOAD``)
+     - 11
+     - 10 % after 5 min 45 s at 18.9 GB (21.6 GB at 15 threads without it);
+       stopped
+   * - guides kept only on the nets without wires, alone
+     - 14
+     - 10 % after 6 min 02 s at 19.5 GB, 32.7 GB after about 12 min; stopped
+
+jemalloc lowered the memory at 10 % of the pass by an eighth only, and the
+limited glibc arenas stalled the router's threads, so the growth is the
+router's own data rather than the allocator's. The ECO step's router cannot finish on this
+machine, and R8 has no ECO result.
+
+Sign-off on the routed block before the ECO step
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run`` was run on the routed database before the ECO step
+(``base/6_final.odb``, and its GDS written by the flow's GDS step in 29 s),
+with a copy of ``signoff/polar_decoder.toml`` that names those two files,
+at 15 threads, in 49 min 41 s. It is the whole verdict of every check:
+
+``SIGNOFF FAIL r8_base (not signed off): 24 passed; failed: drc, slack,
+clocks, electrical, record``
+
+The ``record`` item failed only because the copy's name has no row in
+``runs/signoff.csv``. The rest:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - R8 before the ECO step
+   * - routing, LVS
+     - pass (LVS 7 of 7 items)
+   * - DRC
+     - one ``V1.S.2`` marker (corner-to-corner spacing of two V1 vias with
+       M2 end-caps) at (33.26, 64.97) um, on 100 of 500 windows: a V1 of the
+       leaf clock net ``clknet_4_1__leaf_u_core.u_stages/g_choice[0].u_gate.clk``
+       among three clock gates of ``u_core.u_stages``; R7b had one of the
+       same rule at (89.48, 68.21) um
+   * - setup
+     - -6.3 ps at SS in func on 1 endpoint (``choice[121]`` to
+       ``write_word_128[181]``)
+   * - hold, func
+     - -10.6 ps at SS (4 endpoints, ``scan_in[2]`` to a chain input),
+       -20.0 ps at TT (12) and -38.8 ps at FF (50), worst from
+       ``u_registers/table_write`` to the table macro's ``we_in``
+   * - hold, shift
+     - -96.7 ps at SS (46 endpoints), -66.0 ps at TT (50), -58.9 ps at FF
+       (87), worst ``scan_in[0]`` to ``u_ring/core_data_high[8]`` (SI)
+   * - clock slew
+     - 169.65 ps at TT on 114 of 15,025 clock pins (limit 60 ps)
+   * - signal slew
+     - 101 pins at SS, 41 at TT, 22 at FF over 0.32 ns; worst 0.4456 ns
+   * - other checks
+     - lock, size, placement, structure, design, grid, bench (16 of 16),
+       crossings, coverage, equiv, mutants, macros, parasitics, corners,
+       gatesim (24 of 24), power (63.3 mW, 49.7 mW of it the macros' stated
+       power, estimate), rtl, ir (1.31 %, estimate), exceptions,
+       constrained, sdc and goals pass
+
+The project's own checks on the same database (``make own-checks`` with
+that database and sign-off's extraction): reset paths, scan shift (16 chains
+of 938 to 939 flops), the four-state reset, utilization (54.94 % at the
+floorplan, 56.92 % placed), SLVT share (4.6 %) and gated flops (98.8 %) pass.
+The clock tree fails: core clock insertion 310.1 to 431.2 ps at SS (skew
+121.2 ps), 257.8 to 356.7 ps at TT (98.8 ps) and 226.8 to 335.9 ps at FF
+(109.0 ps), against 350 ps and 80 ps. Idle power fails at 17.7 % of full
+load (estimate; standard cells 2.401 against 13.573 mW at TT); partial load
+is 43.4 %.
+
+What the readings show
+~~~~~~~~~~~~~~~~~~~~~~
+
+- The ring clock. The chain's last BUFx2 stood at the port and drove the
+  ring tree's root 55 um away: 36 fF, 206 ps of slew, and 75 and 88 ps in it
+  and the root, where the other stages take 16 to 25 ps. The ring's sinks
+  came at 349 to 432 ps at SS (own clock check), not the 302 ps estimated
+  after placement, and that
+  sets the shift-mode hold misses. The loads now take a tree buffer beside
+  them, with the chain before it (commit 6b5b6ff; trial T20 on R8's
+  placement: 9 chain buffers, the latest ring sink at 311.4 ps on placement
+  estimates; not routed yet).
+- The clock leaves. The 114 slow clock pins lie on 13 leaf nets of
+  ``u_core.u_controller``, ``u_core.u_memories``, ``u_output``,
+  ``u_registers`` and ``u_ring``. The worst, below
+  ``g_control[1].u_gate``, is a BUFx16f driving 11 loads over 32 x 28 um
+  through 170 um of wire (64 um of M5, 45 um of M7, 30 um of M4, 26 um of
+  M3) and 76 vias: 31 fF and 4.4 kohm. Its global route already reached M7
+  (109 guide boxes from M1 to M7). The same leaves hold the latest sinks, so
+  they also set the insertion and skew misses. This is not fixed yet.
+- Signal slew comes from weak drivers on long nets: a BUFx2 driving 13 pins
+  over 32 x 26 um in ``u_ring`` (``place23052``), an INVx1 driving
+  ``config_data[37]`` over 28 x 24 um, a scan flop driving 9 pins over
+  28 x 9 um.
+- Hold in func mode at FF is set by the path from
+  ``u_registers/table_write`` to the table macro, which the flow repaired to
+  its 8 ps margin on global-route estimates.
+
+Run time
+~~~~~~~~
+
+The run reached its routed database after 5 h 30 min; the fill, the final
+report and the GDS took about 15 min more, and the ECO step 29 min before
+its router was ended. Sign-off took 50 min and the own checks about 30 min.
+A whole ``make signoff`` of this block therefore takes more than 7 h here,
+with no ECO routing at all: the 6 h limit is missed after its third attempt.

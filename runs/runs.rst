@@ -159,6 +159,13 @@ is an estimate, since the macros are models.
      - not read
      - not counted
      - the table macro's hold misses in R7b trace to a delay chain spread 30 um across the macro channel by the tree stage's legalization (its clock 429.7 ps against a 373.1 ps target, placement estimates); with the change every macro clock came at 323.8 to 338.4 ps and the latest sink at 344.6 ps against a 342.8 ps target (``runs/e11_macro_clock_chain.rst``)
+   * - T20
+     - 6b5b6ff (R8's placement, the tree stage to the balancing)
+     - the ring chain behind a tree buffer beside the ring tree's root
+     - not read
+     - not read
+     - not counted
+     - the chain and its buffer at (177.5, 187.5) um, 9 chain buffers, latest ring sink 311.4 ps on placement estimates (R8: 8 buffers at the port, 302.3 ps; 349 to 432 ps at SS once extracted); not routed
 
 .. list-table:: First full pass
    :header-rows: 1
@@ -270,13 +277,13 @@ is an estimate, since the macros are models.
      - not routed after the ECO's changes (400 cells new, resized or moved)
      - not counted
    * - R8
-     - a1c971e, 81af49f from the tree stage, 0d56465 from global routing (clean clone, 15 threads)
-     - whole ``make signoff`` without six complex-cell families: detailed routing converged with no violation after nine passes (3 h 33 min, routed database after 5 h 30 min); stopped in the steps after the router
-     - +21.6 (global route, estimate)
-     - +8.0 (global route, estimate)
+     - a1c971e, 81af49f from the tree stage, 0d56465 from global routing (clean clone, 15 threads); resumed once in its build folder
+     - whole ``make signoff`` without six complex-cell families: detailed routing converged with no violation after nine passes (3 h 33 min, routed database after 5 h 30 min); the ECO step's router ended by the kernel at 49.0 GB in its first pass; whole ``signoff run`` and own checks on the routed database before the ECO step: SIGNOFF FAIL, 24 passed
+     - -6.3 (sign-off before the ECO step, extracted)
+     - -96.7 shift at SS, -38.8 func at FF (sign-off before the ECO step)
      - 0
-     - router's count 0 (28,829 after the first pass, 2,651 after the second), peak 45.4 GB
-     - 105,289 after global routing
+     - router's count 0; sign-off's routing and LVS pass, DRC one V1.S.2 marker on 100 of 500 windows; clock slew 169.65 ps at TT
+     - 105,289
 
 R7's record is ``runs/r7_padded_routing.rst``, R7b's ``runs/r7b_router_restart.rst``. R8's is ``runs/r8_access_cells.rst``. R7c's is ``runs/r7c_eco_step.rst``. R6's record is
 ``runs/r6_two_level_tree.rst``, and ``runs/signoff.csv`` now holds the figures of its ``signoff run --record``.
