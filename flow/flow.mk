@@ -71,7 +71,8 @@ flow-report:
 # keeps its memory to its end. The step is redone only when the content of
 # its inputs changes.
 ECO_RESULTS = $(FLOW_WORK)/results/asap7/polar_decoder/eco
-ECO_INPUTS  = $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.sdc $(FLOW_ROOT)/scripts/eco.tcl \
+ECO_INPUTS  = $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.sdc $(FLOW_RESULTS)/6_final.spef \
+  $(FLOW_ROOT)/scripts/eco.tcl \
   $(FLOW_ROOT)/scripts/eco_common.tcl $(FLOW_ROOT)/scripts/eco_route.tcl $(FLOW_ROOT)/scripts/eco_finish.tcl \
   $(FLOW_ROOT)/scripts/layer_rc.tcl $(FLOW_ROOT)/constraints/func.sdc $(FLOW_ROOT)/constraints/shift.sdc \
   $(FLOW_ROOT)/config.mk
@@ -93,6 +94,7 @@ $(ECO_RESULTS)/6_1_fill.odb: $(ECO_RESULTS)/inputs.sha
 	  $(ECO_RESULTS)/6_0_eco_routed.* $(FLOW_WORK)/reports/asap7/polar_decoder/eco/6_0_eco_drc.rpt
 	cp $(FLOW_RESULTS)/6_final.odb $(ECO_RESULTS)/6_0_eco_input.odb
 	cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_0_eco_input.sdc
+	cp $(FLOW_RESULTS)/6_final.spef $(ECO_RESULTS)/6_0_eco_input.spef
 	$(ECO) CORNERS='slow typical fast' run RUN_SCRIPT=$(FLOW_ROOT)/scripts/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
 	if test -f $(ECO_RESULTS)/6_0_eco_unrouted.odb; then \
 	  $(ECO) CORNERS='slow typical fast' run RUN_SCRIPT=$(FLOW_ROOT)/scripts/eco_route.tcl \

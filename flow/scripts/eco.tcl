@@ -16,9 +16,8 @@ set ::env(SLEW_MARGIN) 5
 set ::env(CAP_MARGIN) 5
 
 # PARASITICS
-# The same extraction as the final report (eco_common.tcl).
-set spef $::env(RESULTS_DIR)/6_0_eco_input.spef
-extract $spef
+# The final report's own extraction of the routed block (eco_common.tcl).
+read_parasitics $::env(RESULTS_DIR)/6_0_eco_input.spef
 read_mode func
 slack_report "before repair, func mode"
 

@@ -22,26 +22,30 @@ proc slack_report {title} {
 }
 
 # PARASITICS
-# The same extraction as the final report, whose SPEF then serves every
-# corner: the rules file has one corner only.
+# The extraction rewrites every net's wires in its own order, and on R8's
+# block a database written after it lost six wires and opened three nets in
+# the GDS (sign-off's LVS check). The step therefore reads the final report's
+# SPEF, which that report writes after its database, and extracts only after
+# its own database is written. The rules file has one corner, so the SPEF
+# serves every corner.
 source $::env(LAYER_PARASITICS_FILE)
-proc extract {spef} {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $spef
+proc read_parasitics {spef} {
   foreach corner $::env(CORNERS) {
     read_spef -corner $corner $spef
   }
 }
 
 # FILL AND RESULT
-# Fill, the extraction of the final report, and the step's database.
+# Fill and the step's database, then the extraction for the slack report.
 proc finish_eco {} {
   filler_placement $::env(FILL_CELLS)
   global_connect
   check_placement
-  extract $::env(RESULTS_DIR)/6_0_eco_output.spef
-  read_mode func
-  slack_report "after repair, func mode"
   orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
   write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(RESULTS_DIR)/6_0_eco_output.spef
+  read_parasitics $::env(RESULTS_DIR)/6_0_eco_output.spef
+  read_mode func
+  slack_report "after repair, func mode"
 }
