@@ -294,8 +294,13 @@ What the readings show
   ``g_control[1].u_gate``, is a BUFx16f driving 11 loads over 32 x 28 um
   through 170 um of wire (64 um of M5, 45 um of M7, 30 um of M4, 26 um of
   M3) and 76 vias: 31 fF and 4.4 kohm. Its global route already reached M7
-  (109 guide boxes from M1 to M7). The same leaves hold the latest sinks, so
-  they also set the insertion and skew misses. This is not fixed yet.
+  (109 guide boxes from M1 to M7). Over the 1,588 clock nets that span more
+  than 10 um, routed length is 1.41 times the half-perimeter at the median,
+  1.85 times at the 90th percentile and up to 3.64 times; the worst lie in
+  ``u_ring`` and ``u_registers`` near the ring ports and the table macro, and
+  the ring chain's own output net took 170 um for 55.8 um. The same leaves
+  hold the latest sinks, so they also set the insertion and skew misses.
+  This is not fixed yet.
 - Signal slew comes from weak drivers on long nets: a BUFx2 driving 13 pins
   over 32 x 26 um in ``u_ring`` (``place23052``), an INVx1 driving
   ``config_data[37]`` over 28 x 24 um, a scan flop driving 9 pins over
@@ -303,6 +308,48 @@ What the readings show
 - Hold in func mode at FF is set by the path from
   ``u_registers/table_write`` to the table macro, which the flow repaired to
   its 8 ps margin on global-route estimates.
+
+Trial T21: clock layers at global routing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Global routing of R8's tree database (``4_cts.odb``) with the flow's layer
+adjustments, then clock slew and arrival at TT on global-route parasitics
+(4 or 3 threads each, beside R8's steps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock nets
+     - Global routing
+     - Clock pins over 60 ps
+     - Worst clock slew
+     - Register clock arrival
+   * - M4 to M7, as in R8
+     - no overflow after 8 extra iterations, 1,341,461 um
+     - 76
+     - 85.6 ps
+     - 234.9 to 319.3 ps
+   * - M3 to M7
+     - no overflow, 1,347,354 um
+     - 71
+     - 145.6 ps
+     - 242.5 to 347.2 ps
+   * - M5 to M7
+     - overflow through 30 extra iterations and into a second round; stopped
+     -
+     -
+     -
+   * - the tree's non-default rule on all 1,728 clock nets without one
+     - overflow, and the router began to drop the rules (GRT-0273); stopped
+     -
+     -
+     -
+
+On global-route parasitics the slow clock pins already show, at half their
+extracted slew (85.6 against 169.65 ps). Neither the clock layer range nor a
+wider rule is the remedy: the clock nets detour where M4 to M7 are full, so
+the next attempt is on the placement side (the density near the ring ports
+and the table macro) or the order in which nets are routed.
 
 Run time
 ~~~~~~~~

@@ -166,6 +166,13 @@ is an estimate, since the macros are models.
      - not read
      - not counted
      - the chain and its buffer at (177.5, 187.5) um, 9 chain buffers, latest ring sink 311.4 ps on placement estimates (R8: 8 buffers at the port, 302.3 ps; 349 to 432 ps at SS once extracted); not routed
+   * - T21
+     - 8cbd38c (R8's tree database, global routing)
+     - clock nets on M4 to M7 (as R8), M3 to M7, M5 to M7, or with the tree's non-default rule on every clock net
+     - not read
+     - not read
+     - no overflow for M4 and M3 up; overflow for M5 up and for the rule, both stopped
+     - TT on global-route parasitics: 76 clock pins over 60 ps (worst 85.6 ps) as R8, 71 (145.6 ps) from M3; detours where M4 to M7 are full, not fixed by layers or width (``runs/r8_access_cells.rst``)
 
 .. list-table:: First full pass
    :header-rows: 1

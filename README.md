@@ -109,7 +109,13 @@ Known gaps:
   mutants survives, the partial sums' high-half enable stuck at 1, which reloads the same value. The
   bars are met. Sign-off's own draw in R8 (mutants pass, 2 of 2 items) left those four and a fifth,
   `u_core.u_list.decide_step` stuck at 1 as the condition of the held children's worse-half
-  register (`rtl/list_unit.sv`, line 198), which has not been traced yet.
+  register of paths 4 to 7 (`rtl/list_unit.sv`, line 198). That register's gated clock opens only
+  after a step, so the mutant adds loads at frozen steps alone, and its value is read only in the
+  decision cycle two cycles after the step that loaded it, while the next step comes three cycles
+  later at the earliest; it saves power only and is not seen at the ports with `scan_en` low. A
+  hand-made copy of the mutant passed all 12 bench tests, its register differing from the
+  original on up to 16,027 cycles of a test but never in a decision cycle (simulation outside the
+  sign-off draw).
 - The interface gives no output latency. The bench holds a rejected descriptor on an idle block to
   the RTL's own 8 cycles from input to status beat, and only this check sees a gate that opens a
   cycle late on the output path (the output unit's unit-gate enable term that survived in R6). Mutant
