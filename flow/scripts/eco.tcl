@@ -30,7 +30,6 @@ foreach inst [$block getInsts] {
 }
 
 remove_fillers
-global_route -start_incremental
 
 # CELLS FOR THE ROUTER
 # The design-rule and hold repairs add buffers, which the router must then
@@ -46,7 +45,13 @@ if {[info exists ::env(ECO_ADD_CELLS)]} {
   set add_cells $::env(ECO_ADD_CELLS)
 }
 
+# The global router's incremental mode takes the wires off every net of a
+# cell whose master changes, a threshold-voltage swap too (three nets of R8's
+# swapped cell were left open), so it runs only with the repairs that add
+# cells, whose nets the router connects again.
 if {$add_cells} {
+  global_route -start_incremental
+
   # DESIGN RULES
   # Each corner keeps its own slews, and sign-off judges slew at SS, TT and
   # FF, so the typical corner is loaded too (CORNERS of this step).
@@ -135,7 +140,9 @@ dict for {name net} $touched {
 }
 utl::info FLW 990 "ECO: $moved cells new, resized or moved, $swapped swapped in threshold voltage only; wires of $destroyed of [dict size $touched] touched nets removed."
 global_connect
-global_route -end_incremental
+if {$add_cells} {
+  global_route -end_incremental
+}
 
 # ROUTING
 # The router works over the whole block even for a few nets. On R7b's routed
