@@ -8,9 +8,10 @@ instances. They are identical: the ring addresses a node by its hop count, so
 no strap or pin tells the instances apart, and each gets its own clocks,
 resets, LLR input, DCI output, ring segment and scan pins.
 
-The figures below come from run R6, the build of commit 57d6016 recorded in
-``runs/r6_two_level_tree.rst``, unless a row names another run. R6 is not
-signed off (SIGNOFF OPEN, see Open items). Figures that rest on the SRAM
+The figures below come from run R8, the build of commit 0d56465's files
+recorded in ``runs/r8_access_cells.rst``, read on its routed database before
+the ECO step, unless a row names another run. R8 is not signed off (see Open
+items). Figures that rest on the SRAM
 models, whose timing view is typical only and whose power is stated rather
 than modelled, are estimates and are marked so. The figures that a new run
 can change are kept in tables, each with its run, so that they can be
@@ -114,7 +115,7 @@ M4 rails.
 The limits give each rail of the block a static drop of at most 3 %, counted
 from its M9 pins with ideal supplies there. Because the drops of the levels
 add, the chip grid from its supply to these straps must hold its own drop to
-the chip's total budget less the block's 3 %. R6 uses less than half of the
+the chip's total budget less the block's 3 %. R8 uses less than half of the
 block's share, but that figure rests on the stated macro powers, so the
 block's share should stay at 3 % until a sign-off run with modelled macro
 power.
@@ -129,21 +130,21 @@ power.
      - 3 % (specification's limits)
      -
    * - VDD drop
-     - 1.31 % (9.19 mV), worst at ``u_psum`` (estimate)
-     - R6, ``signoff run``
+     - 1.31 % (9.17 mV), worst at ``u_psum`` (estimate)
+     - R8, ``signoff run``
    * - VSS drop
-     - 1.18 % (8.26 mV), worst at ``u_psum`` (estimate)
-     - R6, ``signoff run``
+     - 1.18 % (8.23 mV), worst at ``u_psum`` (estimate)
+     - R8, ``signoff run``
    * - macro powers used for the drop
      - 4.0 mW per 64 x 256, 2.5 mW for the 256 x 64, 1.5 mW for the
        64 x 64 (specification's limits)
      -
    * - power at full load, TT
-     - 62.95 mW, of which 49.70 mW the macros' stated power (estimate)
-     - R6, ``signoff run``
+     - 63.30 mW, of which 49.71 mW the macros' stated power (estimate)
+     - R8, ``signoff run``
    * - standard cells at full load, partial load and idle, TT
-     - 13.229, 5.635 and 2.188 mW (estimates)
-     - R6, ``scripts/power_ratio.py``
+     - 13.573, 5.890 and 2.401 mW (estimates)
+     - R8, ``scripts/power_ratio.py``
 
 Clocks and insertion delay
 --------------------------
@@ -163,7 +164,7 @@ registers (see Port budgets), so that mean is the figure to balance
 against. The range gives the spread inside the block, which the chip's skew
 budget must hold.
 
-.. list-table:: Insertion delay from the clock pin, extracted parasitics, R6
+.. list-table:: Insertion delay from the clock pin, extracted parasitics, R8
    :header-rows: 1
 
    * - Clock
@@ -174,50 +175,54 @@ budget must hold.
      - Skew (ps)
    * - ``core_clk``
      - SS
-     - 308.9 to 367.9
-     - 332.6
-     - 306.5
-     - 59.0
+     - 310.1 to 431.2
+     - 357.9
+     - 328.6
+     - 121.2
    * - ``core_clk``
      - TT
-     - 247.2 to 294.6
-     - 265.8
-     - 245.3
-     - 47.5
+     - 257.8 to 356.7
+     - 288.3
+     - 264.6
+     - 98.8
    * - ``core_clk``
      - FF
-     - 211.7 to 259.0
-     - 231.1
-     - 213.4
-     - 47.3
+     - 226.8 to 335.9
+     - 253.5
+     - 232.4
+     - 109.0
    * - ``ring_clk``
      - SS
-     - 193.0 to 211.5
-     - 201.6
-     - 186.4
-     - 18.5
+     - 349.1 to 431.9
+     - 400.0
+     - 373.6
+     - 82.8
    * - ``ring_clk``
      - TT
-     - 146.4 to 161.1
-     - 153.1
-     - 142.0
-     - 14.7
+     - 254.1 to 339.3
+     - 307.6
+     - 287.1
+     - 85.2
    * - ``ring_clk``
      - FF
-     - 121.6 to 134.3
-     - 127.1
-     - 118.1
-     - 12.7
+     - 203.8 to 291.5
+     - 259.4
+     - 242.1
+     - 87.7
 
 The ranges and the own mean are ``scripts/clock_tree.sh`` over every register
-and macro clock pin, one corner to a session, on R6's final database with
-sign-off's parasitics of that corner (the TT row was read after the run with
-commit 6c0a38e). The mean arrival is the one that ``signoff run`` reported
-for R6 and used for the port budgets. The core clock misses the 350 ps
-insertion target at SS. Its latest sinks there are the registers of one leaf
-of ``u_core.u_memories/write_word_128``, inside the block. The registers at
-the core ports are within 13.4 ps of the mean at SS (sign-off's port skew,
-limit 58.8 ps), and those at the ring ports within 8.6 ps.
+and macro clock pin, one corner to a session, on R8's routed database before
+the ECO step with sign-off's parasitics of that corner; the ECO step swaps
+the threshold voltage of one data cell and leaves the clock tree as it is.
+The mean arrival is the one that ``signoff run`` reported for R8 and used for
+the port budgets. The core clock misses the 350 ps insertion target at SS and
+TT, and the 80 ps skew target at every corner. Its latest sinks sit on leaf
+clock nets that the routers took through up to 2.5 times their span, inside
+the block. The ring clock's sinks come 50 to 130 ps later than the tree step
+estimated, behind a weak buffer at the end of its delay chain, which a later
+flow change replaces. The registers at the core ports are within 36.6 ps of
+the mean at SS (sign-off's port skew, limit 58.8 ps), and those at the ring
+ports within 45.6 ps (limit 250 ps).
 
 Port budgets and constraints
 ----------------------------
@@ -380,7 +385,7 @@ location (``flow/scripts/scan_stitch.tcl``, ``scan_restitch.tcl``), so the
 order of the flops in a chain follows the layout and comes from the final
 netlist.
 
-.. list-table:: Chains of R6, traced on the final database
+.. list-table:: Chains of R8, traced on the routed database
    :header-rows: 1
 
    * - Chains
@@ -409,10 +414,10 @@ In shift mode ``scan_en`` is 1 and the tester drives ``core_clk`` and
 way. Every clock gate is open with ``scan_en`` high. The ring tree has delay
 at its root, so that its sinks come closer to the core tree's and the paths
 between the two clocks need fewer hold buffers. The scan shift simulation
-(``scripts/scan_shift.py``) passes through all 16 chains on R6's final
+(``scripts/scan_shift.py``) passes through all 16 chains on R8's routed
 netlist. Sign-off's timing of the same netlist in shift mode still misses
-hold on 76 functional paths from ring registers to core registers, timed with
-both clocks on the tester's edge (see Open items). In functional mode ``scan_en`` must
+hold on 46 endpoints at SS, with both clocks on the tester's edge, from the
+scan inputs and the core registers into ring registers (see Open items). In functional mode ``scan_en`` must
 be held at 0, ``scan_in`` should be tied, and ``scan_out`` toggles with the
 last flop of its chain. No test patterns are delivered with the block.
 
@@ -420,8 +425,14 @@ Views
 -----
 
 ``make handoff`` writes the views of the final database into
-``build/handoff/``. None of them is committed. The target is newer than run
-R6, so R6 did not build them.
+``build/handoff/``. None of them is committed. They were built from R8's
+routed database before the ECO step, and ``make handoff-check`` read the LEF
+with each Liberty file on a wrapper that instantiates the block, without an
+error or a warning: 222 signal pins on the edges (99 on M4 west, 68 on M4
+east, 53 on M5 north, 2 on M5 south), the 11 M9 straps of each supply as its
+pins, and the same 222 pins in each Liberty file. On these views the arc from
+``core_clk`` to ``llr_in_ready`` at 4 fF is 560.5 ps at SS, 415.4 ps at TT
+and 336.6 ps at FF.
 
 .. list-table::
    :header-rows: 1
@@ -462,50 +473,52 @@ R6, so R6 did not build them.
 Open items
 ----------
 
-The block is not signed off. ``signoff run`` on R6 read SIGNOFF OPEN with
-22 checks passed. The items below stand in ``signoff/pending`` or in the
-README's known gaps.
+The block is not signed off. ``signoff run`` on R8's routed database before
+the ECO step read SIGNOFF FAIL with 24 checks passed, routing and LVS among
+them. The items below stand in ``signoff/pending`` or in the README's known
+gaps.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Figure in R6
+     - Figure in R8
      - What it means for integration
-   * - detailed routing
-     - one pass, 29,596 violations left
-     - the layout is not clean yet
-   * - DRC and LVS
-     - 1,426 DRC markers on 100 of 500 windows, 1,578 shorts
-     - the block's GDS is not clean for chip DRC and LVS yet
+   * - DRC
+     - one V1.S.2 marker on 100 of 500 windows
+     - the block's GDS is not clean for chip DRC yet
+   * - setup in ``func``
+     - -6.3 ps at SS on one internal endpoint before the ECO step, whose
+       threshold-voltage swap takes it to +11.0 ps on its own extraction
+     - none at the ports (output setup +292.6 ps at SS)
    * - hold in ``func``
-     - -4.6 ps at SS on 2 endpoints, from ``scan_in[1]`` to a chain input
-     - a scan input path, which functional mode does not use
+     - -10.6 ps at SS on 4 endpoints from ``scan_in[2]``, -38.8 ps at FF on
+       50 endpoints, worst into the table macro's write enable
+     - internal paths and one scan input path, none at the outputs
    * - hold in ``shift``
-     - -77.6 ps at SS and -87.5 ps at FF on 76 ring-to-core data paths
+     - -96.7 ps at SS and -58.9 ps at FF, into ring registers
      - a capture that clocks both pins from one tester edge can fail on these
-       paths. Shifting passes the shift simulation. The flow's repair with the
-       scan enable free (commit a688a84) has not been run yet.
+       paths. Shifting passes the shift simulation.
    * - clock slew
-     - 89.3 ps at TT on 15 pins of one leaf of
-       ``u_core.u_memories/write_word_128`` (limit 60 ps)
+     - 169.65 ps at TT on 114 pins of 13 leaf clock nets (limit 60 ps)
      - inside the block, none at the pins
    * - signal slew
-     - 5 pins at TT and 39 at FF over 0.32 ns, none at SS, worst in
-       ``u_core.u_elements``
+     - 101 pins at SS, 41 at TT and 22 at FF over 0.32 ns
      - every port has its own buffer (sign-off's port-buffer check passes)
-   * - core insertion delay
-     - 367.9 ps at SS against 350 ps
+   * - core insertion delay and skew
+     - 431.2 ps at SS against 350 ps; skew 121.2 ps against 80 ps
      - balance against the table in Clocks and insertion delay
    * - idle power
-     - 16.5 % of full load against 15 % (estimate)
+     - 17.7 % of full load against 15 % (estimate)
      - a larger idle share in the modem's power budget
-   * - ECO stage
-     - none yet on the routed database
-     - the figures above can move in the next run
+   * - ECO step
+     - threshold-voltage swaps only; its buffers need more memory for the
+       router than the build machine has
+     - the hold and slew misses above stay until a run repairs them before
+       routing
 
 The block is built with four processing elements per path only
 (``doc/implementation.rst``, Size), and it is about twice the requirement's
-estimate of 50,000 cells. In the bench, four of the 30 mutants and two of the
+estimate of 50,000 cells. In R8's sign-off draw, three of the 30 mutants and two of the
 20 control mutants survive, and six branch points are not covered, as the
 README lists.
