@@ -37,9 +37,8 @@ remove_fillers
 # 49.0 GB a fifth of the way through its first pass and was ended by the
 # kernel; with guides only on the changed nets, jemalloc or two glibc arenas
 # it still grew too fast or stalled (run R8). On this machine the step
-# therefore only swaps threshold voltages, which keep every wire, and reports
-# the design-rule and hold violators it leaves. ECO_ADD_CELLS=1 adds the two
-# repairs, for a machine with the memory.
+# therefore only reports the violators in both modes and refills the block.
+# ECO_ADD_CELLS=1 runs the repairs, for a machine with the memory.
 set add_cells 0
 if {[info exists ::env(ECO_ADD_CELLS)]} {
   set add_cells $::env(ECO_ADD_CELLS)
@@ -47,8 +46,8 @@ if {[info exists ::env(ECO_ADD_CELLS)]} {
 
 # The global router's incremental mode takes the wires off every net of a
 # cell whose master changes, a threshold-voltage swap too (three nets of R8's
-# swapped cell were left open), so it runs only with the repairs that add
-# cells, whose nets the router connects again.
+# swapped cell were left open), so it runs only with the repairs, whose nets
+# the router connects again.
 if {$add_cells} {
   global_route -start_incremental
 
@@ -77,9 +76,16 @@ if {$add_cells} {
 read_mode func
 
 # SETUP
-# Only threshold-voltage swaps, which keep the cell's footprint and pins, so
-# that the wires stay as routed.
-repair_timing_helper -setup -sequence vt_swap -skip_last_gasp
+# Only threshold-voltage swaps, which keep the cell's footprint and pins. They
+# run only with the repairs that add cells: inside the global router's
+# incremental mode a swap takes the wires off the cell's nets, and without it
+# the first swap stopped the tool (signal 11 in the global router's dirty-net
+# callback, R8's ECO step).
+if {$add_cells} {
+  repair_timing_helper -setup -sequence vt_swap -skip_last_gasp
+} else {
+  utl::info FLW 996 "ECO: no setup repair (ECO_ADD_CELLS is 0); the step leaves the routed block as it is."
+}
 
 # PLACEMENT
 set moved 0
