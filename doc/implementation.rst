@@ -289,16 +289,20 @@ extracted slew was 1.24 times the estimate at the median, 1.77 times at the
 90th percentile and up to 3.3 times (run R7c), so a few long nets still miss
 after routing.
 
-The ECO step (``make eco``, inside ``make signoff``) repairs the routed block
-on the extraction that sign-off reads, so its margins are small: setup and
-hold 2 ps, slew and capacitance 5 %. Setup is repaired by threshold-voltage
-swaps alone, which keep the cell's pins, so the wires stay. Slew and hold
-repairs add cells, and then the router runs again; it works over the whole
-block, and beside the step's timing data it ran out of the machine's memory
-at 46.5 GB a fifth of the way through its first pass (run R7c). It therefore
-runs in a process of its own (``eco_route.tcl``), and the fill and the final
-extraction in a third (``eco_finish.tcl``); with no cell added or moved the
-router does not run at all.
+The ECO step (``make eco``, inside ``make signoff``) reads the final report's
+extraction of the routed block, which sign-off also reads, and reports its
+setup, hold and slew violators in both modes. Its repairs (slew, then hold in
+both modes, then setup by threshold-voltage swaps, with margins of 2 ps and
+5 %) run only with ``ECO_ADD_CELLS=1``, because none of them lands on this
+machine. Slew and hold repairs add cells, and the router then works over the
+whole block: alone in its own process (``eco_route.tcl``) it grew to 49.0 GB
+a fifth of the way through its first pass on R8's block (run R8). A
+threshold-voltage swap keeps the cell's pins, but inside the global router's
+incremental mode it took the wires off the cell's nets, and outside it the
+tool stopped at the first swap. Slew and hold must therefore close before
+detailed routing, with margins that cover the extraction, and the present
+margins do not (run R8: hold -38.8 ps at FF and 101 slew violators at SS on
+the routed block).
 
 The project's ``scripts/clock_tree.sh`` reports insertion and skew over every register and macro clock pin, one
 corner to a session. After the tree step of run R6 (placement estimates) the

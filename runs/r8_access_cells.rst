@@ -218,6 +218,50 @@ limited glibc arenas stalled the router's threads, so the growth is the
 router's own data rather than the allocator's. The ECO step's router cannot finish on this
 machine, and R8 has no ECO result.
 
+Later ECO runs
+~~~~~~~~~~~~~~
+
+With its router out of reach, the step was changed to keep every wire, and
+run again on R8's routed database each time (``make signoff`` in R8's
+checkout):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - Step
+     - Result
+   * - 8cbd38c
+     - repairs that add cells left out; setup by threshold-voltage swap
+     - one swap (``u_core.u_memories/_3381_``, AND2x2 L to SL), setup
+       +11.03 ps on the step's own extraction, no router; sign-off's LVS then
+       found 6 wires missing from the GDS and 3 nets open, and the run was
+       stopped
+   * - ef07400
+     - the final report's SPEF read instead of an extraction before the
+       database is written
+     - the written database still had no wires on the 3 nets of the swapped
+       cell; stopped before sign-off
+   * - dfe3930
+     - no incremental global routing around the swap
+     - the first swap ended the tool with signal 11 in the global router's
+       dirty-net callback (``grt::GlobalRouter::addDirtyNet`` from
+       ``dbInst::swapMaster``)
+   * - 969e8f4
+     - no repair unless ``ECO_ADD_CELLS=1``: the violators are reported and
+       the block refilled
+     - RESULT_969
+
+The first change had two faults, found by comparing the databases. The
+extraction rewrote the wires of 20,379 nets in its own order (one shape more
+each), seen also when the extraction alone ran on R8's routed database and
+wrote it out, and the global router's incremental mode took the wires off
+every net of the swapped cell. On R8's routed database a plain master swap
+kept the wires and the same swap inside ``-start_incremental`` and
+``-end_incremental`` removed them. The kit's LEF gives both threshold-voltage
+variants of the cell the same pins. The setup miss of -6.3 ps therefore
+stays, with the hold and slew misses, for the runs to repair before routing.
+
 Sign-off on the routed block before the ECO step
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -26,7 +26,11 @@ repaired hold, slew and setup on the routed block's extraction, but its router, 
 process, ran out of the machine's memory at 49.0 GB a fifth of the way through its first pass:
 on a routed block the router's first pass grows about 1.6 times as fast as from global routes.
 Trials with guides only on the changed nets, with jemalloc and with fewer glibc arenas did not
-bring it within the machine (same record). R8 therefore has no ECO result.
+bring it within the machine (same record). R8 therefore has no ECO result. A step of threshold-voltage
+swaps alone, which needs no router, failed too: inside the global router's incremental mode the
+swap took the wires off its cell's three nets (sign-off's LVS found them open), and outside it the
+first swap stopped the tool. The ECO step now reports its violators and refills the block, and
+runs its repairs only with `ECO_ADD_CELLS=1`.
 
 The whole `signoff run` on R8's routed database before the ECO step (a copy of the
 configuration naming `base/6_final.*`) read **SIGNOFF FAIL**: 24 checks passed, among them
@@ -74,14 +78,15 @@ Known gaps:
   pass and was ended by the kernel; with guides only on the changed nets, with jemalloc or with two
   glibc arenas it still grew too fast or stalled (run R8). Without it, the ECO step's hold, slew and
   setup repairs (func hold to +2.1 ps and setup to +11.0 ps on its own extraction) cannot land, and
-  `make signoff` stops at the ECO step.
+  the step is left to report them (`ECO_ADD_CELLS=1` runs them).
 - Hold on extracted parasitics (R8 before the ECO step): func -10.6 ps at SS, -20.0 ps at TT and
   -38.8 ps at FF (50 endpoints, worst into the table macro's `we_in`); shift -96.7 ps at SS,
   -66.0 ps at TT, -58.9 ps at FF, worst from `scan_in[0]` into a ring register. The shift misses
   follow the late ring clock and a shift view that hid them from the repair (both fixed in commit
   6b5b6ff, not yet routed); the rest needs the ECO step.
-- Setup: -6.3 ps at SS on one endpoint before the ECO step (R8); the step's threshold-voltage swap
-  took it to +11.0 ps on its own extraction and needs no router.
+- Setup: -6.3 ps at SS on one endpoint before the ECO step (R8). A threshold-voltage swap took it
+  to +11.0 ps on the step's own extraction, but lost its cell's wires or stopped the tool (run R8),
+  so the ECO step no longer swaps.
 - Clock slew: 169.65 ps at TT on 114 of 15,025 clock pins (limit 60 ps) on 13 leaf nets that the
   routers took through up to 2.5 times their span and up to M7 (R8). The same leaves hold the latest
   sinks: core clock insertion 310.1 to 431.2 ps at SS (skew 121.2 ps), 257.8 to 356.7 ps at TT
