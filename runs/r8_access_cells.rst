@@ -250,7 +250,13 @@ checkout):
    * - 969e8f4
      - no repair unless ``ECO_ADD_CELLS=1``: the violators are reported and
        the block refilled
-     - RESULT_969
+     - no cell changed and every wire kept (0 nets with changed wires against
+       the routed database); ``make signoff``'s own ``signoff run`` on the
+       step's database in 43 min 48 s: ``SIGNOFF FAIL polar_decoder (not signed
+       off): 24 passed; failed: record; open: drc, slack, clocks,
+       electrical``, with LVS passing and the same figures as below; the
+       hand-off views and own checks after it were ended by the session's
+       stop
 
 The first change had two faults, found by comparing the databases. The
 extraction rewrote the wires of 20,379 nets in its own order (one shape more
@@ -274,7 +280,10 @@ at 15 threads, in 49 min 41 s. It is the whole verdict of every check:
 clocks, electrical, record``
 
 The ``record`` item failed only because the copy's name has no row in
-``runs/signoff.csv``. The rest:
+``runs/signoff.csv``. In the verdict on the ECO step's database it failed
+because ``runs/signoff.csv`` still holds R6's figures (cell area 15,664
+against 14,863 um2, wire 1.1127e+06 against 9.9572e+05 um), since R8 was not
+run with ``--record``; the other failures there are all on the pending list. The rest:
 
 .. list-table::
    :header-rows: 1

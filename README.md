@@ -30,7 +30,11 @@ bring it within the machine (same record). R8 therefore has no ECO result. A ste
 swaps alone, which needs no router, failed too: inside the global router's incremental mode the
 swap took the wires off its cell's three nets (sign-off's LVS found them open), and outside it the
 first swap stopped the tool. The ECO step now reports its violators and refills the block, and
-runs its repairs only with `ECO_ADD_CELLS=1`.
+runs its repairs only with `ECO_ADD_CELLS=1`. With that step (commit 969e8f4), `make signoff`'s
+own `signoff run` in R8's build folder read `SIGNOFF FAIL polar_decoder (not signed off): 24
+passed; failed: record; open: drc, slack, clocks, electrical`: every failure but `record` is on
+the pending list, and `record` failed because `runs/signoff.csv` still holds R6's figures (R8 was
+not run with `--record`).
 
 The whole `signoff run` on R8's routed database before the ECO step (a copy of the
 configuration naming `base/6_final.*`) read **SIGNOFF FAIL**: 24 checks passed, among them
