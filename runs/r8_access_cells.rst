@@ -257,6 +257,15 @@ checkout):
        electrical``, with LVS passing and the same figures as below; the
        hand-off views and own checks after it were ended by the session's
        stop
+   * - 091a388
+     - the same database; ``signoff run signoff/polar_decoder.toml -j 7
+       --record`` in R8's checkout, to write R8's figures into
+       ``runs/signoff.csv``
+     - ``SIGNOFF OPEN polar_decoder (not signed off): 24 passed; open: drc,
+       slack, clocks, electrical; not applicable: frozen, antenna, rebuilt,
+       levels, faults, record`` in about 85 min beside trials (the record item
+       reads "20 figures were written to runs/signoff.csv, not compared");
+       every other figure as below
 
 The first change had two faults, found by comparing the databases. The
 extraction rewrote the wires of 20,379 nets in its own order (one shape more

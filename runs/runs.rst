@@ -285,7 +285,7 @@ is an estimate, since the macros are models.
      - not counted
    * - R8
      - a1c971e, 81af49f from the tree stage, 0d56465 from global routing (clean clone, 15 threads); resumed once in its build folder
-     - whole ``make signoff`` without six complex-cell families: detailed routing converged with no violation after nine passes (3 h 33 min, routed database after 5 h 30 min); the ECO step's router ended by the kernel at 49.0 GB in its first pass; whole ``signoff run`` and own checks on the routed database before the ECO step: SIGNOFF FAIL, 24 passed; with the reporting-only ECO step (969e8f4) ``make signoff``'s verdict: 24 passed, record failed (R6's recorded figures), drc, slack, clocks and electrical open
+     - whole ``make signoff`` without six complex-cell families: detailed routing converged with no violation after nine passes (3 h 33 min, routed database after 5 h 30 min); the ECO step's router ended by the kernel at 49.0 GB in its first pass; whole ``signoff run`` and own checks on the routed database before the ECO step: SIGNOFF FAIL, 24 passed; with the reporting-only ECO step (969e8f4) ``make signoff``'s verdict: 24 passed, record failed (R6's recorded figures), drc, slack, clocks and electrical open; run again with ``--record`` at 091a388: SIGNOFF OPEN, 24 passed, drc, slack, clocks and electrical open, R8's figures in ``runs/signoff.csv``
      - -6.3 (sign-off before the ECO step, extracted)
      - -96.7 shift at SS, -38.8 func at FF (sign-off before the ECO step)
      - 0

@@ -33,8 +33,10 @@ first swap stopped the tool. The ECO step now reports its violators and refills 
 runs its repairs only with `ECO_ADD_CELLS=1`. With that step (commit 969e8f4), `make signoff`'s
 own `signoff run` in R8's build folder read `SIGNOFF FAIL polar_decoder (not signed off): 24
 passed; failed: record; open: drc, slack, clocks, electrical`: every failure but `record` is on
-the pending list, and `record` failed because `runs/signoff.csv` still holds R6's figures (R8 was
-not run with `--record`).
+the pending list, and `record` failed because `runs/signoff.csv` still held R6's figures. Run
+again on the same database with `--record` (commit 091a388), it read **`SIGNOFF OPEN
+polar_decoder (not signed off): 24 passed; open: drc, slack, clocks, electrical`**, and
+`runs/signoff.csv` now holds R8's figures.
 
 The whole `signoff run` on R8's routed database before the ECO step (a copy of the
 configuration naming `base/6_final.*`) read **SIGNOFF FAIL**: 24 checks passed, among them
@@ -58,7 +60,7 @@ The project's own checks on the same database fail the clock tree (SS insertion 
   repair, and so its router. Not fixed.
 
 Run R6 (commit 57d6016) was the last `make signoff` that ran end to end, before the ECO step
-existed; `runs/signoff.csv` holds its recorded figures, and its record is
+existed; its record is
 `runs/r6_two_level_tree.rst`.
 
 RTL freeze: the RTL of commit 5519c1c was frozen. One change has been made since, with its reason
