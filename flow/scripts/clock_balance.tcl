@@ -136,10 +136,29 @@ proc bin_use {x y} {
   return [expr {$used / (double($w) * $h)}]
 }
 
+# Whether the straight line between two points passes over a macro or its
+# halo, sampled every half bin.
+proc crosses_macro {x0 y0 x1 y1} {
+  set steps [expr {max(1, int(2.0 * hypot($x1 - $x0, $y1 - $y0) / $::bin))}]
+  for {set k 1} {$k < $steps} {incr k} {
+    set x [expr {$x0 + ($x1 - $x0) * $k / double($steps)}]
+    set y [expr {$y0 + ($y1 - $y0) * $k / double($steps)}]
+    if {[dict exists $::room_full [bin_key $x $y]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # The center of a bin under 80 % used within 30 um of the branch at (x0, y0)
 # whose wire from the other end at (x1, y1) is the shortest, counting the
 # length that the weak delay buffer drives to the branch at twice the rest; or
-# else the branch's own point, for the legalizer.
+# else the branch's own point, for the legalizer. A bin across a macro from the
+# branch is left out: in trial T23 the two delay buffers ahead of the table
+# macro's clock buffer, added in two passes, stood on both sides of the macro,
+# and each BUFx2 drove 19 to 22 fF over it (109 and 128 ps of slew at SS on
+# global-route parasitics), so that the macro's clock came at 463.4 ps against
+# 336.5 ps on placement estimates.
 proc room_point {x0 y0 x1 y1} {
   set reach [expr {6 * $::bin}]
   set best [list $x0 $y0]
@@ -149,7 +168,7 @@ proc room_point {x0 y0 x1 y1} {
       set x [expr {$i * $::bin + $::bin / 2}]
       set y [expr {$j * $::bin + $::bin / 2}]
       set near [expr {hypot($x - $x0, $y - $y0)}]
-      if {$near > $reach || [bin_use $x $y] >= 0.8} {
+      if {$near > $reach || [bin_use $x $y] >= 0.8 || [crosses_macro $x0 $y0 $x $y]} {
         continue
       }
       set cost [expr {2 * $near + hypot($x1 - $x, $y1 - $y)}]
@@ -202,7 +221,12 @@ proc add_delay {iterm count} {
 }
 
 # Puts count delay buffers between a clock gate's output and its loads, so
-# that they stop with the gate, on the way from the gate to its loads' center.
+# that they stop with the gate, in the room nearest the loads' center. The
+# gate drives the wire to the chain: in run R8 the chains behind the unit
+# gates stood beside the gates at the hub, and their last BUFx2 drove the
+# wire to the tree's root 55 to 73 um away (clkdelay_156 and clkdelay_183:
+# 60 to 74 ps of slew at TT on extracted parasitics, where the ICGx8DC gate
+# drives it in about 35 ps).
 proc add_delay_after {inst count} {
   set block [ord::get_db_block]
   lassign [inst_center $inst] x0 y0
@@ -224,7 +248,7 @@ proc add_delay_after {inst count} {
     set x1 [expr {int($sx / [llength $loads])}]
     set y1 [expr {int($sy / [llength $loads])}]
   }
-  lassign [room_point $x0 $y0 $x1 $y1] x y
+  lassign [room_point $x1 $y1 $x0 $y0] x y
   for {set index 0} {$index < $count} {incr index} {
     set name "clkdelay_$::delay_count"
     incr ::delay_count

@@ -75,11 +75,34 @@ foreach iterm $unit_pins {
   incr index
 }
 
+set ::macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend ::macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+proc over_macro {x y} {
+  foreach box $::macro_boxes {
+    lassign $box x0 y0 x1 y1
+    if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # GROUP GATES
 # The placer puts a group gate near its enable flop. It moves to the center of
 # its registers, where the tree builder starts the gate's tree, so that the
-# gate drives a short wire, and it takes the SLVT cell of the same size.
-set group_master [[ord::get_db] findMaster ICGx4DC_ASAP7_75t_SL]
+# gate drives a short wire. It takes the SLVT ICGx4 rather than the RTL's
+# ICGx4DC: the same function and drive, with 2.35 fF on its clock pin instead
+# of 6.38 fF and about 40 % less internal energy per clock edge while it is
+# closed (the kit's TT Liberty). In run R8 the 281 gates loaded their leaves
+# with 1.8 pF in all, and a leaf of 17 pair gates took 110.5 fF and 67 ps of
+# slew at its buffer's output on extracted parasitics; the 65 group gates on
+# the root clock toggle at idle too.
+set group_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_SL]
 foreach inst [$block getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]] || [regexp {unit_gate|array_gate} [$inst getName]]} {
     continue
@@ -97,7 +120,27 @@ foreach inst [$block getInsts] {
     }
   }
   if {$count > 0} {
-    $inst setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+    set x [expr {$sum_x / $count}]
+    set y [expr {$sum_y / $count}]
+    # A center over a macro goes to the register nearest it, since the
+    # legalizer would put the gate in the nearest channel and its tree would
+    # cross the macro (trial T23: u_output's control gate beside the table
+    # macro, its registers on the far side).
+    if {[over_macro $x $y]} {
+      set best 1e18
+      foreach load [[[$inst findITerm GCLK] getNet] getITerms] {
+        if {![$load isOutputSignal]} {
+          lassign [[$load getInst] getLocation] lx ly
+          set d [expr {hypot($lx - $sum_x / $count, $ly - $sum_y / $count)}]
+          if {$d < $best} {
+            set best $d
+            set x $lx
+            set y $ly
+          }
+        }
+      }
+    }
+    $inst setLocation $x $y
     $inst setPlacementStatus PLACED
   }
 }

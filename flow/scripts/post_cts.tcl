@@ -1,9 +1,37 @@
+# Leaves that spread too far, straddle a macro or carry too much pin load are
+# split first, so that the macro clock pins join the split leaves (see
+# clock_leaves.tcl).
+source [file join [file dirname [info script]] clock_leaves.tcl]
+
 # The macros' clock pins join the register tree first (see pre_cts.tcl).
 source [file join [file dirname [info script]] macro_clocks.tcl]
 
 # The branches below the core clock's trunk are balanced, and the ring clock is
 # brought near the core clock for shift mode (see clock_balance.tcl).
 source [file join [file dirname [info script]] clock_balance.tcl]
+
+# The clock cells are legalized once more and then held in place (FIRM), so
+# that the legalization after the repairs here and at global routing moves the
+# hold and slew buffers rather than the tree. In trial T24 the tree stage's
+# final legalization had moved a delay buffer ahead of the table macro's clock
+# buffer from the packed channel west of the macro to its east side, so that
+# two BUFx2 drove 19 and 21 fF across it and the macro's clock came at 458 ps
+# on global routes (336.7 ps on placement estimates).
+detailed_placement
+set clock_cells 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal] && ![[$inst getMaster] isBlock] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus FIRM
+      incr clock_cells
+    }
+  }
+}
+utl::info FLW 984 "Clock cells held in place: $clock_cells."
 
 # The chains are stitched again by clock gate and leaf (see scan_restitch.tcl).
 source [file join [file dirname [info script]] scan_restitch.tcl]
