@@ -125,9 +125,11 @@ export CTS_TREE_ARGS    ?= -sink_clustering_size 20 -sink_clustering_max_diamete
 # about 185 tracks (run R1, first global route).
 export MIN_CLK_ROUTING_LAYER = M4
 export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/scripts/pre_grt.tcl
-# Repair at global routing adds buffers, which ORFS would leave off the supplies
-# until the final report (1,572 pins in run R1).
-export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/connect_supplies.tcl
+# The hook reads the stage's database again and repairs slew, hold and setup
+# until its own estimate is clean (post_grt.tcl), then connects the buffers
+# that repair added, which ORFS would leave off the supplies until the final
+# report (1,572 pins in run R1).
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/post_grt.tcl
 
 # FINAL DATABASE
 # Port nets get their ports' names back before the final database and netlist
