@@ -4,7 +4,8 @@ Implementation plan
 The block is hardened flat in ASAP7 with OpenROAD-flow-scripts and the
 project's own hooks under ``flow/``, at four processing elements per path.
 Figures measured by a run name that run in ``runs/``. The last whole run is
-R6 (commit 57d6016). What chip integration needs from the block is collected
+R8 (the files of commit 0d56465, resumed once; its verdict recorded at
+commit 1a00ea9). What chip integration needs from the block is collected
 in ``doc/integration.rst``.
 
 Clocks and budgets
@@ -236,9 +237,26 @@ trunk of its own before the tree (``clock_trunk.tcl``): a BUFx24 at the port
 drives a hub BUFx24 at the core centre; the hub drives the six unit gates
 (ICGx8DC, moved beside it) and two BUFx16f taps, one for the group gates on
 the root clock and one for the ungated registers. Every group gate moves to
-the centre of its registers and takes the SLVT ICGx4DC. The tree builder then
-builds each tap net and each gated net on its own (``-clk_nets``), with SLVT
-BUFx12f and BUFx16f.
+the centre of its registers, or to the register nearest that centre when it
+lies over a macro, and takes the SLVT ICGx4 rather than the RTL's ICGx4DC:
+the same function and drive with 2.35 fF on the clock pin instead of 6.38 fF
+(run E12: with the ICGx4DC the 281 gates put 1.8 pF on their leaves, and a
+leaf of 17 pair gates took 110.5 fF). On R8's placement the change took the
+balancing target from 342.4 to 319.2 ps and the tree stage's setup repair
+from 4,576 to 774 s (trials T22 and T23). The tree builder then builds each
+tap net and each gated net on its own (``-clk_nets``), with SLVT BUFx12f and
+BUFx16f.
+
+The tree builder ends a branch when a sub-region holds 15 sinks or fewer,
+whatever their pin load and whatever lies between them. After it,
+``clock_leaves.tcl`` splits every leaf net, by cloning its buffer on the same
+input net, until each part spans at most 55 um (width plus height), carries
+at most 45 fF of pin load and has no macro inside its sinks' box, and moves a
+leaf buffer that the legalizer left more than 8 um from its sinks to them. The
+trunk's two nets take the tree's non-default rule. On R8's extracted block
+114 register clock pins on 13 leaves were over the 60 ps slew limit (169.65 ps
+at worst); on trial T22's global routes 5 were (65.3 ps), against 128
+(162.9 ps) on R8's own global routes (run E12).
 
 After the tree (``post_cts.tcl``) the macros' clock pins join the register
 tree. The tree builder starts each tap's tree with a buffer of the tap's size
@@ -257,8 +275,12 @@ from one edge, need few hold buffers. The ring clock is asynchronous to the
 core clock in functional mode, and its port budgets follow its mean arrival.
 
 Each delay chain goes to the nearest 5 um bin within 30 um of its branch
-that cells fill to less than 80 %, and each pass is legalized before the
-next one measures. In run R7 the chain ahead of the table macro's clock
+that cells fill to less than 80 %, never to a bin across a macro from the
+branch, and each pass is legalized before the next one measures. A chain
+behind a clock gate stands beside the gate's loads, so that the gate, not
+the chain's last BUFx2, drives the wire to them (run R8: 55 to 73 um from the
+unit gates at the hub, 68 and 74 ps of slew; trial T23: the table macro's
+chain on both sides of the macro, its clock at 463.4 ps on global routes). In run R7 the chain ahead of the table macro's clock
 buffer sat in the packed channel beside the macro, the tree stage's final
 legalization spread it 30 um across the channel, and the macro's clock came
 at 429.7 ps against a target of 373.1 ps on placement estimates (569 ps
@@ -277,8 +299,22 @@ two clocks (run R5 missed shift-mode hold by 119.5 ps on 76 ring-to-core
 paths). The shift-mode repair leaves ``scan_en`` free rather than at 1,
 because with the enable held OpenSTA passes no clock edge through the clock
 gates and the gated ring registers go untimed (run R6 saw 2 of the 76 paths
-that sign-off failed). This change (commit a688a84) has not yet been through
-a run. The functional SDC is read back afterwards.
+that sign-off failed). Run R8 ran this change (commit a688a84), but its shift
+view still held the functional 1,176 ps maximum delays between the clocks,
+against which the repair kept a -81.3 ps hold miss to protect a false setup
+miss; those maximum delays now go with the hold exceptions (commit 6b5b6ff,
+not yet routed). The functional SDC is read back afterwards.
+
+At the end of the global-route stage, ``post_grt.tcl`` reads the stage's
+database again with fresh global-route parasitics and repairs setup (when
+negative), hold and slew again, each pass ending with legalization and
+incremental routing, for up to three passes. The stage's own repair had
+reported hold at +8.0 ps in run R8, while its database read -43.3 ps at FF
+and 78 slew violations on its own routes, which sign-off's extraction then
+confirmed (-38.8 ps, 101 pins): the hold buffers load nets that the slew
+repair had left, and legalization moves cells by up to 26.5 um. In trial
+T22 the hook took hold from -9.7 to +8.1 ps and the slew violations from 32
+to 3 (run E12).
 
 Repair aims past the limits, because extracted parasitics came out slower
 than the global-route estimates (run R5): setup to 25 ps of slack, slew and
@@ -334,7 +370,21 @@ On sign-off's extracted parasitics the same tree reads:
 
 The latest sinks at SS are the registers of one leaf of
 ``u_core.u_memories/write_word_128``, which also breaks the 60 ps clock slew
-limit at TT (89.3 ps on 15 pins). That leaf is the first target of an ECO.
+limit at TT (89.3 ps on 15 pins).
+
+Run R8 read 310.1 to 431.2 ps at SS (skew 121.2 ps) on extracted parasitics,
+against 355.5 ps for the balancing target on placement estimates. Its own
+global routes already show the late sinks: the routes of the long branches
+from the hub to the block's north-east corner (``u_output``,
+``u_registers``, the table macro), where the table macro and the ring ports
+crowd the channels, come out longer than the placement estimates assume (run
+E12). That corner is not fixed. More generally, the balancing reads placement
+estimates, which take every clock wire as a straight M5 wire, and on the
+block's own global routes branches that it had made equal came apart by up to
+71 ps (trial T25: the list unit's decision gate at 333.5 ps, a pair gate of
+the stage memory at 262.2 ps, at SS). Balancing on global routes (trial T26)
+stopped the global router in its incremental mode (GRT-0183), so the
+balancing still reads placement estimates.
 
 Routing
 -------

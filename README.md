@@ -55,9 +55,23 @@ The project's own checks on the same database fail the clock tree (SS insertion 
   commit 6b5b6ff, not yet run).
 - Thirteen leaf clock nets are routed through up to 2.5 times their span and up to M7 (the worst:
   170 um of wire and 76 vias for a 32 x 28 um leaf, already so at global routing). They set the
-  clock slew, the late insertion and the skew. Not fixed.
-- Signal slew comes from weak drivers on long nets, which only the ECO step's buffers would
-  repair, and so its router. Not fixed.
+  clock slew, the late insertion and the skew. Run E12 read them as leaves that straddle a macro
+  or spread too far, leaves loaded with clock-gate pins (6.38 fF each on the ICGx4DC), leaf
+  buffers left far from their sinks, and delay chains that drive long wires. The tree stage now
+  splits such leaves, gives the group gates the ICGx4 (2.35 fF), keeps chains beside their loads
+  and off the far side of a macro, and holds the clock cells in place after the balancing
+  (commit 41da766; trials T22 to T25 on R8's placement: register clock pins over 60 ps at TT on
+  the block's own global routes from 128 to 5; not yet detailed-routed).
+- Hold at FF and signal slew were already in the database that the global-route stage wrote
+  (-43.3 ps and 78 slew violations on its own routes), although its repair had reported them
+  repaired: legalization and hold buffers undid part of the repair. The stage now reads its
+  database again and repairs until it is clean, for up to three passes (commit 5f35dc2; trial
+  T22: hold +8.1 ps, 3 slew violations left; not yet detailed-routed).
+- The balancing evens the branches out on placement estimates, which take every clock wire as
+  a straight M5 wire; on the block's own global routes the branches came apart by up to 71 ps
+  (run E12, trials T24 and T25: -176.6 ps of setup before the global-route stage's repair, from
+  the list unit to the stage memory). Balancing on global routes (trial T26) stopped the global
+  router in its incremental mode (GRT-0183) and is not in the flow. Not fixed.
 
 Run R6 (commit 57d6016) was the last `make signoff` that ran end to end, before the ECO step
 existed; its record is
