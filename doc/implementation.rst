@@ -314,7 +314,9 @@ and 78 slew violations on its own routes, which sign-off's extraction then
 confirmed (-38.8 ps, 101 pins): the hold buffers load nets that the slew
 repair had left, and legalization moves cells by up to 26.5 um. In trial
 T22 the hook took hold from -9.7 to +8.1 ps and the slew violations from 32
-to 3 (run E12).
+to 3; in trial T25, with the tree of commit 41da766, the stage left setup at
++16.3 ps, hold at +7.9 ps and no slew violation, and the core clock on its
+routes at 290 to 356.5 ps at SS (run E12).
 
 Repair aims past the limits, because extracted parasitics came out slower
 than the global-route estimates (run R5): setup to 25 ps of slack, slew and

@@ -193,6 +193,16 @@ own routes.
      -
      -
      -
+   * - T24
+     - from -113.7 ps (``u_core.u_stages`` candidates), stuck near -21 ps from iteration 200 to 1,210 (-20.8 ps); stopped
+     -
+     -
+     -
+   * - T25
+     - from -147.6 ps (``u_core.u_sums/prepared[28]``), then 263 hold buffers; the stage took 47 min 02 s at 8 threads (peak 4.7 GB)
+     - as left: setup +16.3 ps, hold +7.9 ps, 0 slew and 0 capacitance violations, so no pass ran
+     - 0, worst 59.3 ps
+     - +7.95 ps
 
 T23's tree on its own global routes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -267,3 +277,15 @@ added 196 delay buffers and the second 172, and the incremental routing
 after the second pass stopped the tool with ``GRT-0183`` (heap underflow
 during 3D maze routing, on ``u_core.u_decisions/g_slot[7].g_group[2].group_clk``).
 The change is not in the flow.
+
+T25's global-route database
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On the stage's own routes at SS every register and macro clock pin of the
+core clock came at 290 to 356.5 ps (the latest ``u_output``'s output
+registers), none over 380 ps, against a tail to 380.8 ps for T22 and to
+431.2 ps for R8 once extracted. With the clock cells held in place, the
+stage's setup repair, which in T24 had stalled near -21 ps, reached the
+stage's margin less 9 ps (+16.3 ps), and the hook found the database clean.
+T25's files are those of commit 41da766 and 5f35dc2 (with comments changed
+since).

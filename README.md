@@ -60,18 +60,22 @@ The project's own checks on the same database fail the clock tree (SS insertion 
   buffers left far from their sinks, and delay chains that drive long wires. The tree stage now
   splits such leaves, gives the group gates the ICGx4 (2.35 fF), keeps chains beside their loads
   and off the far side of a macro, and holds the clock cells in place after the balancing
-  (commit 41da766; trials T22 to T25 on R8's placement: register clock pins over 60 ps at TT on
-  the block's own global routes from 128 to 5; not yet detailed-routed).
+  (commit 41da766; trials T22 to T25 on R8's placement, judged on the global-route stage's own
+  routes: register clock pins over 60 ps at TT from 128 to 0 in T25, core clock arrival at SS
+  290 to 356.5 ps; not yet detailed-routed).
 - Hold at FF and signal slew were already in the database that the global-route stage wrote
   (-43.3 ps and 78 slew violations on its own routes), although its repair had reported them
   repaired: legalization and hold buffers undid part of the repair. The stage now reads its
   database again and repairs until it is clean, for up to three passes (commit 5f35dc2; trial
-  T22: hold +8.1 ps, 3 slew violations left; not yet detailed-routed).
+  T22: hold +8.1 ps, 3 slew violations left; T25's stage left setup +16.3 ps, hold +7.9 ps and
+  no slew violation, so the hook had nothing to repair; not yet detailed-routed).
 - The balancing evens the branches out on placement estimates, which take every clock wire as
   a straight M5 wire; on the block's own global routes the branches came apart by up to 71 ps
   (run E12, trials T24 and T25: -176.6 ps of setup before the global-route stage's repair, from
-  the list unit to the stage memory). Balancing on global routes (trial T26) stopped the global
-  router in its incremental mode (GRT-0183) and is not in the flow. Not fixed.
+  the list unit to the stage memory). With the clock cells held in place the stage's repair
+  closes it (T25: +16.3 ps), but the tree still costs that repair. Balancing on global routes
+  (trial T26) stopped the global router in its incremental mode (GRT-0183) and is not in the
+  flow.
 
 Run R6 (commit 57d6016) was the last `make signoff` that ran end to end, before the ECO step
 existed; its record is
