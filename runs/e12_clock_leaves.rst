@@ -269,7 +269,7 @@ estimates, on top of a 1,179 ps data path through a 38 fF net that one
 Trial T26: balancing on global routes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-T25 with the balancing reading arrivals on global routes: the block routed
+T25 with the balancing reading arrivals on global routes (4 threads): the block routed
 once before the first pass (the global-route stage's layer settings), and
 the nets that each pass changed routed again incrementally. The target on
 those routes was 331.2 ps (319.2 ps on placement estimates); the first pass
@@ -277,6 +277,16 @@ added 196 delay buffers and the second 172, and the incremental routing
 after the second pass stopped the tool with ``GRT-0183`` (heap underflow
 during 3D maze routing, on ``u_core.u_decisions/g_slot[7].g_group[2].group_clk``).
 The change is not in the flow.
+
+Trial T27 ran the same balancing with a whole new global route after each
+pass instead of the incremental one (T25's files otherwise, 5 threads). It
+finished: target 331.2 ps, 333 delay buffers in four passes, setup +17.5 ps
+and hold +6.7 ps after the stage, but the stage took 53 min 54 s against
+T25's 19 min 33 s. On a new global route of its tree database (trial tool,
+12 threads) no register clock pin was over 60 ps (worst 55.1 ps), but the
+clock pins came at 292.8 to 418.4 ps at SS, later than T25's 290 to 356.5 ps
+on its stage's routes, with setup -126.1 ps before any repair. It is not in
+the flow either.
 
 T25's global-route database
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -174,13 +174,13 @@ is an estimate, since the macros are models.
      - no overflow for M4 and M3 up; overflow for M5 up and for the rule, both stopped
      - TT on global-route parasitics: 76 clock pins over 60 ps (worst 85.6 ps) as R8, 71 (145.6 ps) from M3; detours where M4 to M7 are full, not fixed by layers or width (``runs/r8_access_cells.rst``)
 
-   * - E12, T22 to T26
+   * - E12, T22 to T27
      - the commits of this record's changes (R8's placement, the tree and global-route stages)
      - clock leaves split, trunk rule, chains beside their loads and never across a macro, ICGx4 group gates, clock cells held after the balancing; the global-route stage reading its own database again and repairing until clean
      - T22 and T25 after global routing: +16.3 (global routes)
      - T22: +8.1 after the new hook; T25: +7.9 as the stage left it (R8's stage database: -43.3 at FF)
      - not counted
-     - register clock pins over 60 ps at TT on the stage's own routes: 128 (R8) to 5 (T22) and 0 (T25); core clock arrival at SS on T25's global-route database 290 to 356.5 ps (T24's tree: 278.5 to 458.0); before the stage's repair setup -176.6 ps on T25's routes from 71 ps of skew between the list unit and the stage memory; balancing on global routes (T26) stopped the router with GRT-0183; not detailed-routed (``runs/e12_clock_leaves.rst``)
+     - register clock pins over 60 ps at TT on the stage's own routes: 128 (R8) to 5 (T22) and 0 (T25); core clock arrival at SS on T25's global-route database 290 to 356.5 ps (T24's tree: 278.5 to 458.0); before the stage's repair setup -176.6 ps on T25's routes from 71 ps of skew between the list unit and the stage memory; balancing on global routes stopped the router with GRT-0183 (T26) or, rerouting whole, made the tree later (T27: 292.8 to 418.4 ps) and the stage 34 min longer; not detailed-routed (``runs/e12_clock_leaves.rst``)
 
 .. list-table:: First full pass
    :header-rows: 1
