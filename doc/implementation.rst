@@ -384,9 +384,12 @@ E12). That corner is not fixed. More generally, the balancing reads placement
 estimates, which take every clock wire as a straight M5 wire, and on the
 block's own global routes branches that it had made equal came apart by up to
 71 ps (trial T25: the list unit's decision gate at 333.5 ps, a pair gate of
-the stage memory at 262.2 ps, at SS). Balancing on global routes (trial T26)
-stopped the global router in its incremental mode (GRT-0183), so the
-balancing still reads placement estimates.
+the stage memory at 262.2 ps, at SS), which the global-route stage's setup
+repair then closes (T25: +16.3 ps). Balancing on global routes stopped the
+global router in its incremental mode (trial T26, GRT-0183) and, with a
+whole new route after each pass, left the tree later (292.8 to 418.4 ps) and
+the tree stage 34 min longer (trial T27), so the balancing still reads
+placement estimates.
 
 Routing
 -------

@@ -74,8 +74,9 @@ The project's own checks on the same database fail the clock tree (SS insertion 
   (run E12, trials T24 and T25: -176.6 ps of setup before the global-route stage's repair, from
   the list unit to the stage memory). With the clock cells held in place the stage's repair
   closes it (T25: +16.3 ps), but the tree still costs that repair. Balancing on global routes
-  (trial T26) stopped the global router in its incremental mode (GRT-0183) and is not in the
-  flow.
+  stopped the global router in its incremental mode (trial T26, GRT-0183) or, with a whole new
+  route after each pass, left the tree later and the tree stage 34 min longer (trial T27); it is
+  not in the flow.
 
 Run R6 (commit 57d6016) was the last `make signoff` that ran end to end, before the ECO step
 existed; its record is
