@@ -151,32 +151,42 @@ Clock tree
 ----------
 
 Clock gates are ICG cells behind ``clock_gate``, with the test enable on
-``scan_en``. There are two levels. Six unit gates sit near the root, and the
-281 register-group gates sit behind them, or on the root clock in the units
-without one. Every enable comes straight from a flop, and ``clock_gate`` ORs
-it with the domain's synchronized reset, so gates of both levels are open
-during reset and during shift.
+``scan_en``. There are two levels. Twelve unit gates sit near the root, and
+269 of the 281 register-group gates sit behind them. Every enable comes
+straight from a flop, and ``clock_gate`` ORs it with the domain's
+synchronized reset, so gates of both levels are open during reset and during
+shift.
 
 A group gate drives 13 to 81 flops on the synthesized netlist of run R6. All
 but one stay within the 64 flops of the architecture. The exception is
 ``u_core.u_controller`` gate ``g_control[2]`` with 81 flops.
 
-The unit gates were added after the RTL freeze (branch ``unit-gates``, run
-E5), because run R5, with group gates only, read an idle power of 24.7 % of
-full load against 15 %. Run R6 read 16.5 % with them (estimate).
+The first six unit gates were added after the RTL freeze (branch
+``unit-gates``, run E5), because run R5, with group gates only, read an idle
+power of 24.7 % of full load against 15 %. Run R6 read 16.5 % with them, and
+run R8 17.7 % (estimates). In R8 the 65 ``core_clk`` group gates on the root
+clock took every clock edge at idle, and so did the gate tap's tree of 15
+buffers that fed them, which alone took 0.420 mW of the 2.401 mW at idle
+(run E12, estimate). Six more unit gates now cover the units that had none:
+the partial sums, the decode controller, the information queue, the path
+pointers, the CRC syndromes and the channel buffer. No run has built them
+yet.
 
 A unit gate's enable is a flop of its own on the root clock. Its input is the
 OR of the inputs of the group enables below, so it is set in every cycle in
 which a group gate of the unit opens. Where a group enable is a flop of
 another unit, that unit's next-cycle signal is used: ``begin_next`` and
 ``step_next`` from the decode controller, and ``config_write_next`` from the
-core registers. The group enable flops and the other ungated flops of a unit
-stay on the root clock. An assertion in each unit fails when a group enable
-is set while its unit enable is not. These are immediate assertions in a
-clocked process, because Icarus, which runs the four-state reset check, does
-not support concurrent ones.
+core registers. Where the input of a group enable is already a flop, it is
+used as it is: ``saved_read`` and ``chan_rd_valid`` of the controller for the
+partial sums and the channel buffer, and the queue's own ``request_valid``
+for its order and entry gates. The group enable flops and the other ungated
+flops of a unit stay on the root clock. An assertion in each unit fails when
+a group enable is set while its unit enable is not. These are immediate
+assertions in a clocked process, because Icarus, which runs the four-state
+reset check, does not support concurrent ones.
 
-.. list-table:: Unit gates, counted on the synthesized netlist of run R6
+.. list-table:: Unit gates, with group gates and flops counted on the synthesized netlist of run R8
    :header-rows: 1
 
    * - Unit gate
@@ -207,23 +217,68 @@ not support concurrent ones.
      - ``next_active``
      - 10
      - 479
+   * - ``u_core.u_sums.u_unit_gate``
+     - ``begin_next``, ``update_next``, ``running_next`` and ``saved_read``
+     - 19
+     - 1,144
+   * - ``u_core.u_controller.u_unit_gate``
+     - next state not idle, ``check_read`` and the result load
+     - 17
+     - 999
+   * - ``u_core.u_controller.u_queue.u_unit_gate``
+     - ``active_next`` (decoding in the next cycle) and ``request_valid``
+     - 6
+     - 254
+   * - ``u_core.u_pointers.u_unit_gate``
+     - ``update_info_next``, the first chunk of ``compute_next``, and
+       ``running_next``
+     - 5
+     - 280
+   * - ``u_core.u_syndromes.u_unit_gate``
+     - ``begin_next`` and ``update_payload_next``
+     - 4
+     - 192
+   * - ``u_channel.u_unit_gate``, read word pair
+     - ``chan_rd_valid``
+     - 6
+     - 384
    * - total
      -
-     - 212
-     - 11,118
+     - 269
+     - 14,371
+
+The last six unit gates are in the RTL only. Their rows count the group
+gates and flops that sat on the root clock in R8.
 
 The element array has one group gate of its own, so its unit gate also feeds
 the write-word and read-word gates of the stage memories, which sit in the
 same band. The list unit and the decision store have a gate each, because
-payload updates are rarer than list steps. Of the 281 group gates, 69 stay on
-the root clocks:
+payload updates are rarer than list steps. The information queue has a gate
+of its own rather than sitting behind the controller's. Its ``request_valid``
+and ``table_read`` sit behind the queue's control gate and hold their values
+once decoding stops. A decode that ended in a cycle that issued a table read
+would therefore keep the queue's unit gate and one load gate open, and the
+table macro enabled, until the next candidate starts. Behind the
+controller's gate it would keep the controller's gates open at idle as well.
+The bench does not reach that case, and no check rules it out.
+
+In an RTL simulation of the bench, with a probe outside the repository, each
+of the twelve unit enables is 0 at every core clock edge of the idle window
+of ``doc/power.rst``.
+
+Of the 281 group gates, 12 stay on the root clocks:
 
 * the loader's four skid-buffer gates, whose entries wait open for a beat in
   every idle cycle, so that a unit gate above them would never close at idle,
-* 61 gates of the decode controller, information queue, partial sums, path
-  pointers, CRC syndromes, channel buffer and core registers, which have no
-  unit gate,
+* the core registers' four gates (request copy and held response), which
+  open only on a ring request. A unit gate of the same form would fit them,
+  set when the request state machine's next state is ``CAPTURE`` or
+  ``RESPOND``, but none has been added,
 * the four ``ring_clk`` gates of the ring node.
+
+``clock_trunk.tcl`` and ``clock_balance.tcl`` place the twelve unit gates in
+two rows of six, two cell rows above and below the hub at a 4 um pitch. The
+trunk step stops on any other count (FLW 961).
 
 The insertion budget at SS is 260 ps for the trunk and leaf buffers, 35 ps for
 a unit gate, 45 ps for the group gate and 10 ps of margin, within the 350 ps
@@ -602,6 +657,9 @@ Changes against the architecture
   reads the hard decision and the penalty without a negation.
 * The loader's skid-buffer gates sit on the root clock beside the loader's
   unit gate, not behind it (see Clock tree).
+* Unit gates also sit above the partial sums, decode controller, information
+  queue, path pointers, CRC syndromes and channel buffer, twelve in all
+  rather than the six units that the architecture names (see Clock tree).
 * The reset synchronizers sample the reset pins on clock edges for assertion
   as well as release, so every synchronous reset and clock-gate enable sees a
   reset that changes only on an edge (design review item S1). Both clocks
@@ -622,7 +680,9 @@ Ungated flops
 Of the 15,032 flops in the synthesized netlist of run R6, 14,851
 (98.8 %) sit behind a clock gate (``scripts/gated_flop_share.tcl`` on
 ``1_synth.odb``). The 181 that do not are the ones that must see every edge,
-or that decide whether a gate opens:
+or that decide whether a gate opens. The unit gates added after run R8 bring
+six more unit enables, so the RTL has 187 ungated flops of 15,038 (counted on
+the RTL, not on a run's netlist). The table includes them:
 
 .. list-table::
    :header-rows: 1
@@ -637,7 +697,7 @@ or that decide whether a gate opens:
      - 8
      - request, acknowledge and the other domain's reset, each way
    * - unit-gate enable registers
-     - 6
+     - 12
      - each unit gate's enable comes straight from one of these
    * - group-gate enable registers in the core units
      - about 75

@@ -409,4 +409,6 @@ figure is above the 12 % derived here because part of the clock tree keeps
 toggling at idle: on R6's global-route netlist the clock cells took 1.632 mW
 of the 2.071 mW at idle. The 536 delay buffers of the balancing took
 0.368 mW, and the 156 of them that sit ahead of the unit gates or on the root
-branches toggle at idle. The ungated flops number 181, not 400.
+branches toggle at idle. The ungated flops number 181 on R6's netlist, not
+400. Six unit enables added after run R8 raise that to 187 (counted on the
+RTL).

@@ -55,11 +55,40 @@ module channel_buffer (
   // READ WORD PAIR
   logic read_pending;
 
+  (* keep *)
   always_ff @(posedge clk) begin
     if (reset) begin
       read_pending <= 1'b0;
     end else begin
       read_pending <= rd_valid;
+    end
+  end
+
+  // UNIT GATE
+  // Same input as the read-word enable, but a flop of its own beside the gate near the root.
+  logic unit_enable;
+  logic unit_clk;
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      unit_enable <= 1'b0;
+    end else begin
+      unit_enable <= rd_valid;
+    end
+  end
+
+  clock_gate u_unit_gate (
+    .clk       (clk),
+    .enable    (unit_enable),
+    .reset     (reset),
+    .scan_en   (scan_en),
+    .gated_clk (unit_clk)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!reset) begin
+      assert (unit_enable | ~read_pending);
     end
   end
 
@@ -70,7 +99,7 @@ module channel_buffer (
     logic [63:0] hi_part;
 
     clock_gate u_gate_lo (
-      .clk       (clk),
+      .clk       (unit_clk),
       .enable    (read_pending),
       .reset     (reset),
       .scan_en   (scan_en),
@@ -78,7 +107,7 @@ module channel_buffer (
     );
 
     clock_gate u_gate_hi (
-      .clk       (clk),
+      .clk       (unit_clk),
       .enable    (read_pending),
       .reset     (reset),
       .scan_en   (scan_en),

@@ -38,6 +38,7 @@ module crc_syndromes (
   // REGISTERS
   logic enable;
 
+  (* keep *)
   always_ff @(posedge clk) begin
     if (reset) begin
       enable <= 1'b0;
@@ -46,11 +47,39 @@ module crc_syndromes (
     end
   end
 
+  // UNIT GATE
+  // Same input as the group enable, but a flop of its own beside the gate near the root.
+  logic unit_enable;
+  logic unit_clk;
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      unit_enable <= 1'b0;
+    end else begin
+      unit_enable <= begin_next | update_payload_next;
+    end
+  end
+
+  clock_gate u_unit_gate (
+    .clk       (clk),
+    .enable    (unit_enable),
+    .reset     (reset),
+    .scan_en   (scan_en),
+    .gated_clk (unit_clk)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!reset) begin
+      assert (unit_enable | ~enable);
+    end
+  end
+
   for (genvar pair = 0; pair < 4; pair++) begin : g_pair
     logic pair_clk;
 
     clock_gate u_gate (
-      .clk       (clk),
+      .clk       (unit_clk),
       .enable    (enable),
       .reset     (reset),
       .scan_en   (scan_en),

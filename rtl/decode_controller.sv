@@ -247,9 +247,41 @@ module decode_controller (
     end
   end
 
+  // UNIT GATE
+  // Serves the control, mask and result gates. The information queue has a unit gate of its own.
+  logic       unit_enable;
+  logic       unit_clk;
+  logic       check_read;
+  logic [7:0] mask_load;
+  logic       result_load;
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      unit_enable <= 1'b0;
+    end else begin
+      unit_enable <= (state_next != StateIdle) | check_read
+                   | ((state_next == StateResult) & (state != StateResult));
+    end
+  end
+
+  clock_gate u_unit_gate (
+    .clk       (clk),
+    .enable    (unit_enable),
+    .reset     (reset),
+    .scan_en   (scan_en),
+    .gated_clk (unit_clk)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!reset) begin
+      assert (unit_enable | ~(control_enable | (mask_load != 8'd0) | result_load));
+    end
+  end
+
   for (genvar g = 0; g < 5; g++) begin : g_control
     clock_gate u_gate (
-      .clk       (clk),
+      .clk       (unit_clk),
       .enable    (control_enable),
       .reset     (reset),
       .scan_en   (scan_en),
@@ -260,7 +292,6 @@ module decode_controller (
   // MASK CHECK
   // Mask words are read back to back. The information count is added over two cycles per word.
   logic [3:0]       check_issue;
-  logic             check_read;
   logic [2:0]       check_read_index;
   logic [7:0]       check_address;
   logic             check_answer;
@@ -333,9 +364,9 @@ module decode_controller (
   assign check_complete = check_sum_valid & ({1'b0, check_sum_index} == mask_words - 4'd1);
 
   // MASK WORDS
-  logic [7:0]       mask_load;
   logic [7:0][63:0] mask;
 
+  (* keep *)
   always_ff @(posedge clk) begin
     if (reset) begin
       mask_load <= '0;
@@ -350,7 +381,7 @@ module decode_controller (
     logic mask_clk;
 
     clock_gate u_gate (
-      .clk       (clk),
+      .clk       (unit_clk),
       .enable    (mask_load[m]),
       .reset     (reset),
       .scan_en   (scan_en),
@@ -814,7 +845,6 @@ module decode_controller (
   logic       summary_pass;
   logic [8:0] summary_fail;
   logic [9:0] summary_metric;
-  logic       result_load;
 
   always_ff @(posedge control_clk[1]) begin
     if (reset) begin
@@ -834,6 +864,7 @@ module decode_controller (
     end
   end
 
+  (* keep *)
   always_ff @(posedge clk) begin
     if (reset) begin
       result_load <= 1'b0;
@@ -890,7 +921,7 @@ module decode_controller (
     logic payload_clk;
 
     clock_gate u_gate (
-      .clk       (clk),
+      .clk       (unit_clk),
       .enable    (result_load),
       .reset     (reset),
       .scan_en   (scan_en),
@@ -909,7 +940,7 @@ module decode_controller (
   logic status_clk;
 
   clock_gate u_status_gate (
-    .clk       (clk),
+    .clk       (unit_clk),
     .enable    (result_load),
     .reset     (reset),
     .scan_en   (scan_en),

@@ -56,6 +56,8 @@ module information_queue (
   logic [1:0]             read_pointer;
   logic [2:0]             count;
   logic [1:0]             in_flight;
+  logic                   order_load;
+  logic [Depth-1:0]       entry_load;
 
   // DECISION OF THE NEXT READ
   logic [7:0] position;
@@ -80,6 +82,7 @@ module information_queue (
   logic control_enable;
   logic control_clk;
 
+  (* keep *)
   always_ff @(posedge clk) begin
     if (reset) begin
       control_enable <= 1'b0;
@@ -88,8 +91,37 @@ module information_queue (
     end
   end
 
-  clock_gate u_control_gate (
+  // UNIT GATE
+  // The order and entry loads follow request_valid, which sits behind the control gate, so
+  // request_valid itself goes into the unit enable.
+  logic unit_enable;
+  logic unit_clk;
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      unit_enable <= 1'b0;
+    end else begin
+      unit_enable <= active_next | request_valid;
+    end
+  end
+
+  clock_gate u_unit_gate (
     .clk       (clk),
+    .enable    (unit_enable),
+    .reset     (reset),
+    .scan_en   (scan_en),
+    .gated_clk (unit_clk)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!reset) begin
+      assert (unit_enable | ~(control_enable | order_load | (entry_load != '0)));
+    end
+  end
+
+  clock_gate u_control_gate (
+    .clk       (unit_clk),
     .enable    (control_enable),
     .reset     (reset),
     .scan_en   (scan_en),
@@ -154,9 +186,9 @@ module information_queue (
   end
 
   // ORDER WORD REGISTER
-  logic order_load;
   logic order_clk;
 
+  (* keep *)
   always_ff @(posedge clk) begin
     if (reset) begin
       order_load <= 1'b0;
@@ -166,7 +198,7 @@ module information_queue (
   end
 
   clock_gate u_order_gate (
-    .clk       (clk),
+    .clk       (unit_clk),
     .enable    (order_load),
     .reset     (reset),
     .scan_en   (scan_en),
@@ -199,8 +231,7 @@ module information_queue (
   end
 
   // QUEUE ENTRIES
-  logic [Depth-1:0] entry_load;
-
+  (* keep *)
   always_ff @(posedge clk) begin
     if (reset) begin
       entry_load <= '0;
@@ -215,7 +246,7 @@ module information_queue (
     logic entry_clk;
 
     clock_gate u_gate (
-      .clk       (clk),
+      .clk       (unit_clk),
       .enable    (entry_load[e]),
       .reset     (reset),
       .scan_en   (scan_en),

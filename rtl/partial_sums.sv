@@ -106,7 +106,10 @@ module partial_sums (
   // REGISTERS
   logic enable_low;
   logic enable_high;
+  logic saved_load;
+  logic prepare_enable;
 
+  (* keep *)
   always_ff @(posedge clk) begin
     if (reset) begin
       enable_low <= 1'b0;
@@ -117,12 +120,41 @@ module partial_sums (
     end
   end
 
+  // UNIT GATE
+  // The saved-word gate's enable follows saved_read, which is already a flop of the controller,
+  // so saved_read itself goes into the unit enable.
+  logic unit_enable;
+  logic unit_clk;
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      unit_enable <= 1'b0;
+    end else begin
+      unit_enable <= begin_next | update_next | saved_read | running_next;
+    end
+  end
+
+  clock_gate u_unit_gate (
+    .clk       (clk),
+    .enable    (unit_enable),
+    .reset     (reset),
+    .scan_en   (scan_en),
+    .gated_clk (unit_clk)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!reset) begin
+      assert (unit_enable | ~(enable_low | enable_high | saved_load | prepare_enable));
+    end
+  end
+
   for (genvar l = 0; l < 8; l++) begin : g_slot
     logic low_clk;
     logic high_clk;
 
     clock_gate u_gate_low (
-      .clk       (clk),
+      .clk       (unit_clk),
       .enable    (enable_low),
       .reset     (reset),
       .scan_en   (scan_en),
@@ -130,7 +162,7 @@ module partial_sums (
     );
 
     clock_gate u_gate_high (
-      .clk       (clk),
+      .clk       (unit_clk),
       .enable    (enable_high),
       .reset     (reset),
       .scan_en   (scan_en),
@@ -159,7 +191,7 @@ module partial_sums (
   logic pointer_clk;
 
   clock_gate u_pointer_gate (
-    .clk       (clk),
+    .clk       (unit_clk),
     .enable    (enable_low),
     .reset     (reset),
     .scan_en   (scan_en),
@@ -184,7 +216,6 @@ module partial_sums (
   logic [63:0]     saved_mask;
   logic [63:0]     saved_held;
   logic [63:0]     saved_current;
-  logic            saved_load;
   logic            saved_clk;
 
   for (genvar q = 0; q < 8; q++) begin : g_saved_data
@@ -212,7 +243,7 @@ module partial_sums (
   end
 
   clock_gate u_saved_gate (
-    .clk       (clk),
+    .clk       (unit_clk),
     .enable    (saved_load),
     .reset     (reset),
     .scan_en   (scan_en),
@@ -229,7 +260,6 @@ module partial_sums (
 
   assign saved_current = saved_load ? saved_word : saved_held;
 
-  logic prepare_enable;
   logic prepare_clk;
 
   always_ff @(posedge clk) begin
@@ -241,7 +271,7 @@ module partial_sums (
   end
 
   clock_gate u_prepare_gate (
-    .clk       (clk),
+    .clk       (unit_clk),
     .enable    (prepare_enable),
     .reset     (reset),
     .scan_en   (scan_en),

@@ -73,7 +73,9 @@ module path_pointers (
 
   // POINTER REGISTERS
   logic enable;
+  logic select_enable;
 
+  (* keep *)
   always_ff @(posedge clk) begin
     if (reset) begin
       enable <= 1'b0;
@@ -82,11 +84,38 @@ module path_pointers (
     end
   end
 
+  // UNIT GATE
+  logic unit_enable;
+  logic unit_clk;
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      unit_enable <= 1'b0;
+    end else begin
+      unit_enable <= update_info_next | (compute_next & (chunk_next == 6'd0)) | running_next;
+    end
+  end
+
+  clock_gate u_unit_gate (
+    .clk       (clk),
+    .enable    (unit_enable),
+    .reset     (reset),
+    .scan_en   (scan_en),
+    .gated_clk (unit_clk)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!reset) begin
+      assert (unit_enable | ~(enable | select_enable));
+    end
+  end
+
   for (genvar pair = 0; pair < 4; pair++) begin : g_pair
     logic pair_clk;
 
     clock_gate u_gate (
-      .clk       (clk),
+      .clk       (unit_clk),
       .enable    (enable),
       .reset     (reset),
       .scan_en   (scan_en),
@@ -115,7 +144,6 @@ module path_pointers (
   // picks one of eight ready one-hot words.
   logic [7:0][7:0] slot_select;
   logic [7:0][7:0] slot_select_next;
-  logic            select_enable;
   logic            select_clk;
 
   for (genvar q = 0; q < 8; q++) begin : g_decode
@@ -136,7 +164,7 @@ module path_pointers (
   end
 
   clock_gate u_select_gate (
-    .clk       (clk),
+    .clk       (unit_clk),
     .enable    (select_enable),
     .reset     (reset),
     .scan_en   (scan_en),

@@ -395,13 +395,16 @@ foreach name {clkbuf_tap_gates clkbuf_tap_registers} {
 # 378.6 ps, so the repeater stays.
 set hub [$block findInst clkbuf_trunk_hub]
 lassign [$hub getLocation] hub_x hub_y
-set index 0
+set unit_gates {}
 foreach iterm [[[$hub findITerm Y] getNet] getITerms] {
   set inst [$iterm getInst]
-  if {[$iterm isOutputSignal] || ![string match ICG* [[$inst getMaster] getName]]} {
-    continue
+  if {![$iterm isOutputSignal] && [string match ICG* [[$inst getMaster] getName]]} {
+    lappend unit_gates $inst
   }
-  $inst setLocation [expr {$hub_x - 4000 + ($index % 3) * 4000}] [expr {$hub_y + ($index < 3 ? 2 : -2) * 270}]
+}
+set index 0
+foreach inst $unit_gates {
+  $inst setLocation {*}[unit_gate_location $index [llength $unit_gates] $hub_x $hub_y]
   $inst setPlacementStatus PLACED
   incr index
 }

@@ -1,6 +1,6 @@
 # The core clock gets a trunk of its own before the tree is built. A buffer at
-# the port drives a hub buffer at the core center. The hub feeds the six unit
-# gates, which move beside it, and two tap buffers, one for the group gates on
+# the port drives a hub buffer at the core center. The hub feeds the twelve
+# unit gates, which move beside it, and two tap buffers, one for the group gates on
 # the root clock and one for the ungated registers. (Taps fed ahead of the hub
 # came out later after balancing: run E6, trial T6.) The tree builder then
 # builds each tap net and each gated net on its own (-clk_nets), so that no
@@ -40,8 +40,8 @@ foreach iterm [$root getITerms] {
     lappend register_pins $iterm
   }
 }
-if {[llength $unit_pins] != 6} {
-  utl::error FLW 961 "Expected 6 unit gates on core_clk, found [llength $unit_pins]."
+if {[llength $unit_pins] != 12} {
+  utl::error FLW 961 "Expected 12 unit gates on core_clk, found [llength $unit_pins]."
 }
 foreach iterm [concat $unit_pins $gate_pins $register_pins] {
   $iterm disconnect
@@ -56,21 +56,26 @@ set trunk [trunk_buffer clkbuf_trunk_port $trunk_master $port_x [$core yMin] $ro
 set hub [trunk_buffer clkbuf_trunk_hub $trunk_master $hub_x $hub_y $trunk]
 
 # UNIT GATES
-# Each sits one row above or below the hub, so that its tree starts at the
-# center like the taps' trees. The gate drives the wire to the root of its
-# tree itself, since the tree builder moves a buffer that drives a listed net
-# to the center of that net's sinks. An ICGx8DC in SLVT does this in about
-# 35 ps where the ICGx4DC took 44 to 97 ps.
-set row 270
+# They stand in two rows of six, two rows above and below the hub at a 4 um
+# pitch, so that every tree starts at the center like the taps' trees. The gate
+# drives the wire to the root of its tree itself, since the tree builder moves
+# a buffer that drives a listed net to the center of that net's sinks. An
+# ICGx8DC in SLVT does this in about 35 ps where the ICGx4DC took 44 to 97 ps.
+proc unit_gate_location {index count hub_x hub_y} {
+  set columns [expr {($count + 1) / 2}]
+  set column [expr {$index % $columns}]
+  set x [expr {$hub_x + round(($column - ($columns - 1) / 2.0) * 4000)}]
+  set y [expr {$hub_y + ($index < $columns ? 2 : -2) * 270}]
+  return [list $x $y]
+}
+
 set index 0
 set unit_master [[ord::get_db] findMaster ICGx8DC_ASAP7_75t_SL]
 foreach iterm $unit_pins {
   set inst [$iterm getInst]
   $iterm connect $hub
   $inst swapMaster $unit_master
-  set x [expr {$hub_x - 4000 + ($index % 3) * 4000}]
-  set y [expr {$hub_y + ($index < 3 ? 2 : -2) * $row}]
-  $inst setLocation $x $y
+  $inst setLocation {*}[unit_gate_location $index [llength $unit_pins] $hub_x $hub_y]
   $inst setPlacementStatus PLACED
   incr index
 }

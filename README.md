@@ -82,10 +82,14 @@ Run R6 (commit 57d6016) was the last `make signoff` that ran end to end, before 
 existed; its record is
 `runs/r6_two_level_tree.rst`.
 
-RTL freeze: the RTL of commit 5519c1c was frozen. One change has been made since, with its reason
-from a report: the unit clock gates above the register-group gates (merged from branch
-`unit-gates`, run E5), because R5's idle power was 24.7 % of full load against 15 %
-(`scripts/power_ratio.py` on R5's final netlist). At freeze the floorplan step counted 14,344 um2 of
+RTL freeze: the RTL of commit 5519c1c was frozen. Two changes have been made since, each with its
+reason from a report. The first put six unit clock gates above the register-group gates (merged
+from branch `unit-gates`, run E5), because R5's idle power was 24.7 % of full load against 15 %
+(`scripts/power_ratio.py` on R5's final netlist). The second gave unit gates to the six units
+whose 65 group gates still sat on the root clock (partial sums, decode controller, information
+queue, path pointers, CRC syndromes, channel buffer), because R8 read 17.7 % and those gates and
+the tree that feeds them toggled at every idle edge (0.420 mW of the tree alone, run E12,
+estimate). No run has built the second change yet. At freeze the floorplan step counted 14,344 um2 of
 scan-inserted standard cells and 10,273 um2 of macros, which gives a core of 238.626 x 190.890 um at
 54 % and 1.25:1 (`flow/outline.mk`). Run R1 was placed on the earlier outline, 237.276 x 189.810 um.
 
@@ -171,7 +175,7 @@ parasitics. Figures that rest on the SRAM models are estimates.
 | Core skew | <= 80 ps | 121.2 ps at SS, 98.8 ps at TT, 109.0 ps at FF (extracted); sign-off's clock skew figure 93.8 ps | R8, `scripts/clock_tree.sh` | missed |
 | Clock slew | <= 60 ps | 169.65 ps at TT on 114 of 15,025 clock pins | R8, `signoff run` | missed |
 | Signal slew | <= 0.32 ns | 101 pins at SS, 41 at TT, 22 at FF over; worst 0.4456 ns | R8, `signoff run` | missed |
-| Clock gate levels | two (unit and group) | 6 unit gates, 281 group gates | R6 | built |
+| Clock gate levels | two (unit and group) | 6 unit gates, 281 group gates (12 unit gates in the RTL since the second change, not yet run) | R6 | built |
 | SLVT share | <= 35 % | 4.6 % of cells | R8, `scripts/slvt_share.tcl` | met |
 | Flops behind clock gates | >= 90 % | 98.8 % | R8, `scripts/gated_flop_share.tcl` | met |
 | Idle power / full load | <= 15 % | 17.7 % (estimate) | R8, `scripts/power_ratio.py` | missed |
