@@ -3,9 +3,9 @@ Implementation plan
 
 The block is hardened flat in ASAP7 with OpenROAD-flow-scripts and the
 project's own hooks under ``flow/``, at four processing elements per path.
-Figures measured by a run name that run in ``runs/``. The last whole run is
-R8 (the files of commit 0d56465, resumed once; its verdict recorded at
-commit 1a00ea9). What chip integration needs from the block is collected
+Figures measured by a run name that run in ``runs/``. The last whole run
+with a verdict is R8 (the files of commit 0d56465, resumed once; its verdict
+recorded at commit 1a00ea9). R9 (commit dcafd16) stopped in its router. What chip integration needs from the block is collected
 in ``doc/integration.rst``.
 
 Clocks and budgets

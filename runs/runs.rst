@@ -299,8 +299,16 @@ is an estimate, since the macros are models.
      - 0
      - router's count 0; sign-off's routing and LVS pass, DRC one V1.S.2 marker on 100 of 500 windows; clock slew 169.65 ps at TT
      - 105,289
+   * - R9
+     - dcafd16 (clean clone, 15 threads)
+     - whole ``make signoff`` of the tree and global-route fixes: router started after 1 h 31 min; passes left 30,827, 2,800, 1,612, 59 and 16 violations; the session ended in the sixth pass, before the routed database; trial T28 of commit 7bc88b6 (twelve unit gates) set a balancing target of 364.5 ps against R9's 319.2 ps (placement estimates), cause not read
+     - +16.3 (global routes)
+     - +7.9 (global routes)
+     - 0
+     - not finished
+     - not counted
 
-R7's record is ``runs/r7_padded_routing.rst``, R7b's ``runs/r7b_router_restart.rst``. R8's is ``runs/r8_access_cells.rst``. R7c's is ``runs/r7c_eco_step.rst``. R6's record is
+R9's record is ``runs/r9_tree_routed.rst``. R7's record is ``runs/r7_padded_routing.rst``, R7b's ``runs/r7b_router_restart.rst``. R8's is ``runs/r8_access_cells.rst``. R7c's is ``runs/r7c_eco_step.rst``. R6's record is
 ``runs/r6_two_level_tree.rst``, and ``runs/signoff.csv`` now holds the figures of its ``signoff run --record``.
 
 R5's slack is sign-off's, on extracted parasitics; its verdict and misses are

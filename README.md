@@ -18,6 +18,16 @@ database is given below. `runs/placed.png` is the placed view of run R1.
 The block is **not signed off**. The misses below are open, each with its cause as far as it has
 been read; the run-time target is missed after three attempts.
 
+Run R9 (`runs/r9_tree_routed.rst`) is the first whole run of the tree and global-route fixes
+listed below: `make signoff FLOW_CORES=15` from a clean clone of commit dcafd16. It reached the
+router 1 h 31 min after its start (R8: 1 h 58 min), and its global-route stage left setup
++16.3 ps, hold +7.9 ps and no slew or capacitance violation on its own routes. The router's
+passes left 30,827, 2,800, 1,612, 59 and 16 violations (R8: 28,829, 2,651, 1,406, 27 and 16), but
+the guide-tile passes ran four times slower than R8's, and the session ended in the sixth pass,
+before the routed database was written. R9 therefore has no sign-off figures yet; R8's figures
+below stand. The same record holds trial T28 of the unit-gate change (commit 7bc88b6), whose tree
+stage set a balancing target of 364.5 ps against R9's 319.2 ps; its cause is not read yet.
+
 Run R8 (`runs/r8_access_cells.rst`) took the files of commit 0d56465 from a clean clone and an
 empty build folder through one `make signoff` at 15 threads, resumed once in the same build
 folder after a session's stop. Detailed routing **converged with no violation** after nine
@@ -130,6 +140,9 @@ Known gaps:
   The router's rules do not hold it. Not fixed.
 - Idle power is 17.7 % of full load (R8 before the ECO step, estimate; R6: 16.5 %), over 15 %;
   partial load, 43.4 %, meets 45 %. At idle most of what is left is clock ahead of the gates.
+  Commit 7bc88b6 puts 57 of the group gates that sat on the root clock behind six new unit
+  gates, whose enables are 0 in every cycle of the bench's idle window (RTL simulation); no run
+  has built it yet.
 - Only `ELEMENTS_PER_PATH = 4` is implemented, and any other value stops elaboration
   (`make parameter-check`, in CI).
 - The synthesized size, about 100,000 cells, is twice the requirements' estimate of 50,000
