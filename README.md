@@ -26,7 +26,8 @@ passes left 30,827, 2,800, 1,612, 59 and 16 violations (R8: 28,829, 2,651, 1,406
 the guide-tile passes ran four times slower than R8's, and the session ended in the sixth pass,
 before the routed database was written. R9 therefore has no sign-off figures yet; R8's figures
 below stand. The same record holds trial T28 of the unit-gate change (commit 7bc88b6), whose tree
-stage set a balancing target of 364.5 ps against R9's 319.2 ps; its cause is not read yet.
+stage moved the whole core tree about 50 ps later (balancing target 364.5 ps against R9's
+319.2 ps); the added delay lies ahead of the branches and is not fixed yet.
 
 Run R8 (`runs/r8_access_cells.rst`) took the files of commit 0d56465 from a clean clone and an
 empty build folder through one `make signoff` at 15 threads, resumed once in the same build
