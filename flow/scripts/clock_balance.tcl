@@ -357,15 +357,27 @@ foreach name {clkbuf_tap_gates clkbuf_tap_registers} {
     continue
   }
   set hub_net [[$tap findITerm A] getNet]
-  set tap_location [$tap getLocation]
+  # The place that clock_trunk.tcl gave the tap, 6 um east or west of the hub.
+  # The tree builder moves a buffer that drives a listed net to the center of
+  # that net's sinks, so the tap's own location is no longer beside the hub
+  # when its sinks lie to one side: in trial T28 the gate tap's eight group
+  # gates sat in the north-west, its root and the four delay buffers ahead of
+  # it stood at (83.6, 159.0) um, and the port buffer's net ran 60 um past
+  # the hub to them (131 ps of slew at the hub's input at SS, 75.6 ps arrival
+  # against 55.5 ps in run R9, placement estimates).
+  lassign [[$block findInst clkbuf_trunk_hub] getLocation] hub_x hub_y
+  set tap_location [list [expr {$hub_x + ($name eq "clkbuf_tap_gates" ? 6000 : -6000)}] $hub_y]
   $root disconnect
   odb::dbInst_destroy $tap
   odb::dbNet_destroy $tap_net
 
-  # The gate tap's branch is the latest, so its root skips the hub and is fed
-  # by the trunk's port buffer, as the hub is: on run R7's placement the
-  # balancing target fell from 373.1 to 342.8 ps (trial T16 of run E8,
-  # placement estimates). The other branches below the hub take delay anyway.
+  # The gate tap's root skips the hub and is fed by the trunk's port buffer,
+  # as the hub is. While the gate tap held the 65 group gates on the root
+  # clock, its branch was the latest, and on run R7's placement this took the
+  # balancing target from 373.1 to 342.8 ps (trial T16 of run E8, placement
+  # estimates). Since the unit gates it holds eight group gates, its branch
+  # is early and takes delay buffers ahead of its root, and the port feed
+  # keeps them off the hubs' nets, which drive the twelve unit gates.
   if {$name eq "clkbuf_tap_gates"} {
     set hub_net [[[$block findInst clkbuf_trunk_hub] findITerm A] getNet]
   }
@@ -387,37 +399,49 @@ foreach name {clkbuf_tap_gates clkbuf_tap_registers} {
 # The tree builder also moves the unit gates to the center of their trees'
 # sinks, up to 100 um from the hub, and the hub then drove 84 fF with 141 ps of
 # slew at the gates (trial T13f, placement estimates). They go back beside the
-# hub, one row above or below it as clock_trunk.tcl placed them, and each drives
+# hubs, two rows above or below them as clock_trunk.tcl placed them, and each drives
 # the wire to its own tree. Only the gates that the hub drives itself move: in
 # run R7 the builder's wire repair had put a repeater ahead of three of them,
 # which stay where the builder left them. Putting those back on the hub's net
 # as well (trial T15 of run E8) raised the balancing target from 373.1 to
 # 378.6 ps, so the repeater stays.
+# The north hub's gates take the north row and the south hub's the south row.
 set hub [$block findInst clkbuf_trunk_hub]
+set hub_south [$block findInst clkbuf_trunk_hub_south]
 lassign [$hub getLocation] hub_x hub_y
-set unit_gates {}
-foreach iterm [[[$hub findITerm Y] getNet] getITerms] {
-  set inst [$iterm getInst]
-  if {![$iterm isOutputSignal] && [string match ICG* [[$inst getMaster] getName]]} {
-    lappend unit_gates $inst
+set rows {}
+set columns 0
+foreach buffer [list $hub $hub_south] {
+  set row {}
+  foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isOutputSignal] && [string match ICG* [[$inst getMaster] getName]]} {
+      lappend row $inst
+    }
+  }
+  lappend rows $row
+  set columns [expr {max($columns, [llength $row])}]
+}
+set placed 0
+foreach row $rows first [list 0 $columns] {
+  set index $first
+  foreach inst $row {
+    $inst setLocation {*}[unit_gate_location $index [expr {2 * $columns}] $hub_x $hub_y]
+    $inst setPlacementStatus PLACED
+    incr index
+    incr placed
   }
 }
-set index 0
-foreach inst $unit_gates {
-  $inst setLocation {*}[unit_gate_location $index [llength $unit_gates] $hub_x $hub_y]
-  $inst setPlacementStatus PLACED
-  incr index
-}
-utl::info FLW 975 "Unit gates placed beside the hub: $index."
+utl::info FLW 975 "Unit gates placed beside the hubs: $placed ([llength [lindex $rows 0]] north, [llength [lindex $rows 1]] south)."
 
 # BRANCHES
 set tops {}
 set branches {}
 set trunk_loads [concat [[[[$block findInst clkbuf_trunk_port] findITerm Y] getNet] getITerms] \
-  [[[$hub findITerm Y] getNet] getITerms]]
+  [[[$hub findITerm Y] getNet] getITerms] [[[$hub_south findITerm Y] getNet] getITerms]]
 foreach iterm $trunk_loads {
   set top [$iterm getInst]
-  if {[$iterm isOutputSignal] || $top eq $hub} {
+  if {[$iterm isOutputSignal] || $top eq $hub || $top eq $hub_south} {
     continue
   }
   lappend tops $top

@@ -285,8 +285,8 @@ if {$::leaf_apply && ($clone_count > 0 || $move_count > 0)} {
 }
 
 # TRUNK
-# The trunk's two nets, from the port buffer 95 um up to the hub and from the
-# hub to the unit gates and taps, take the tree's non-default rule, which the
+# The trunk's three nets, from the port buffer 95 um up to the two hubs and
+# from each hub to its unit gates and taps, take the tree's non-default rule, which the
 # tree builder gives only the nets it builds (run R8: 99.3 ps of slew at the
 # hub's input at TT on extracted parasitics, and 64.5 ps in the hub stage).
 set trunk_rule "NULL"
@@ -299,7 +299,7 @@ foreach rule [$block getNonDefaultRules] {
 if {$trunk_rule eq "NULL"} {
   utl::error FLW 982 "The tree builder made no non-default rule for the trunk to take."
 }
-foreach name {clkbuf_trunk_port clkbuf_trunk_hub} {
+foreach name {clkbuf_trunk_port clkbuf_trunk_hub clkbuf_trunk_hub_south} {
   set net [[[$block findInst $name] findITerm Y] getNet]
   if {$::leaf_apply} {
     $net setNonDefaultRule $trunk_rule

@@ -53,11 +53,18 @@ set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
 set hub_x [expr {([$core xMin] + [$core xMax]) / 2}]
 set hub_y [expr {([$core yMin] + [$core yMax]) / 2}]
 set trunk [trunk_buffer clkbuf_trunk_port $trunk_master $port_x [$core yMin] $root]
+# Two hub buffers, one row apart at the core center, each feed one row of six
+# unit gates. One hub for all twelve drove 71 fF of gate pins with 57.6 ps of
+# slew and took 46.6 ps, against 35.1 and 40.1 ps for run R9's six gates, and
+# the latest register clock came 18.7 ps later than R9's (trial T29, placement
+# estimates at SS).
 set hub [trunk_buffer clkbuf_trunk_hub $trunk_master $hub_x $hub_y $trunk]
+set hub_south [trunk_buffer clkbuf_trunk_hub_south $trunk_master $hub_x [expr {$hub_y - 270}] $trunk]
 
 # UNIT GATES
 # They stand in two rows of six, two rows above and below the hub at a 4 um
-# pitch, so that every tree starts at the center like the taps' trees. The gate
+# pitch, so that every tree starts at the center like the taps' trees. The
+# north row hangs on the hub, the south row on the south hub. The gate
 # drives the wire to the root of its tree itself, since the tree builder moves
 # a buffer that drives a listed net to the center of that net's sinks. An
 # ICGx8DC in SLVT does this in about 35 ps where the ICGx4DC took 44 to 97 ps.
@@ -73,7 +80,11 @@ set index 0
 set unit_master [[ord::get_db] findMaster ICGx8DC_ASAP7_75t_SL]
 foreach iterm $unit_pins {
   set inst [$iterm getInst]
-  $iterm connect $hub
+  if {$index < ([llength $unit_pins] + 1) / 2} {
+    $iterm connect $hub
+  } else {
+    $iterm connect $hub_south
+  }
   $inst swapMaster $unit_master
   $inst setLocation {*}[unit_gate_location $index [llength $unit_pins] $hub_x $hub_y]
   $inst setPlacementStatus PLACED
@@ -159,7 +170,7 @@ foreach iterm $gate_pins {
 foreach iterm $register_pins {
   $iterm connect $register_tap
 }
-utl::info FLW 962 "Core clock trunk: [llength $unit_pins] unit gates at the hub, [llength $gate_pins] group gates and [llength $register_pins] registers on the taps."
+utl::info FLW 962 "Core clock trunk: [llength $unit_pins] unit gates at the hubs, [llength $gate_pins] group gates and [llength $register_pins] registers on the taps."
 
 # TREE NETS
 set tree_nets [list [$gate_tap getName] [$register_tap getName] ring_clk]
