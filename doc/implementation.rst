@@ -4,8 +4,8 @@ Implementation plan
 The block is hardened flat in ASAP7 with OpenROAD-flow-scripts and the
 project's own hooks under ``flow/``, at four processing elements per path.
 Figures measured by a run name that run in ``runs/``. The last whole run
-with a verdict is R8 (the files of commit 0d56465, resumed once; its verdict
-recorded at commit 1a00ea9). R9 (commit dcafd16) stopped in its router. What chip integration needs from the block is collected
+with a verdict is R9 (the files of commit dcafd16, resumed once after its
+router; sign-off leaves one shift-mode hold endpoint open). What chip integration needs from the block is collected
 in ``doc/integration.rst``.
 
 Clocks and budgets
@@ -278,7 +278,13 @@ Of the 281 group gates, 12 stay on the root clocks:
 
 ``clock_trunk.tcl`` and ``clock_balance.tcl`` place the twelve unit gates in
 two rows of six, two cell rows above and below the hub at a 4 um pitch. The
-trunk step stops on any other count (FLW 961).
+trunk step stops on any other count (FLW 961). Since commit bd72fd9 two hub
+buffers, one cell row apart at the core centre and both fed by the port
+buffer, each drive one row of six. With one hub for all twelve (trial T29 of
+run R9's record) the hub drove 71 fF of gate pins with 57.6 ps of slew and
+took 46.6 ps, against 35.1 and 40.1 ps for six gates in R9, and the
+balancing target was 336.4 ps; with two hubs (trial T30) it was 329.5 ps,
+against R9's 319.2 ps (placement estimates at SS). No run has routed it yet.
 
 The insertion budget at SS is 260 ps for the trunk and leaf buffers, 35 ps for
 a unit gate, 45 ps for the group gate and 10 ps of margin, within the 350 ps
@@ -289,8 +295,8 @@ Left to itself, the tree builder delayed every one-gate and ungated branch
 past the two-gate branches, and left the unit gates by their enable flops
 (run R4: 383.6 to 527.6 ps at SS, run E6). The core clock therefore gets a
 trunk of its own before the tree (``clock_trunk.tcl``): a BUFx24 at the port
-drives a hub BUFx24 at the core centre; the hub drives the six unit gates
-(ICGx8DC, moved beside it) and two BUFx16f taps, one for the group gates on
+drives the hub BUFx24s at the core centre; the hubs drive the unit gates
+(ICGx8DC, moved beside them) and two BUFx16f taps, one for the group gates on
 the root clock and one for the ungated registers. Every group gate moves to
 the centre of its registers, or to the register nearest that centre when it
 lies over a macro, and takes the SLVT ICGx4 rather than the RTL's ICGx4DC:
@@ -308,7 +314,7 @@ whatever their pin load and whatever lies between them. After it,
 input net, until each part spans at most 55 um (width plus height), carries
 at most 45 fF of pin load and has no macro inside its sinks' box, and moves a
 leaf buffer that the legalizer left more than 8 um from its sinks to them. The
-trunk's two nets take the tree's non-default rule. On R8's extracted block
+trunk's three nets take the tree's non-default rule. On R8's extracted block
 114 register clock pins on 13 leaves were over the 60 ps slew limit (169.65 ps
 at worst); on trial T22's global routes 5 were (65.3 ps), against 128
 (162.9 ps) on R8's own global routes (run E12).
@@ -317,9 +323,15 @@ After the tree (``post_cts.tcl``) the macros' clock pins join the register
 tree. The tree builder starts each tap's tree with a buffer of the tap's size
 beside it, so ``clock_balance.tcl`` takes the taps out and feeds those buffers
 from the hub (one stage less on the latest branch: run E6, trial T9). The
-gate tap's buffer, whose branch is the latest, is fed from the trunk's port
-buffer beside the hub instead, one more stage less (run E8, trial T16: the
-target fell from 373.1 to 342.8 ps on run R7's placement). It then
+gate tap's buffer is fed from the trunk's port buffer beside the hub
+instead, one more stage less while its branch was the latest (run E8, trial
+T16: the target fell from 373.1 to 342.8 ps on run R7's placement); since the
+twelve unit gates its branch holds eight group gates and takes delay. The
+buffers stand where ``clock_trunk.tcl`` placed the taps, 6 um east and west of
+the hub, not where the tree builder moved the taps: in trial T28 the gate
+tap had moved to its eight gates in the north-west, the port buffer's net ran
+60 um past the hub to its buffer, the hub's input saw 131 ps of slew, and the
+target rose to 364.5 ps (T29 with the fix: 336.4 ps). It then
 puts BUFx2 SLVT delay buffers ahead of every branch that ends early: once
 ahead of a unit gate or tap where all the branches below need it, else ahead
 of the group gate, the register leaf or the macro clock buffer. The target is
@@ -393,9 +405,13 @@ a fifth of the way through its first pass on R8's block (run R8). A
 threshold-voltage swap keeps the cell's pins, but inside the global router's
 incremental mode it took the wires off the cell's nets, and outside it the
 tool stopped at the first swap. Slew and hold must therefore close before
-detailed routing, with margins that cover the extraction, and the present
-margins do not (run R8: hold -38.8 ps at FF and 101 slew violators at SS on
-the routed block).
+detailed routing, with margins that cover the extraction. In run R8 they
+did not (hold -38.8 ps at FF and 101 slew violators at SS on the routed
+block). In run R9, with the global-route stage repairing its own database
+again, functional hold came to +0.5 ps at FF with no slew or capacitance
+violator, and one shift-mode hold endpoint was left at -27.0 ps at SS, a
+path that only the tree stage had timed in shift mode; the global-route
+stage repairs shift-mode hold too since commit bd72fd9 (not yet run).
 
 The project's ``scripts/clock_tree.sh`` reports insertion and skew over every register and macro clock pin, one
 corner to a session. After the tree step of run R6 (placement estimates) the
@@ -445,6 +461,40 @@ global router in its incremental mode (trial T26, GRT-0183) and, with a
 whole new route after each pass, left the tree later (292.8 to 418.4 ps) and
 the tree stage 34 min longer (trial T27), so the balancing still reads
 placement estimates.
+
+
+Run R9, with the leaf split, the held clock cells and the ring chain beside
+its loads, read on sign-off's extraction (``scripts/clock_tree.sh``):
+
+.. list-table:: Clocks on the final database of run R9
+   :header-rows: 1
+
+   * - Corner
+     - Core clock (ps)
+     - Core skew (ps)
+     - Ring clock (ps)
+   * - SS
+     - 273.7 to 333.6
+     - 59.9
+     - 297.2 to 330.2
+   * - TT
+     - 219.8 to 272.9
+     - 53.1
+     - 227.8 to 259.1
+   * - FF
+     - 191.9 to 242.2
+     - 50.3
+     - 191.3 to 221.6
+
+The core clock meets 350 ps and 80 ps at every corner. Its latest sink at SS
+came 10.8 ps later than the latest register's placement estimate after the
+tree stage (322.8 ps; balancing target 319.2 ps).
+The ring clock's latest sink came 57 ps later than its estimate of 272.8 ps
+and sets R9's one shift-mode hold miss. The ring tree's three top nets were
+routed round the table macro at about three times their half perimeter: the
+point chosen for the ring's chain lay over the macro, from where every bin's
+line crosses it, so the chain kept that point and the legalizer put it on the
+macro's far side from the port (``runs/r9_tree_routed.rst``). Not fixed.
 
 Routing
 -------

@@ -300,13 +300,21 @@ is an estimate, since the macros are models.
      - router's count 0; sign-off's routing and LVS pass, DRC one V1.S.2 marker on 100 of 500 windows; clock slew 169.65 ps at TT
      - 105,289
    * - R9
-     - dcafd16 (clean clone, 15 threads)
-     - whole ``make signoff`` of the tree and global-route fixes: router started after 1 h 31 min; passes left 30,827, 2,800, 1,612, 59 and 16 violations; the session ended in the sixth pass, before the routed database; trial T28 of commit 7bc88b6 (twelve unit gates) set a balancing target of 364.5 ps against R9's 319.2 ps (placement estimates), cause not read
-     - +16.3 (global routes)
-     - +7.9 (global routes)
+     - dcafd16 (clean clone, 15 threads); resumed once after the router in its build folder
+     - whole ``make signoff`` of the tree and global-route fixes: router started after 1 h 31 min and converged with no violation after seven passes (4 h 16 min, routed database after 5 h 53 min, stage peak 47.2 GB); reporting-only ECO step; ``make signoff``'s ``signoff run --record``: SIGNOFF FAIL, 24 passed, drc, clocks and electrical failed only on their stale pending rows, slack open on one shift-mode hold endpoint; own checks: clock tree passes at every corner (SS 273.7 to 333.6 ps, skew 59.9 ps), idle power 17.8 % of full load (estimate) fails; trials T28 to T30 of the twelve unit gates (tree stage only)
+     - +2.5 (sign-off, extracted)
+     - -27.0 shift at SS on 1 endpoint; func +0.5 at FF (sign-off)
      - 0
-     - not finished
-     - not counted
+     - router's count 0; sign-off's routing, LVS and DRC pass; clock slew 52.9 ps at TT
+     - 104,382
+   * - R10
+     - bd72fd9 (clean clone, 15 threads)
+     - whole ``make signoff`` of the twelve unit gates, the tap roots beside the hub, the two hubs and the global-route stage's shift-mode hold repair; in progress, no verdict yet
+     -
+     -
+     -
+     -
+     -
 
 R9's record is ``runs/r9_tree_routed.rst``. R7's record is ``runs/r7_padded_routing.rst``, R7b's ``runs/r7b_router_restart.rst``. R8's is ``runs/r8_access_cells.rst``. R7c's is ``runs/r7c_eco_step.rst``. R6's record is
 ``runs/r6_two_level_tree.rst``, and ``runs/signoff.csv`` now holds the figures of its ``signoff run --record``.
