@@ -494,7 +494,9 @@ and sets R9's one shift-mode hold miss. The ring tree's three top nets were
 routed round the table macro at about three times their half perimeter: the
 point chosen for the ring's chain lay over the macro, from where every bin's
 line crosses it, so the chain kept that point and the legalizer put it on the
-macro's far side from the port (``runs/r9_tree_routed.rst``). Not fixed.
+macro's far side from the port (``runs/r9_tree_routed.rst``). From a point
+over a macro the crossing test is now left out, and the cost alone chooses
+the bin; no tree stage has run that change yet.
 
 Routing
 -------

@@ -265,8 +265,11 @@ chain and its tree buffer at the centre of the root's loads, (163.8,
 straight line from that centre crosses a macro, which from a point over a
 macro is every bin, and then keeps the centre, so the legalizer put the chain
 at about (155, 182) um, west of the macro. Trial T30's tree stage put the
-chain at (177.5, 182.5) um, east of it, on its own placement. Neither is
-fixed. No
+chain at (177.5, 182.5) um, east of it, on its own placement. The choice of
+the point now leaves out the crossing test from a point over a macro: the
+balancing's own procedures, loaded on R9's placed database and called with
+R9's centre and the port, return (177.5, 187.5) um where they returned the
+centre before; no tree stage has run the change. No
 threshold-voltage swap takes the miss without the router: the buffer is
 already in LVT, the slower of the two threshold voltages whose cells the
 block's database holds. The regular-threshold cells have no LEF master there

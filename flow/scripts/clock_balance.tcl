@@ -159,16 +159,25 @@ proc crosses_macro {x0 y0 x1 y1} {
 # and each BUFx2 drove 19 to 22 fF over it (109 and 128 ps of slew at SS on
 # global-route parasitics), so that the macro's clock came at 463.4 ps against
 # 336.5 ps on placement estimates.
+#
+# From a branch point over a macro every line crosses the macro, so there the
+# crossing is not tested and the cost alone decides. In run R9 the centre of
+# the ring tree's root loads lay over the table macro, no bin was left, the
+# ring's chain kept that point, and the legalizer put it on the macro's west
+# side while the port is east of it: the port's net and the chain's net were
+# routed at three times their half perimeter, and the ring clock came 57 ps
+# later than its estimate.
 proc room_point {x0 y0 x1 y1} {
   set reach [expr {6 * $::bin}]
   set best [list $x0 $y0]
   set best_cost 1e18
+  set over [dict exists $::room_full [bin_key $x0 $y0]]
   for {set i [expr {(int($x0) - $reach) / $::bin}]} {$i <= (int($x0) + $reach) / $::bin} {incr i} {
     for {set j [expr {(int($y0) - $reach) / $::bin}]} {$j <= (int($y0) + $reach) / $::bin} {incr j} {
       set x [expr {$i * $::bin + $::bin / 2}]
       set y [expr {$j * $::bin + $::bin / 2}]
       set near [expr {hypot($x - $x0, $y - $y0)}]
-      if {$near > $reach || [bin_use $x $y] >= 0.8 || [crosses_macro $x0 $y0 $x $y]} {
+      if {$near > $reach || [bin_use $x $y] >= 0.8 || (!$over && [crosses_macro $x0 $y0 $x $y])} {
         continue
       }
       set cost [expr {2 * $near + hypot($x1 - $x, $y1 - $y)}]

@@ -80,7 +80,11 @@ Known gaps:
   (latest sink 330.2 against 272.8 ps at SS), the core clock's 11 ps. Its three top nets were
   routed round the table macro at about three times their half perimeter, because the point
   chosen for the ring's delay chain lay over the macro and the legalizer put the chain on the
-  macro's far side from the port (`runs/r9_tree_routed.rst`). Not fixed.
+  macro's far side from the port (`runs/r9_tree_routed.rst`). The balancing's choice of a point
+  no longer tests macro crossings from a point over a macro (commit after 692d0b8): called on R9's
+  placed database with R9's centre and port, it returns (177.5, 187.5) um, east of the macro,
+  where it returned the centre before. No tree stage has run it. R10's chain stands east of
+  the macro anyway, at (177.5, 182.5) um, because its root loads' centre is not over it.
 - Run time (target: a whole `make signoff` within 6 h). Missed after three attempts: one site of
   cell padding (trial T11c, run E7: first router pass 73 to 61 min), global-route adjustments kept
   off M2 to M4 (run E8, in R7: first pass 60.5 min), and synthesis without the six access-hostile
