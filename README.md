@@ -81,7 +81,7 @@ Known gaps:
   routed round the table macro at about three times their half perimeter, because the point
   chosen for the ring's delay chain lay over the macro and the legalizer put the chain on the
   macro's far side from the port (`runs/r9_tree_routed.rst`). The balancing's choice of a point
-  no longer tests macro crossings from a point over a macro (commit after 692d0b8): called on R9's
+  no longer tests macro crossings from a point over a macro (commit 0bba2c9): called on R9's
   placed database with R9's centre and port, it returns (177.5, 187.5) um, east of the macro,
   where it returned the centre before. No tree stage has run it. R10's chain stands east of
   the macro anyway, at (177.5, 182.5) um, because its root loads' centre is not over it.
