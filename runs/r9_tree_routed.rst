@@ -170,8 +170,14 @@ The three failures are of one kind: each check passed all its items but one,
 ``pending/*``, which reads "nothing fails under the pending row ...: remove
 the row". The rows for DRC, clock slew and electrical came from R8, and they
 are taken out of ``signoff/pending`` with this record. The one open item is
-slack, on one endpoint in shift mode. The verdict was not run again with the
-rows taken out.
+slack, on one endpoint in shift mode. With the new pending file copied into
+R9's checkout, ``signoff run signoff/polar_decoder.toml --only
+drc,clocks,electrical,slack -j 8`` on the same database read::
+
+  SIGNOFF PARTIAL polar_decoder (not signed off): 3 passed; open: slack; not run: lock, design, ...
+
+with DRC 3 of 3, clocks 16 of 16 and electrical 13 of 13 items passed (about
+38 min beside R10's tree stage). The whole verdict was not run again.
 
 .. list-table::
    :header-rows: 1

@@ -24,8 +24,9 @@ shift-mode hold from `scan_in[0]` into a ring register, -27.0 ps at SS. Beside i
 polar_decoder (not signed off): 24 passed; failed: drc, clocks, electrical; open: slack`. Each of
 the three failures passed every item but `pending/*`: the pending rows for DRC, clock slew and
 signal slew, written for R8, had nothing left to fail, and the check asks for their removal. They
-are taken out of `signoff/pending` here, so only slack is still pending; the verdict was not run
-again after that.
+are taken out of `signoff/pending` here. With that file, `signoff run --only
+drc,clocks,electrical,slack` on R9's database read `SIGNOFF PARTIAL polar_decoder (not signed off):
+3 passed; open: slack`; the whole verdict was not run again.
 
 What R9 changed against R8, on sign-off's extraction:
 
