@@ -8,10 +8,10 @@ instances. They are identical: the ring addresses a node by its hop count, so
 no strap or pin tells the instances apart, and each gets its own clocks,
 resets, LLR input, DCI output, ring segment and scan pins.
 
-The figures below come from run R8, the build of commit 0d56465's files
-recorded in ``runs/r8_access_cells.rst``, read on its routed database before
-the ECO step, unless a row names another run. R8 is not signed off (see Open
-items). Figures that rest on the SRAM
+The figures below come from run R9, the build of commit dcafd16's files
+recorded in ``runs/r9_tree_routed.rst``, read on its routed database after the
+ECO step, which only reported and left the routing as it was, unless a row
+names another run. R9 is not signed off (see Open items). Figures that rest on the SRAM
 models, whose timing view is typical only and whose power is stated rather
 than modelled, are estimates and are marked so. The figures that a new run
 can change are kept in tables, each with its run, so that they can be
@@ -115,7 +115,7 @@ M4 rails.
 The limits give each rail of the block a static drop of at most 3 %, counted
 from its M9 pins with ideal supplies there. Because the drops of the levels
 add, the chip grid from its supply to these straps must hold its own drop to
-the chip's total budget less the block's 3 %. R8 uses less than half of the
+the chip's total budget less the block's 3 %. R9 uses less than half of the
 block's share, but that figure rests on the stated macro powers, so the
 block's share should stay at 3 % until a sign-off run with modelled macro
 power.
@@ -130,27 +130,28 @@ power.
      - 3 % (specification's limits)
      -
    * - VDD drop
-     - 1.31 % (9.17 mV), worst at ``u_psum`` (estimate)
-     - R8, ``signoff run``
+     - 1.31 % (9.18 mV), worst at ``u_psum`` (estimate)
+     - R9, ``signoff run``
    * - VSS drop
-     - 1.18 % (8.23 mV), worst at ``u_psum`` (estimate)
-     - R8, ``signoff run``
+     - 1.18 % (8.25 mV), worst at ``u_psum`` (estimate)
+     - R9, ``signoff run``
    * - macro powers used for the drop
      - 4.0 mW per 64 x 256, 2.5 mW for the 256 x 64, 1.5 mW for the
        64 x 64 (specification's limits)
      -
    * - power at full load, TT
-     - 63.30 mW, of which 49.71 mW the macros' stated power (estimate)
-     - R8, ``signoff run``
+     - 62.67 mW, of which 49.71 mW the macros' stated power (estimate)
+     - R9, ``signoff run``
    * - standard cells at full load, partial load and idle, TT
-     - 13.573, 5.890 and 2.401 mW (estimates)
-     - R8, ``scripts/power_ratio.py``
+     - 12.938, 5.617 and 2.307 mW (estimates)
+     - R9, ``scripts/power_ratio.py``
 
 Clocks and insertion delay
 --------------------------
 
 ``core_clk`` enters at the middle of the south edge and drives a trunk of its
-own to a hub at the core centre, the six unit clock gates beside it and the tree
+own to a hub at the core centre, the six unit clock gates beside it (twelve, at
+two hubs, since commit bd72fd9; not yet signed off) and the tree
 below them (``flow/scripts/clock_trunk.tcl``, ``clock_balance.tcl``).
 ``ring_clk`` enters on the north edge and drives a small tree for the ring
 node, with delay buffers at its root for shift mode. In functional mode the
@@ -164,7 +165,7 @@ registers (see Port budgets), so that mean is the figure to balance
 against. The range gives the spread inside the block, which the chip's skew
 budget must hold.
 
-.. list-table:: Insertion delay from the clock pin, extracted parasitics, R8
+.. list-table:: Insertion delay from the clock pin, extracted parasitics, R9
    :header-rows: 1
 
    * - Clock
@@ -175,54 +176,51 @@ budget must hold.
      - Skew (ps)
    * - ``core_clk``
      - SS
-     - 310.1 to 431.2
-     - 357.9
-     - 328.6
-     - 121.2
+     - 273.7 to 333.6
+     - 296.7
+     - 273.6
+     - 59.9
    * - ``core_clk``
      - TT
-     - 257.8 to 356.7
-     - 288.3
-     - 264.6
-     - 98.8
+     - 219.8 to 272.9
+     - 238.4
+     - 220.1
+     - 53.1
    * - ``core_clk``
      - FF
-     - 226.8 to 335.9
-     - 253.5
-     - 232.4
-     - 109.0
+     - 191.9 to 242.2
+     - 208.7
+     - 192.9
+     - 50.3
    * - ``ring_clk``
      - SS
-     - 349.1 to 431.9
-     - 400.0
-     - 373.6
-     - 82.8
+     - 297.2 to 330.2
+     - 311.2
+     - 291.0
+     - 33.0
    * - ``ring_clk``
      - TT
-     - 254.1 to 339.3
-     - 307.6
-     - 287.1
-     - 85.2
+     - 227.8 to 259.1
+     - 240.8
+     - 225.4
+     - 31.3
    * - ``ring_clk``
      - FF
-     - 203.8 to 291.5
-     - 259.4
-     - 242.1
-     - 87.7
+     - 191.3 to 221.6
+     - 203.8
+     - 191.0
+     - 30.3
 
 The ranges and the own mean are ``scripts/clock_tree.sh`` over every register
-and macro clock pin, one corner to a session, on R8's routed database before
-the ECO step with sign-off's parasitics of that corner; the ECO step swaps
-the threshold voltage of one data cell and leaves the clock tree as it is.
-The mean arrival is the one that ``signoff run`` reported for R8 and used for
-the port budgets. The core clock misses the 350 ps insertion target at SS and
-TT, and the 80 ps skew target at every corner. Its latest sinks sit on leaf
-clock nets that the routers took through up to 2.5 times their span, inside
-the block. The ring clock's sinks come 50 to 130 ps later than the tree step
-estimated, behind a weak buffer at the end of its delay chain, which a later
-flow change replaces. The registers at the core ports are within 36.6 ps of
-the mean at SS (sign-off's port skew, limit 58.8 ps), and those at the ring
-ports within 45.6 ps (limit 250 ps).
+and macro clock pin, one corner to a session, on R9's final database with
+sign-off's parasitics of that corner. The mean arrival is the one that
+``signoff run`` reported for R9 and used for the port budgets. The core clock
+meets the 350 ps insertion target and the 80 ps skew target at every corner.
+The ring clock's sinks come up to 57 ps later than the tree step estimated,
+because its top nets were routed round the table macro (see the run record).
+The registers at the core ports are within 20.0 ps of the mean at SS
+(sign-off's port skew, limit 58.8 ps), and those at the ring ports within
+18.7 ps (limit 250 ps).
 
 Port budgets and constraints
 ----------------------------
@@ -385,7 +383,7 @@ location (``flow/scripts/scan_stitch.tcl``, ``scan_restitch.tcl``), so the
 order of the flops in a chain follows the layout and comes from the final
 netlist.
 
-.. list-table:: Chains of R8, traced on the routed database
+.. list-table:: Chains of R9, traced on the routed database
    :header-rows: 1
 
    * - Chains
@@ -414,10 +412,10 @@ In shift mode ``scan_en`` is 1 and the tester drives ``core_clk`` and
 way. Every clock gate is open with ``scan_en`` high. The ring tree has delay
 at its root, so that its sinks come closer to the core tree's and the paths
 between the two clocks need fewer hold buffers. The scan shift simulation
-(``scripts/scan_shift.py``) passes through all 16 chains on R8's routed
+(``scripts/scan_shift.py``) passes through all 16 chains on R9's routed
 netlist. Sign-off's timing of the same netlist in shift mode still misses
-hold on 46 endpoints at SS, with both clocks on the tester's edge, from the
-scan inputs and the core registers into ring registers (see Open items). In functional mode ``scan_en`` must
+hold on one endpoint, with both clocks on the tester's edge, from
+``scan_in[0]`` into the first ring register of chain 0 (see Open items). In functional mode ``scan_en`` must
 be held at 0, ``scan_in`` should be tied, and ``scan_out`` toggles with the
 last flop of its chain. No test patterns are delivered with the block.
 
@@ -425,14 +423,14 @@ Views
 -----
 
 ``make handoff`` writes the views of the final database into
-``build/handoff/``. None of them is committed. They were built from R8's
-routed database before the ECO step, and ``make handoff-check`` read the LEF
+``build/handoff/``. None of them is committed. They were built from R9's
+final database, and ``make handoff-check`` read the LEF
 with each Liberty file on a wrapper that instantiates the block, without an
 error or a warning: 222 signal pins on the edges (99 on M4 west, 68 on M4
 east, 53 on M5 north, 2 on M5 south), the 11 M9 straps of each supply as its
 pins, and the same 222 pins in each Liberty file. On these views the arc from
-``core_clk`` to ``llr_in_ready`` at 4 fF is 560.5 ps at SS, 415.4 ps at TT
-and 336.6 ps at FF.
+``core_clk`` to ``llr_in_ready`` at 4 fF is 489.3 ps at SS, 362.3 ps at TT
+and 293.3 ps at FF (R8: 560.5, 415.4 and 336.6 ps).
 
 .. list-table::
    :header-rows: 1
@@ -473,52 +471,40 @@ and 336.6 ps at FF.
 Open items
 ----------
 
-The block is not signed off. ``signoff run`` on R8's routed database before
-the ECO step read SIGNOFF FAIL with 24 checks passed, routing and LVS among
-them. The items below stand in ``signoff/pending`` or in the README's known
-gaps.
+The block is not signed off. ``make signoff``'s ``signoff run`` on R9's
+database read SIGNOFF FAIL: 24 checks passed, among them routing and LVS;
+DRC, clocks and electrical failed only on pending rows left from R8, which
+have been removed (with the new pending file, ``signoff run --only`` passes
+all three on the same database); slack is open. The items below stand in
+``signoff/pending`` or in the README's known gaps.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Figure in R8
+     - Figure in R9
      - What it means for integration
-   * - DRC
-     - one V1.S.2 marker on 100 of 500 windows
-     - the block's GDS is not clean for chip DRC yet
-   * - setup in ``func``
-     - -6.3 ps at SS on one internal endpoint before the ECO step, whose
-       threshold-voltage swap takes it to +11.0 ps on its own extraction
-     - none at the ports (output setup +292.6 ps at SS)
-   * - hold in ``func``
-     - -10.6 ps at SS on 4 endpoints from ``scan_in[2]``, -38.8 ps at FF on
-       50 endpoints, worst into the table macro's write enable
-     - internal paths and one scan input path, none at the outputs
    * - hold in ``shift``
-     - -96.7 ps at SS and -58.9 ps at FF, into ring registers
-     - a capture that clocks both pins from one tester edge can fail on these
-       paths. Shifting passes the shift simulation.
-   * - clock slew
-     - 169.65 ps at TT on 114 pins of 13 leaf clock nets (limit 60 ps)
-     - inside the block, none at the pins
-   * - signal slew
-     - 101 pins at SS, 41 at TT and 22 at FF over 0.32 ns
-     - every port has its own buffer (sign-off's port-buffer check passes)
-   * - core insertion delay and skew
-     - 431.2 ps at SS against 350 ps; skew 121.2 ps against 80 ps
-     - balance against the table in Clocks and insertion delay
+     - -27.0 ps at SS, -20.6 ps at TT, -16.2 ps at FF on one endpoint,
+       ``scan_in[0]`` into the first ring register of chain 0
+     - a tester that drives ``scan_in[0]`` with no hold margin after the
+       shift edge can corrupt the first bit of chain 0; the shift simulation
+       passes
    * - idle power
-     - 17.7 % of full load against 15 % (estimate)
+     - 17.8 % of full load against 15 % (estimate)
      - a larger idle share in the modem's power budget
    * - ECO step
-     - threshold-voltage swaps only; its buffers need more memory for the
-       router than the build machine has
-     - the hold and slew misses above stay until a run repairs them before
+     - reports only; its buffers need more memory for the router than the
+       build machine has
+     - misses left after routing stay until a run repairs them before
        routing
+
+Setup (+2.5 ps at SS, output setup +295.2 ps), functional hold (+0.5 ps at
+FF), clock slew (52.9 ps at TT), signal slew (worst 0.3056 ns), DRC, core
+insertion delay and skew meet their limits in R9.
 
 The block is built with four processing elements per path only
 (``doc/implementation.rst``, Size), and it is about twice the requirement's
-estimate of 50,000 cells. In R8's sign-off draw, three of the 30 mutants and two of the
+estimate of 50,000 cells. In R9's sign-off draw, three of the 30 mutants and two of the
 20 control mutants survive, and six branch points are not covered, as the
 README lists.
