@@ -40,7 +40,7 @@ What R9 changed against R8, on sign-off's extraction:
   corner (R8: 431.2 ps and 121.2 ps at SS).
 - Shift-mode hold -27.0 ps at SS on one endpoint of 31,866 (R8: -96.7 ps on 46).
 
-The fixes that did this were the ring clock's chain beside its loads and the shift view without
+R9's files differ from R8's by the ring clock's chain beside its loads and the shift view without
 the functional maximum delays (commit 6b5b6ff), the tree stage's leaf split, trunk rule, ICGx4 group
 gates and held clock cells (commit 41da766), and the global-route stage's repeated repair (commit
 5f35dc2). The one shift-mode miss comes from a path that no stage after the tree timed in shift
