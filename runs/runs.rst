@@ -309,14 +309,14 @@ is an estimate, since the macros are models.
      - 104,382
    * - R10
      - bd72fd9 (clean clone, 15 threads)
-     - whole ``make signoff`` of the twelve unit gates, the tap roots beside the hub, the two hubs and the global-route stage's shift-mode hold repair; in progress, no verdict yet
-     -
-     -
-     -
-     -
-     -
+     - whole ``make signoff`` of the twelve unit gates, the tap roots beside the hub, the two hubs and the global-route stage's shift-mode hold repair: router started after 2 h 40 min (tree stage's repair 38 min, global-route stage 67 min); balancing target 329.5 ps; shift hold on global routes +0.9 to +8.1 ps with 2 buffers; first router pass 31,336 violations in 49 min; the session ended in the second pass, no routed database
+     - +12.0 (global routes)
+     - +8.1 (global routes, func and shift)
+     - 0
+     - not finished
+     - not counted
 
-R9's record is ``runs/r9_tree_routed.rst``. R7's record is ``runs/r7_padded_routing.rst``, R7b's ``runs/r7b_router_restart.rst``. R8's is ``runs/r8_access_cells.rst``. R7c's is ``runs/r7c_eco_step.rst``. R6's record is
+R10's record is ``runs/r10_unit_gates.rst``. R9's record is ``runs/r9_tree_routed.rst``. R7's record is ``runs/r7_padded_routing.rst``, R7b's ``runs/r7b_router_restart.rst``. R8's is ``runs/r8_access_cells.rst``. R7c's is ``runs/r7c_eco_step.rst``. R6's record is
 ``runs/r6_two_level_tree.rst``, and ``runs/signoff.csv`` now holds the figures of its ``signoff run --record``.
 
 R5's slack is sign-off's, on extracted parasitics; its verdict and misses are

@@ -49,9 +49,14 @@ global-route stage now repairs shift-mode hold too (commit bd72fd9, not yet run)
 
 Run R10, `make signoff FLOW_CORES=15` from a clean clone of commit bd72fd9, is the first whole run
 of the twelve unit gates (commit 7bc88b6) and of that commit's tree and global-route changes.
-It started at 20:49 UTC on 26 December; its placed database is byte for byte that of trials T28
-to T30, whose tree stage set a balancing target of 329.5 ps (R9: 319.2 ps, placement estimates).
-It has no verdict yet.
+Its record is `runs/r10_unit_gates.rst`. It reached the router 2 h 40 min after its start (R9:
+1 h 31 min): the tree stage's setup repair took 38 min against 9, and the global-route stage
+67 min against 40. Its balancing target was 329.5 ps (R9: 319.2 ps, placement estimates). The
+global-route stage's new shift-mode repair took shift hold from +0.9 to +8.1 ps on the global
+routes with two buffers, and left setup +12.0 ps, hold +8.1 ps and no slew violation. The
+router's first pass left 31,336 violations in 49 min (R9: 30,827). The session ended in the
+second pass, so R10 has no routed database and no verdict. Its build folder keeps every stage
+up to global routing, and `make signoff` in its checkout resumes with the router.
 
 Run R8 (`runs/r8_access_cells.rst`, commit 0d56465) was the first run whose router converged; its
 ECO step's router ran out of the machine's memory, and the ECO step has only reported its
@@ -93,7 +98,9 @@ Known gaps:
   4 h 16 min, a routed database after 5 h 53 min, then about 12 min to the GDS, 25 min of ECO step
   (reporting only), 35 min of sign-off and about 35 min of hand-off views and own checks: about
   7 h 40 min in all. R9's guide-tile passes ran four times slower than R8's (18 against 4 min for
-  the fifth), for a cause not read.
+  the fifth), for a cause not read. R10, with the twelve unit gates, reached the router only after
+  2 h 40 min: its tree stage's setup repair took 38 min (R9: 9 min) and its global-route stage
+  67 min (R9: 40 min).
 - Router memory: R9's routing stage peaked at 47,150,736 KB of resident memory on the 48.3 GB
   machine (R8: 45.4 GB in the router's own count), so nothing large can run beside it.
 - ECO routing. The router on R8's routed block grew to 49.0 GB in the first fifth of its first
