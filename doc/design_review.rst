@@ -60,7 +60,7 @@ four-state reset check on the RTL.
        LLRs.
      - high
      - The loader rejects invalid size or shape, log2 N outside 5 to 9, a
-       mismatch with the shape, and K > N, and still takes the beats. The
+       mismatch with the shape, N = 32, and K > N, and still takes the beats. The
        decoder rejects a mask whose information count differs from K.
      - ``errors``, and the N = 32 candidates of ``sizes``
    * - L3

@@ -367,11 +367,12 @@ After power-on:
 #. Write the configuration words 164 to 179, with their valid bits.
 #. Write ``CONTROL`` (0x00) with ``DECODE_ENABLE`` set.
 
-After a core reset alone the table macro keeps its words, but every
-configuration reads as not valid, so steps 3 and 4 are enough. To change the
-tables while decoding, clear ``DECODE_ENABLE``, wait for ``IDLE`` (every
-queued candidate is decoded and delivered first, and the next descriptor
-waits at the input), and repeat steps 2 to 4.
+After a core reset alone the table macro keeps its words, and a table read
+returns them as written, but ``STATUS`` shows every configuration as not valid
+and descriptors that use one are rejected until it is written again, so steps
+3 and 4 are enough. To change the tables while decoding, clear
+``DECODE_ENABLE``, wait for ``IDLE`` (every queued candidate is decoded first,
+and the next descriptor waits at the input), and repeat steps 2 to 4.
 
 Scan
 ----

@@ -197,10 +197,11 @@ Framing
 * An LLR beat that arrives when no candidate is open, or after a candidate has
   all its beats, is accepted, discarded and counted in ``FRAMING_ERRORS``. The
   beats that follow a rejected descriptor are not counted.
-* ``llr_in_ready`` is low during a core reset, while the queue holds eight
-  candidates and a new descriptor waits, while decoding is disabled and a new
-  descriptor waits (see Registers), and in some cycles in which the channel
-  buffer is busy. A sender must hold a beat until it is taken.
+* ``llr_in_ready`` is low during a core reset and in some cycles in which the
+  channel buffer is busy. While the queue holds eight candidates, the loader
+  takes the next descriptor and at most one beat after it, and then holds
+  ``llr_in_ready`` low until a slot frees. It does the same while decoding is
+  disabled (see Registers). A sender must hold a beat until it is taken.
 
 Queue and channel buffer
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -282,7 +283,7 @@ so a failing or rejected result is a single beat with both flags set.
    * - 4
      - ``log2_n`` differs from the shape configuration
    * - 5
-     - K greater than N (every N = 32 candidate)
+     - N = 32, or K greater than N
    * - 6
      - short candidate
    * - 7
@@ -383,7 +384,8 @@ reset returns every register to its reset value.
      - 0x3
      - bit 0 ``IDLE``, bit 1 ``QUEUE_EMPTY``, bit 2 ``BUSY`` (candidate in
        flight), bit 3 ``OUTPUT_PENDING``, bits 7:4 queue count, bits 11:8 size
-       valid bits, bits 23:12 shape valid bits
+       valid bits, bits 23:12 shape valid bits (bit 12 + 3s + h for size s and
+       shape h)
    * - 0x02
      - ``RESULT_COUNT``
      - RO
@@ -396,7 +398,8 @@ reset returns every register to its reset value.
      - bits 15:0 discarded beats, bits 31:16 short candidates, both saturating
 
 ``IDLE`` is set when ``DECODE_ENABLE`` is 0, the queue is empty and no
-candidate is in flight. While ``DECODE_ENABLE`` is 0 the loader queues no new
+candidate is in flight. Results can still wait at the output
+(``OUTPUT_PENDING``) while ``IDLE`` is set. While ``DECODE_ENABLE`` is 0 the loader queues no new
 candidate, and every candidate already queued is decoded and its result
 delivered. The loader still takes the LLR beats of a queued candidate and
 stray beats. It takes the next descriptor and at most one beat after it, and
@@ -413,8 +416,9 @@ done only while ``IDLE`` is set, and otherwise gets status 2 and changes
 nothing, so a candidate in flight always decodes with the table that it
 started with. A write to words 164 to 179 also updates the loader's copy of
 that configuration, which a core reset clears to not valid. The macro
-contents survive a core reset, but every configuration reads as not valid
-until it is written again.
+contents survive a core reset, and a table read returns each word as written.
+``STATUS`` shows every configuration as not valid, and descriptors that use it
+are rejected, until it is written again.
 
 .. list-table:: Table map
    :header-rows: 1

@@ -306,7 +306,8 @@ estimate is:
      - 1,690
 
 The AL4 mask, with its first information bit at u189, gives 1,483. The limit
-is 2,000 cycles. The bench measures the real figure as ``FIGURE
+is 2,000 cycles. It holds for masks whose first information bit is u31 or
+later, and every N = 512 shape of the tables starts at u127 or later. The bench measures the real figure as ``FIGURE
 candidate_cycles`` in the full-load run.
 
 The bench measures 1,734 cycles for the full-load candidate, first on the RTL
