@@ -84,9 +84,11 @@ OWN = build/own
 PARASITICS = $(SIGNOFF_OUT)/parasitics
 OWN_CHECKS = reset-paths scan-shift reset-four-state utilization clock-tree slvt-share gated-flop-share power-ratio
 
+# The views and own checks run after any verdict, and the target then fails with the verdict.
 signoff: eco
-	-signoff run $(SIGNOFF_CONFIG) -j $(FLOW_CORES) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS)
-	$(MAKE) -k handoff own-checks
+	verdict=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(FLOW_CORES) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || verdict=$$?; \
+	$(MAKE) -k handoff own-checks && exit $$verdict
 
 $(OWN)/final.v: $(FINAL_ODB)
 	mkdir -p $(OWN)

@@ -68,8 +68,12 @@ four-state reset check on the RTL.
        acknowledge, and the ring returns a cleared data register as a
        success.
      - medium
-     - The core's held read-data register has no reset.
-     - ``resets`` (core reset in each cycle of a ring-to-core read)
+     - The core's held answer and its acknowledge have no core reset, and
+       the acknowledge is held until the ring drops the request. A table
+       write is done at the edge that raises the acknowledge, and a core
+       reset that applies at that edge blocks both.
+     - ``resets`` (core reset in each cycle of a ring-to-core read, and
+       across a table write)
    * - L4
      - A result is cut off by a core reset after two payload beats. The
        receiver then takes the next candidate's beats as the rest of the old

@@ -745,6 +745,9 @@ the RTL, not on a run's netlist). The table includes them:
    * - reset synchronizers (``reset_sync``)
      - 4
      - release the domain's reset
+   * - core reset for the ring node (``core_reset_late``)
+     - 1
+     - follows the core reset in every cycle
    * - crossing synchronizers (``sync_cell``)
      - 8
      - request, acknowledge and the other domain's reset, each way

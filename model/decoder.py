@@ -120,7 +120,7 @@ def check_descriptor(table, descriptor):
         return 3
     if descriptor.log2_n != shape.log2_n:
         return 4
-    if size.k > (1 << descriptor.log2_n):
+    if descriptor.log2_n == 5 or size.k > (1 << descriptor.log2_n):
         return 5
     return 0
 

@@ -37,9 +37,11 @@ module core_registers (
   logic request_sync;
   logic ring_in_reset;
 
+  // No core reset here: the acknowledge is held through a core reset and must still see the
+  // request fall.
   sync_cell u_request_sync (
     .clk      (clk),
-    .reset    (reset),
+    .reset    (1'b0),
     .async_in (request),
     .sync_out (request_sync)
   );
@@ -102,7 +104,6 @@ module core_registers (
       respond <= 1'b0;
       control_write <= 1'b0;
       status <= 2'd0;
-      acknowledge_q <= 1'b0;
       decode_enable_q <= 1'b0;
       table_enable_q <= 1'b0;
       table_write_q <= 1'b0;
@@ -138,8 +139,7 @@ module core_registers (
             if (saved_table) begin
               if (idle) begin
                 status <= 2'd0;
-                table_enable_q <= 1'b1;
-                table_write_q <= saved_write;
+                table_enable_q <= ~saved_write;
               end else begin
                 status <= 2'd2;
               end
@@ -156,10 +156,11 @@ module core_registers (
           end
         end
 
+        // A table write is done at the edge that raises the acknowledge, a read one edge earlier.
         EXECUTE: begin
           state <= RESPOND;
-          table_enable_q <= 1'b0;
-          table_write_q <= 1'b0;
+          table_enable_q <= saved_table & saved_write & (status == 2'd0);
+          table_write_q <= saved_table & saved_write & (status == 2'd0);
           control_write <= 1'b0;
           respond <= 1'b1;
           if (control_write) begin
@@ -170,16 +171,27 @@ module core_registers (
         RESPOND: begin
           state <= ACKNOWLEDGE;
           respond <= 1'b0;
-          acknowledge_q <= 1'b1;
+          table_enable_q <= 1'b0;
+          table_write_q <= 1'b0;
         end
 
         default: begin
           if (~request_sync) begin
             state <= IDLE;
-            acknowledge_q <= 1'b0;
           end
         end
       endcase
+    end
+  end
+
+  // ACKNOWLEDGE
+  // Raised with the table write, and held through a core reset until the ring drops the request,
+  // so that a core reset can neither split a write from its answer nor cut the answer short.
+  always_ff @(posedge clk) begin
+    if ((state == RESPOND) & ~reset) begin
+      acknowledge_q <= 1'b1;
+    end else if (~request_sync) begin
+      acknowledge_q <= 1'b0;
     end
   end
 
@@ -248,9 +260,8 @@ module core_registers (
   assign read_value = saved_table ? table_read_data : register_value;
 
   // HELD RESPONSE
-  // No reset here: an acknowledge already in the ring's synchronizer when a core reset asserts
-  // must still find the value that was read. The gate opens during reset, so the load stays
-  // qualified by its own enable.
+  // No reset here: the answer is held with the acknowledge through a core reset. The gate opens
+  // during reset, so the load stays qualified by its own enable.
   logic        held_low_clk;
   logic        held_high_clk;
   logic [1:0]  held_status;
@@ -294,7 +305,7 @@ module core_registers (
   assign response_status = held_status;
   assign response_data = {held_data_high, held_data_low};
   assign decode_enable = decode_enable_q;
-  assign table_enable = table_enable_q;
+  assign table_enable = table_enable_q & ~reset;  // no access at an edge where the reset applies
   assign table_write = table_write_q;
   assign table_address = saved_address;
   assign table_write_data = saved_data;

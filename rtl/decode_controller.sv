@@ -196,6 +196,13 @@ module decode_controller (
 
   assign start_candidate = (state == StateIdle) & cand_valid;
 
+  // The loader rejects N = 32, whose mask has no whole word to check.
+  always_ff @(posedge clk) begin
+    if (!reset) begin
+      assert (~start_candidate | (cand_error != 3'd0) | (cand_log2n >= 4'd6));
+    end
+  end
+
   always_comb begin
     state_next = state;
     case (state)

@@ -230,9 +230,10 @@ module loader (
   assign log2n_match = desc_log2n == shape_log2n[desc_shape_index];
   assign desc_k = size_k[desc_size];
 
+  // The decoder is built for N = 64 and up, so every N = 32 candidate is rejected here.
   always_comb begin
     case (desc_log2n)
-      4'd5:    k_fits = desc_k <= 8'd32;
+      4'd5:    k_fits = 1'b0;
       4'd6:    k_fits = desc_k <= 8'd64;
       4'd7:    k_fits = desc_k <= 8'd128;
       default: k_fits = 1'b1;
@@ -284,7 +285,7 @@ module loader (
   assign is_beat = head_present & ~head_first;
   assign close_short = is_descriptor & open;
   assign allocate = is_descriptor & ~count[3] & decode_enable;
-  assign word_done = beat[0] | (open_log2n == 4'd5);
+  assign word_done = beat[0];
   assign write_word = is_beat & open & word_done;
   assign take_beat = is_beat & (~write_word | chan_wr_ready);
   assign pop = allocate | take_beat;
@@ -501,7 +502,6 @@ module loader (
 
   always_comb begin
     case (open_log2n)
-      4'd5:    chan_wr_half = beat[0];
       4'd6:    chan_wr_half = beat[1];
       4'd7:    chan_wr_half = beat[2];
       4'd8:    chan_wr_half = beat[3];

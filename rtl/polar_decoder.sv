@@ -215,6 +215,14 @@ module polar_decoder #(
   );
 
   // REGISTER RING
+  // The ring node sees the core reset one core_clk edge late, so that an acknowledge raised at
+  // the last edge before a core reset never reaches it after the reset does.
+  logic core_reset_late;
+
+  always_ff @(posedge core_clk) begin
+    core_reset_late <= core_reset;
+  end
+
   logic        request;
   logic        request_write;
   logic        request_table;
@@ -232,7 +240,7 @@ module polar_decoder #(
     .ring_in_data    (ring_in_data),
     .ring_out_valid  (ring_out_valid),
     .ring_out_data   (ring_out_data),
-    .core_reset      (core_reset),
+    .core_reset      (core_reset_late),
     .request         (request),
     .request_write   (request_write),
     .request_table   (request_table),

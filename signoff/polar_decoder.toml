@@ -59,17 +59,20 @@ output_ns = [0.0, 3.0]
 
 # CLOCK DOMAIN CROSSINGS
 # Ring requests reach the core registers, and their answers return, by a
-# four-phase request and acknowledge handshake. Each level is held until the
-# other side has answered it.
+# four-phase request and acknowledge handshake. The acknowledge is held until
+# the request falls, through a core reset as well. The request is held until the
+# acknowledge rises or the ring node sees the core in reset, and a ring reset
+# drops it.
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_ring.request", "u_registers.acknowledge"]
 reason = "handshake levels, each into a two-stage sync_cell of the other domain"
 
 # Each domain's synchronized reset tells the other domain that it is in reset.
+# The ring node takes the core reset one core_clk edge after it applies.
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_core_reset.stage2_n", "u_ring_reset.stage2_n"]
+from = ["core_reset_late", "u_ring_reset.stage2_n"]
 reason = "synchronized reset levels, each into a two-stage sync_cell of the other domain"
 
 # The request fields stay in the ring node from the frame's end until the

@@ -181,6 +181,16 @@ def test_descriptor_errors():
         assert result.beats() == [(1, 1, result.status_word())]
 
 
+def test_every_short_code_rejected():
+    table = tables.build_table()
+    for a in (1, 8):
+        words = list(table.words)
+        size_word = words[tables.SIZE_CONFIG_BASE + 3]
+        words[tables.SIZE_CONFIG_BASE + 3] = (size_word & ~0xFFFF) | a | ((a + 24) << 8)
+        result = decode_candidate(words, Descriptor(3, 0, 5, RNTI, 0), [0] * 32)
+        assert result.error_code == 5, (a, result.error_code)
+
+
 def test_full_candidate_schedule():
     table = tables.build_table()
     estimate = schedule_estimate(9, table.shapes[(0, 2)].information)
