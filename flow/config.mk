@@ -141,7 +141,8 @@ export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/scripts/port_nets.tcl
 export SKIP_REPORT_METRICS = 1
 
 # DETAILED ROUTING
-# The router runs to its default iteration limit. Runs R2 and R6 stopped it
-# after one pass (61 to 86 min at 40 to 41 GB, 44,057 to 45,547 violations);
-# on trial T11c of run E7 the second pass took 85 min and peaked at 45.5 GB,
-# so nothing else should run beside it on a 48 GB machine.
+# The routing step is the project's own (flow.mk, scripts/route.tcl), so that
+# the router runs its passes one at a time (scripts/route_steps.tcl). Its
+# first pass took 49 to 64 min at 40 GB (runs R7b to R10), and the router's
+# stock second and third passes rerouted every net again, for 60 to 101 min
+# each. Nothing else should run beside it on a 48 GB machine.

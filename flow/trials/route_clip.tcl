@@ -7,6 +7,8 @@
 #   env THREADS  thread count
 #   env ITER     last router pass (0 is the first)
 #   env PREP     optional script sourced before routing (a trial's change)
+#   env STEPS    optional router schedule (flow/scripts/route_steps.tcl); the
+#                router then runs its passes one at a time, and ITER is unused
 #   env ADJ_M2 ADJ_M3 ADJ_M4  optional global-route adjustments in place of
 #                the flow's 0.70, 0.55 and 0.35
 read_db $::env(CLIP)
@@ -29,5 +31,10 @@ set start [clock seconds]
 global_route -congestion_iterations 30 -verbose
 puts "CLIP global route [expr {[clock seconds] - $start}] s"
 set start [clock seconds]
-detailed_route -output_drc $::env(TAG).drc.rpt -verbose 1 -droute_end_iter $::env(ITER)
+if {[info exists ::env(STEPS)]} {
+  detailed_route -output_drc $::env(TAG).drc.rpt -verbose 1 -single_step_dr
+  source $::env(STEPS)
+} else {
+  detailed_route -output_drc $::env(TAG).drc.rpt -verbose 1 -droute_end_iter $::env(ITER)
+}
 puts "CLIP detailed route [expr {[clock seconds] - $start}] s"
