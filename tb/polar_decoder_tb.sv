@@ -286,7 +286,8 @@ module polar_decoder_tb;
   bit input_abort = 1'b0;
   bit input_busy = 1'b0;
   int offered_candidate = -1;      // owner of the offered descriptor, -1 for none
-  bit offered_synthetic = 1'b0;    // the descriptor is rejected for a configuration not valid
+  bit offered_synthetic = 1'b0;    // the bench builds the descriptor's one-beat error result
+  logic [2:0] synthetic_code = 3'd1;  // error code of that result
   real first_descriptor_ns = -1.0;
   int descriptors_taken = 0;
 
@@ -369,8 +370,8 @@ module polar_decoder_tb;
     end
   endfunction
 
-  // A descriptor taken while every configuration is not valid is rejected with code 1.
-  function automatic void push_rejected(logic [95:0] descriptor);
+  // one-beat error result
+  function automatic void push_rejected(logic [95:0] descriptor, logic [2:0] code);
     logic [67:0] beat;
     beat = '0;
     beat[65] = 1'b1;
@@ -379,7 +380,7 @@ module polar_decoder_tb;
     beat[17:16] = descriptor[1:0];
     beat[19:18] = descriptor[3:2];
     beat[22] = 1'b1;
-    beat[25:23] = 3'd1;
+    beat[25:23] = code;
     expected_beats.push_back(beat);
     expected_owner.push_back(-2);
   endfunction
@@ -390,7 +391,7 @@ module polar_decoder_tb;
       if (framing_open > 0) framing_short++;
       if (offered_synthetic) begin
         rejected = 1'b1;
-        push_rejected(llr_in_data);
+        push_rejected(llr_in_data, synthetic_code);
       end else begin
         rejected = expected_code(offered_candidate) inside {3'd1, 3'd2, 3'd3, 3'd4, 3'd5};
         push_result(offered_candidate);
@@ -826,6 +827,7 @@ module polar_decoder_tb;
     if (framing_stray == 0 || framing_short == 0) fail($sformatf("case errors has %0d stray beats and %0d short candidates", framing_stray, framing_short));
     if (failures == 0) check_rejected_latency();
     if (failures == 0) saturate_stray_beats();
+    if (failures == 0) reject_small_codes();
   endtask
 
   // REJECTED RESULT LATENCY
@@ -887,6 +889,151 @@ module polar_decoder_tb;
 
     wait_drained(PACE_CYCLES * 2);
     if (framing_stray <= 32'hFFFF) fail($sformatf("%0d stray beats do not reach saturation", framing_stray));
+    check_counters();
+  endtask
+
+  // N = 32 CANDIDATES
+  // Size 0 and its shape 0 are set up for N = 32 with K of 32 or less, which are legal table contents.
+  // The loader must still reject such a candidate with code 5, and the candidate queued behind it must
+  // decode as usual. Words 0 to 3, 84, 164 and 168 are put back afterwards.
+  localparam logic [23:0] CRC_POLYNOMIAL = 24'hB2_B117;
+  localparam logic [7:0] SMALL_MASK_WORD = 8'd84;
+  bit small_code_sending = 1'b0;
+
+  // remainder of the 24 leading ones ahead of A payload bits
+  function automatic logic [23:0] initial_syndrome(int payload_bits);
+    logic [23:0] remainder;
+    bit top;
+    remainder = '0;
+    for (int i = 0; i < payload_bits + 48; i++) begin
+      top = remainder[23];
+      remainder = {remainder[22:0], i < 24};
+      if (top) remainder ^= CRC_POLYNOMIAL;
+    end
+    return remainder;
+  endfunction
+
+  // Word w of the decode order for K, cut from the K = 164 order of size 0.
+  function automatic logic [63:0] order_word(int information_bits, int word);
+    logic [63:0] packed_word;
+    logic [7:0] position;
+    int kept;
+    packed_word = '0;
+    kept = 0;
+    for (int j = 0; j < 164; j++) begin
+      position = table_shadow[j / 8][8 * (j % 8) +: 8];
+      if (position >= 164 - information_bits) begin
+        if (kept / 8 == word) packed_word[8 * (kept % 8) +: 8] = position - 8'(164 - information_bits);
+        kept++;
+      end
+    end
+    return packed_word;
+  endfunction
+
+  // descriptor and LLR beats, without the stray beats ahead of it
+  task automatic send_alone(int candidate);
+    for (int i = candidate_descriptor[candidate]; i <= candidate_end[candidate]; i++)
+      offer_beat(input_beats[i][96], input_beats[i][95:0], input_beats[i][96] ? candidate : -1, 1'b0);
+  endtask
+
+  task automatic reject_small_code(int payload_bits, int mask_bits, int follower, logic [15:0] tag);
+    logic [95:0] descriptor;
+    logic [63:0] value;
+    int information_bits;
+    int waited;
+
+    information_bits = payload_bits + 24;
+    write_table(8'd164, {1'b1, 23'd0, initial_syndrome(payload_bits), 8'(information_bits), 8'(payload_bits)}, DONE);
+    write_table(8'd168, {1'b1, 47'd0, SMALL_MASK_WORD, 8'd5}, DONE);
+    write_table(SMALL_MASK_WORD, (64'd1 << mask_bits) - 64'd1, DONE);
+    for (int w = 0; w < 4; w++) write_table(8'(w), order_word(information_bits, w), DONE);
+    set_enable(1'b1);
+
+    descriptor = {56'd0, tag, 16'($urandom), 4'd5, 2'd0, 2'd0};
+    small_code_sending = 1'b1;
+    fork
+      begin
+        synthetic_code = 3'd5;
+        offer_beat(1'b1, descriptor, -1, 1'b1);
+        synthetic_code = 3'd1;
+        repeat (2) offer_beat(1'b0, {$urandom, $urandom, $urandom}, -1, 1'b0);
+        send_alone(follower);
+        small_code_sending = 1'b0;
+      end
+    join_none
+
+    // The wait is bounded so that a hang fails as a check and not only at the watchdog.
+    waited = 0;
+    while ((small_code_sending || expected_beats.size() != 0) && waited < 4 * PACE_CYCLES) begin
+      core_tick();
+      waited++;
+    end
+    if (!small_code_sending && expected_beats.size() == 0) begin
+      set_enable(1'b0);
+      core_wait(50);
+      return;
+    end
+
+    ring_expect(1'b0, 1'b0, STATUS, 64'd0, DONE, value);
+    if (small_code_sending)
+      fail($sformatf("N = 32 candidate with A %0d, K %0d and %0d mask bits: input still held after %0d cycles (STATUS %016h)",
+                     payload_bits, information_bits, mask_bits, waited, value));
+    else if (expected_owner[0] == -2)
+      fail($sformatf("N = 32 candidate with A %0d, K %0d and %0d mask bits: no result after %0d cycles, expected %s (STATUS %016h)",
+                     payload_bits, information_bits, mask_bits, waited, describe(expected_beats[0]), value));
+    else
+      fail($sformatf("candidate %0d behind the N = 32 candidate with K %0d: no result after %0d cycles (STATUS %016h)",
+                     follower, information_bits, waited, value));
+
+    // a core reset clears the hang, and the configuration is loaded again
+    input_abort = 1'b1;
+    wait (!small_code_sending);
+    core_reset(RESET_NS);
+    input_abort = 1'b0;
+    input_busy = 1'b0;
+    core_wait(20);
+    load_configuration();
+  endtask
+
+  task automatic reject_small_codes();
+    logic [63:0] saved [0:255];
+    int follower;
+    int size_zero;
+    int base;
+
+    // a decoded candidate of another size whose mask leaves word 84 alone, and one of size 0 shape 0
+    follower = -1;
+    size_zero = -1;
+    for (int c = candidate_count - 1; c >= 0; c--) begin
+      if (expected_code(c) != 3'd0) continue;
+      base = int'(table_shadow[168 + 3 * input_beats[candidate_descriptor[c]][1:0] + input_beats[candidate_descriptor[c]][3:2]][15:8]);
+      if (input_beats[candidate_descriptor[c]][1:0] != 2'd0 && base > SMALL_MASK_WORD) follower = c;
+      if (input_beats[candidate_descriptor[c]][3:0] == 4'd0) size_zero = c;
+    end
+    if (follower < 0 || size_zero < 0 || table_shadow[164][15:8] != 8'd164) begin
+      fail("case errors lacks a decoded candidate of size 0 shape 0, one of another size, or K = 164 for size 0");
+      return;
+    end
+    if (initial_syndrome(int'(table_shadow[164][7:0])) != table_shadow[164][39:16])
+      fail($sformatf("initial syndrome %06h for A %0d disagrees with word 164 (%016h)",
+                     initial_syndrome(int'(table_shadow[164][7:0])), table_shadow[164][7:0], table_shadow[164]));
+    foreach (saved[i]) saved[i] = table_shadow[i];
+
+    reject_small_code(8, 32, follower, 16'hC500);
+    reject_small_code(1, 25, follower, 16'hC501);
+    reject_small_code(1, 32, follower, 16'hC502);
+
+    // loaded table back, checked with a size 0 candidate
+    set_enable(1'b0);
+    core_wait(20);
+    write_table(8'd164, saved[164], DONE);
+    write_table(8'd168, saved[168], DONE);
+    write_table(SMALL_MASK_WORD, saved[SMALL_MASK_WORD], DONE);
+    for (int w = 0; w < 4; w++) write_table(8'(w), saved[w], DONE);
+    check_register(STATUS, status_word(1'b1, 1'b1, 1'b0, 1'b0, 0));
+    set_enable(1'b1);
+    send_alone(size_zero);
+    wait_drained(PACE_CYCLES * 2);
     check_counters();
   endtask
 
@@ -1220,6 +1367,7 @@ module polar_decoder_tb;
     wait_drained(PACE_CYCLES * 4);
     check_counters();
     reset_near_acknowledge();
+    core_reset_across_write();
   endtask
 
   bit traffic_stop = 1'b0;
@@ -1390,6 +1538,111 @@ module polar_decoder_tb;
              header_cycles, done_count, refused_count);
     if (failures == 0 && (done_count == 0 || refused_count == 0))
       fail("the reset sweep did not cross the acknowledge, so it showed nothing");
+  endtask
+
+  // CORE RESET ACROSS A TABLE WRITE
+  // A 40 ns core reset is moved in 0.1 ns steps from before the last byte of a write reaches the node
+  // until after its response. Status 0 must mean that the word was written and status 1 that it kept
+  // its old value. Word 200 holds a CRC column and is put back at the end.
+  localparam logic [7:0] SWEPT_WORD = 8'd200;
+  localparam real SWEEP_STEP_NS = 0.1;
+
+  task automatic core_reset_across_write();
+    bit answered;
+    bit read_answered;
+    logic [1:0] status;
+    logic [1:0] read_status;
+    logic [63:0] value;
+    logic [63:0] saved;
+    logic [63:0] old_value;
+    logic [63:0] new_value;
+    longint start;
+    int base;
+    int header_cycles;
+    int done_count;
+    int refused_count;
+    int wrong_count;
+    int steps;
+    real first_ns;
+    real last_ns;
+    real wrong_from_ns;
+    real wrong_to_ns;
+    string problem;
+
+    ring_retry(1'b1, 1'b0, CONTROL, 64'd0, 1'b0, status, answered, value);
+    ring_retry(1'b0, 1'b1, SWEPT_WORD, 64'd0, 1'b0, status, answered, saved);
+
+    // response time of an undisturbed write
+    new_value = ~saved;
+    ring_tick();
+    base = frame_total;
+    start = ring_cycle;
+    ring_access(1'b1, 1'b1, SWEPT_WORD, new_value, RING_TIMEOUT, 1'b1, answered, status, value);
+    if (!answered || status != DONE) begin
+      fail($sformatf("undisturbed write of word %0d answered %0d with status %0d", SWEPT_WORD, answered, status));
+      return;
+    end
+    header_cycles = int'(frame_start[base % FRAME_DEPTH] - start);
+    old_value = new_value;
+
+    // The last byte is driven 50 ns after the first. The sweep starts with the core already in reset
+    // when it arrives and ends four ring cycles after the response header.
+    first_ns = 30.0;
+    last_ns = (header_cycles + 4) * RING_PERIOD_NS;
+    done_count = 0;
+    refused_count = 0;
+    wrong_count = 0;
+    steps = 0;
+    for (real offset_ns = first_ns; offset_ns <= last_ns; offset_ns += SWEEP_STEP_NS) begin
+      new_value = {$urandom, $urandom};
+      if (new_value == old_value) new_value = ~old_value;
+      ring_tick();
+      fork
+        ring_access(1'b1, 1'b1, SWEPT_WORD, new_value, RING_TIMEOUT, 1'b1, answered, status, value);
+        begin
+          #(offset_ns * 1ns);
+          core_reset(RESET_NS);
+        end
+      join
+      core_wait(10);
+      ring_access(1'b0, 1'b1, SWEPT_WORD, 64'd0, RING_TIMEOUT, 1'b0, read_answered, read_status, value);
+      steps++;
+
+      problem = "";
+      if (!read_answered || read_status != DONE)
+        problem = $sformatf("read-back answered %0d with status %0d", read_answered, read_status);
+      else if (!answered)
+        problem = "write not answered";
+      else if (status == DONE && value !== new_value)
+        problem = $sformatf("status 0 but the word reads %016h, written %016h", value, new_value);
+      else if (status == IN_RESET && value !== old_value)
+        problem = $sformatf("status 1 but the word reads %016h, old %016h, written %016h", value, old_value, new_value);
+      else if (status != DONE && status != IN_RESET)
+        problem = $sformatf("status %0d", status);
+      else if (value !== old_value && value !== new_value)
+        problem = $sformatf("the word reads %016h, neither %016h nor %016h", value, old_value, new_value);
+
+      if (answered && status == DONE) done_count++;
+      if (answered && status == IN_RESET) refused_count++;
+      if (problem != "") begin
+        if (wrong_count == 0) wrong_from_ns = offset_ns;
+        wrong_to_ns = offset_ns;
+        wrong_count++;
+        if (wrong_count <= 4) fail($sformatf("core reset %0.1f ns into a write of word %0d: %s", offset_ns, SWEPT_WORD, problem));
+      end
+      if (read_answered && read_status == DONE) old_value = value;
+    end
+
+    $display("core reset across a write: header after %0d ring cycles, %0d steps from %0.1f to %0.1f ns, %0d done, %0d refused, %0d wrong",
+             header_cycles, steps, first_ns, last_ns, done_count, refused_count, wrong_count);
+    if (wrong_count > 4)
+      fail($sformatf("%0d of %0d steps wrong, with the core reset from %0.1f to %0.1f ns into the write",
+                     wrong_count, steps, wrong_from_ns, wrong_to_ns));
+    if (done_count == 0 || refused_count == 0)
+      fail($sformatf("the write sweep gave %0d done and %0d refused, so it did not span both outcomes", done_count, refused_count));
+
+    ring_retry(1'b1, 1'b1, SWEPT_WORD, saved, 1'b0, status, answered, value);
+    check_table(SWEPT_WORD, saved);
   endtask
 
   // Frames for the next node whose data bytes look like requests to this one: a read of STATUS from
