@@ -141,8 +141,9 @@ export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/scripts/port_nets.tcl
 export SKIP_REPORT_METRICS = 1
 
 # DETAILED ROUTING
-# The routing step is the project's own (flow.mk, scripts/route.tcl), so that
-# the router runs its passes one at a time (scripts/route_steps.tcl). Its
-# first pass took 49 to 64 min at 40 GB (runs R7b to R10), and the router's
-# stock second and third passes rerouted every net again, for 60 to 101 min
-# each. Nothing else should run beside it on a 48 GB machine.
+# The routing step is the project's own (flow.mk, scripts/route.tcl) and runs
+# the router with its stock schedule to its default iteration limit. A
+# schedule whose later passes reroute only around violations took 60 % longer
+# on a clip of R11's placement (run E13). The first pass took 49 to 64 min at
+# 40 GB (runs R7b to R10), so nothing else should run beside it on a 48 GB
+# machine.

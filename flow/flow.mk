@@ -44,14 +44,13 @@ cts: place
 grt: cts
 	$(ORFS) DONT_USE_CELLS='$(FLOW_DONT_USE)' $(FLOW_RESULTS)/5_1_grt.odb
 
-# The router runs its passes one at a time (route.tcl, route_steps.tcl) in
-# place of the flow's own routing step, which the flow then finds done.
+# The routing step is the project's own (route.tcl), and the flow then finds
+# it done and goes on with the fill cells.
 route: grt
 	$(MAKE) -f $(FLOW_ROOT)/flow.mk $(FLOW_RESULTS)/5_2_route.odb
 	$(ORFS) DONT_USE_CELLS='$(FLOW_DONT_USE)' route
 
-$(FLOW_RESULTS)/5_2_route.odb: $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_ROOT)/scripts/route.tcl \
-  $(FLOW_ROOT)/scripts/route_steps.tcl
+$(FLOW_RESULTS)/5_2_route.odb: $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_ROOT)/scripts/route.tcl
 	rm -f $@
 	$(ORFS) DONT_USE_CELLS='$(FLOW_DONT_USE)' run RUN_SCRIPT=$(FLOW_ROOT)/scripts/route.tcl \
 	  RUN_LOG_NAME_STEM=5_2_route

@@ -4,28 +4,19 @@ load_design 5_1_grt.odb 5_1_grt.sdc
 set_propagated_clock [all_clocks]
 
 # DETAILED ROUTING
-set ::route_steps [file join [file dirname [file normalize [info script]]] route_steps.tcl]
-
-proc route_all {} {
-  detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt \
-    -output_maze $::env(RESULTS_DIR)/maze.log -drc_report_iter_step 5 -verbose 1 -single_step_dr
-  uplevel #0 source $::route_steps
-}
-
-route_all
+set route_arguments [list -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt \
+  -output_maze $::env(RESULTS_DIR)/maze.log -drc_report_iter_step 5 -verbose 1]
+detailed_route {*}$route_arguments
 
 # ANTENNAS
 set antenna_rounds 0
 while {[check_antennas] && $antenna_rounds < 5} {
   repair_antennas
-  route_all
+  detailed_route {*}$route_arguments
   incr antenna_rounds
 }
 check_antennas -report_file $::env(REPORTS_DIR)/drt_antennas.log
 
-if {[detailed_route_num_drvs] > 0} {
-  utl::warn FLW 1001 "[detailed_route_num_drvs] routing violations left after the router's last pass"
-}
 if {![design_is_routed]} {
   utl::error FLW 1002 "Design has unrouted nets."
 }

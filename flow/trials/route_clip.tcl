@@ -7,7 +7,7 @@
 #   env THREADS  thread count
 #   env ITER     last router pass (0 is the first)
 #   env PREP     optional script sourced before routing (a trial's change)
-#   env STEPS    optional router schedule (flow/scripts/route_steps.tcl); the
+#   env STEPS    optional router schedule (route_steps.tcl); the
 #                router then runs its passes one at a time, and ITER is unused
 #   env ADJ_M2 ADJ_M3 ADJ_M4  optional global-route adjustments in place of
 #                the flow's 0.70, 0.55 and 0.35

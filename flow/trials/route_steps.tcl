@@ -1,5 +1,5 @@
-# ROUTER SCHEDULE
-# Sourced after detailed_route -single_step_dr. The stock schedule reroutes
+# Router trial tool, not part of make signoff.
+# Sourced after detailed_route -single_step_dr (route_clip.tcl with STEPS). The stock schedule reroutes
 # every net in its first three passes. Here only the first pass does, and every
 # later pass reroutes the nets of the windows that hold a violation, with the
 # window grid shifted from pass to pass and the costs doubled after each round
