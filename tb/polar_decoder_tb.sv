@@ -638,15 +638,24 @@ module polar_decoder_tb;
     end
   endtask
 
+  // A write that must give status 0, or a read that must return the expected word. Verilator copies
+  // every timed task into its caller at each call site, so runs of requests go through one call of
+  // this task inside a loop to keep the C++ of the main coroutine small.
+  task automatic ring_check(bit write, bit table_space, logic [7:0] address, logic [63:0] word);
+    logic [63:0] value;
+    ring_expect(write, table_space, address, write ? word : 64'd0, DONE, value);
+    if (!write && value !== word) begin
+      if (table_space) fail($sformatf("table word %0d reads %016h, expected %016h", address, value, word));
+      else fail($sformatf("register %02h reads %016h, expected %016h", address, value, word));
+    end
+  endtask
+
   task automatic write_register(logic [7:0] address, logic [63:0] data);
-    logic [63:0] ignored;
-    ring_expect(1'b1, 1'b0, address, data, DONE, ignored);
+    ring_check(1'b1, 1'b0, address, data);
   endtask
 
   task automatic check_register(logic [7:0] address, logic [63:0] expected);
-    logic [63:0] value;
-    ring_expect(1'b0, 1'b0, address, 64'd0, DONE, value);
-    if (value !== expected) fail($sformatf("register %02h reads %016h, expected %016h", address, value, expected));
+    ring_check(1'b0, 1'b0, address, expected);
   endtask
 
   task automatic write_table(logic [7:0] address, logic [63:0] data, logic [1:0] expected_status);
@@ -655,9 +664,7 @@ module polar_decoder_tb;
   endtask
 
   task automatic check_table(logic [7:0] address, logic [63:0] expected);
-    logic [63:0] value;
-    ring_expect(1'b0, 1'b1, address, 64'd0, DONE, value);
-    if (value !== expected) fail($sformatf("table word %0d reads %016h, expected %016h", address, value, expected));
+    ring_check(1'b0, 1'b1, address, expected);
   endtask
 
   // Repeats the request while the core is still in reset, or when it was lost in the first cycles after a ring reset.
@@ -713,22 +720,30 @@ module polar_decoder_tb;
 
   // End of a decoding test: nothing more comes out and the registers agree with what was seen.
   task automatic check_counters();
+    logic [7:0] address;
+    logic [63:0] word;
     core_wait(300);
     if (expected_beats.size() != 0) fail($sformatf("%0d output beats still expected", expected_beats.size()));
-    check_register(RESULT_COUNT, 64'(status_beats));
-    check_register(FRAMING_ERRORS, {32'd0, saturated(framing_short), saturated(framing_stray)});
-    check_register(STATUS, status_word(1'b0, 1'b1, 1'b0, 1'b0, 0));
-    set_enable(1'b0);
-    check_register(STATUS, status_word(1'b1, 1'b1, 1'b0, 1'b0, 0));
-    check_register(CONTROL, 64'd0);
+
+    // counters, STATUS, then STATUS and CONTROL after DECODE_ENABLE is cleared in step 3
+    for (int step = 0; step < 6; step++) begin
+      case (step)
+        0: begin address = RESULT_COUNT; word = 64'(status_beats); end
+        1: begin address = FRAMING_ERRORS; word = {32'd0, saturated(framing_short), saturated(framing_stray)}; end
+        2: begin address = STATUS; word = status_word(1'b0, 1'b1, 1'b0, 1'b0, 0); end
+        4: begin address = STATUS; word = status_word(1'b1, 1'b1, 1'b0, 1'b0, 0); end
+        default: begin address = CONTROL; word = 64'd0; end
+      endcase
+      ring_check(step == 3, 1'b0, address, word);
+    end
   endtask
 
   task automatic start_decoding(string name, bit need_gaps);
     load_case(name, need_gaps);
     if (failures != 0) return;
     load_table();
-    check_register(STATUS, status_word(1'b1, 1'b1, 1'b0, 1'b0, 0));
-    set_enable(1'b1);
+    for (int step = 0; step < 2; step++)
+      ring_check(step == 1, 1'b0, (step == 0) ? STATUS : CONTROL, (step == 0) ? status_word(1'b1, 1'b1, 1'b0, 1'b0, 0) : 64'd1);
   endtask
 
   task automatic decode_case(string name, int gap_mode, int mode, int percent);
@@ -898,6 +913,9 @@ module polar_decoder_tb;
   // decode as usual. Words 0 to 3, 84, 164 and 168 are put back afterwards.
   localparam logic [23:0] CRC_POLYNOMIAL = 24'hB2_B117;
   localparam logic [7:0] SMALL_MASK_WORD = 8'd84;
+  localparam logic [7:0] SMALL_CODE_WORDS [7] = '{8'd164, 8'd168, SMALL_MASK_WORD, 8'd0, 8'd1, 8'd2, 8'd3};
+  localparam int SMALL_PAYLOAD_BITS [3] = '{8, 1, 1};
+  localparam int SMALL_MASK_BITS [3] = '{32, 25, 32};
   bit small_code_sending = 1'b0;
 
   // remainder of the 24 leading ones ahead of A payload bits
@@ -938,16 +956,23 @@ module polar_decoder_tb;
 
   task automatic reject_small_code(int payload_bits, int mask_bits, int follower, logic [15:0] tag);
     logic [95:0] descriptor;
+    logic [63:0] word;
     logic [63:0] value;
     int information_bits;
     int waited;
 
+    // Each order word is cut from the table shadow as it stands after the writes ahead of it.
     information_bits = payload_bits + 24;
-    write_table(8'd164, {1'b1, 23'd0, initial_syndrome(payload_bits), 8'(information_bits), 8'(payload_bits)}, DONE);
-    write_table(8'd168, {1'b1, 47'd0, SMALL_MASK_WORD, 8'd5}, DONE);
-    write_table(SMALL_MASK_WORD, (64'd1 << mask_bits) - 64'd1, DONE);
-    for (int w = 0; w < 4; w++) write_table(8'(w), order_word(information_bits, w), DONE);
-    set_enable(1'b1);
+    for (int step = 0; step < 8; step++) begin
+      case (step)
+        0: word = {1'b1, 23'd0, initial_syndrome(payload_bits), 8'(information_bits), 8'(payload_bits)};
+        1: word = {1'b1, 47'd0, SMALL_MASK_WORD, 8'd5};
+        2: word = (64'd1 << mask_bits) - 64'd1;
+        7: word = 64'd1;
+        default: word = order_word(information_bits, step - 3);
+      endcase
+      ring_check(1'b1, step < 7, (step < 7) ? SMALL_CODE_WORDS[step] : CONTROL, word);
+    end
 
     descriptor = {56'd0, tag, 16'($urandom), 4'd5, 2'd0, 2'd0};
     small_code_sending = 1'b1;
@@ -997,6 +1022,8 @@ module polar_decoder_tb;
 
   task automatic reject_small_codes();
     logic [63:0] saved [0:255];
+    logic [7:0] address;
+    logic [63:0] word;
     int follower;
     int size_zero;
     int base;
@@ -1019,19 +1046,20 @@ module polar_decoder_tb;
                      initial_syndrome(int'(table_shadow[164][7:0])), table_shadow[164][7:0], table_shadow[164]));
     foreach (saved[i]) saved[i] = table_shadow[i];
 
-    reject_small_code(8, 32, follower, 16'hC500);
-    reject_small_code(1, 25, follower, 16'hC501);
-    reject_small_code(1, 32, follower, 16'hC502);
+    for (int run = 0; run < 3; run++)
+      reject_small_code(SMALL_PAYLOAD_BITS[run], SMALL_MASK_BITS[run], follower, 16'hC500 + 16'(run));
 
-    // loaded table back, checked with a size 0 candidate
+    // loaded table back, IDLE read in step 7, decoding enabled in step 8, then a size 0 candidate
     set_enable(1'b0);
     core_wait(20);
-    write_table(8'd164, saved[164], DONE);
-    write_table(8'd168, saved[168], DONE);
-    write_table(SMALL_MASK_WORD, saved[SMALL_MASK_WORD], DONE);
-    for (int w = 0; w < 4; w++) write_table(8'(w), saved[w], DONE);
-    check_register(STATUS, status_word(1'b1, 1'b1, 1'b0, 1'b0, 0));
-    set_enable(1'b1);
+    for (int step = 0; step < 9; step++) begin
+      case (step)
+        7: begin address = STATUS; word = status_word(1'b1, 1'b1, 1'b0, 1'b0, 0); end
+        8: begin address = CONTROL; word = 64'd1; end
+        default: begin address = SMALL_CODE_WORDS[step]; word = saved[address]; end
+      endcase
+      ring_check(step != 7, step < 7, address, word);
+    end
     send_alone(size_zero);
     wait_drained(PACE_CYCLES * 2);
     check_counters();
@@ -1123,58 +1151,78 @@ module polar_decoder_tb;
     check_register(STATUS, status_word(1'b1, 1'b1, 1'b0, 1'b0, 0));
   endtask
 
+  localparam logic [7:0] RESET_REGISTERS [4] = '{CONTROL, STATUS, RESULT_COUNT, FRAMING_ERRORS};
+
   task automatic test_ring();
+    bit write;
+    logic [7:0] address;
+    logic [63:0] word;
     logic [63:0] value;
     logic [127:0] bytes;
     load_case("full_load", 1'b0);
     if (failures != 0) return;
 
-    // reset values
-    check_register(CONTROL, 64'd0);
-    check_register(STATUS, 64'h3);
-    check_register(RESULT_COUNT, 64'd0);
-    check_register(FRAMING_ERRORS, 64'd0);
+    // reset values, 3 in STATUS and 0 elsewhere
+    foreach (RESET_REGISTERS[i]) check_register(RESET_REGISTERS[i], (RESET_REGISTERS[i] == STATUS) ? 64'h3 : 64'd0);
 
     // table load and read-back
     load_table();
     check_register(STATUS, status_word(1'b1, 1'b1, 1'b0, 1'b0, 0));
     for (int i = 1; i <= table_count; i++) check_table(table_words[i][71:64], table_shadow[table_words[i][71:64]]);
-    for (int i = 250; i < 256; i++) write_table(8'(i), {$urandom, $urandom}, DONE);
-    for (int i = 250; i < 256; i++) check_table(8'(i), table_shadow[i]);
-    write_table(SPARE_WORD, 64'hFFFF_FFFF_FFFF_FFFF, DONE);
-    check_table(SPARE_WORD, 64'hFFFF_FFFF_FFFF_FFFF);
-    write_table(SPARE_WORD, 64'd0, DONE);
-    check_table(SPARE_WORD, 64'd0);
 
-    // CONTROL keeps bit 0 only
-    write_register(CONTROL, 64'hFFFF_FFFF_FFFF_FFFF);
-    check_register(CONTROL, 64'd1);
-    write_register(CONTROL, 64'hFFFF_FFFF_FFFF_FFFE);
-    check_register(CONTROL, 64'd0);
+    // words 250 to 255 written and read back, the spare word set and cleared, then CONTROL keeps bit 0 only
+    for (int step = 0; step < 20; step++) begin
+      write = (step < 6) || (step >= 12 && step % 2 == 0);
+      if (step < 6) begin address = 8'(250 + step); word = {$urandom, $urandom}; end
+      else if (step < 12) begin address = 8'(244 + step); word = table_shadow[address]; end
+      else if (step < 16) begin address = SPARE_WORD; word = (step < 14) ? 64'hFFFF_FFFF_FFFF_FFFF : 64'd0; end
+      else begin
+        address = CONTROL;
+        case (step)
+          16: word = 64'hFFFF_FFFF_FFFF_FFFF;
+          17: word = 64'd1;
+          18: word = 64'hFFFF_FFFF_FFFF_FFFE;
+          default: word = 64'd0;
+        endcase
+      end
+      ring_check(write, step < 16, address, word);
+    end
 
     // read-only and unmapped registers
-    ring_expect(1'b1, 1'b0, STATUS, 64'hFFFF_FFFF_FFFF_FFFF, NO_REGISTER, value);
-    ring_expect(1'b1, 1'b0, RESULT_COUNT, 64'h1234, NO_REGISTER, value);
-    ring_expect(1'b1, 1'b0, FRAMING_ERRORS, 64'h5678, NO_REGISTER, value);
-    check_register(STATUS, status_word(1'b1, 1'b1, 1'b0, 1'b0, 0));
-    check_register(RESULT_COUNT, 64'd0);
-    check_register(FRAMING_ERRORS, 64'd0);
-    ring_expect(1'b0, 1'b0, 8'h04, 64'd0, NO_REGISTER, value);
-    ring_expect(1'b0, 1'b0, 8'h11, 64'd0, NO_REGISTER, value);
-    ring_expect(1'b0, 1'b0, 8'h80, 64'd0, NO_REGISTER, value);
-    ring_expect(1'b0, 1'b0, 8'hFF, 64'd0, NO_REGISTER, value);
-    ring_expect(1'b1, 1'b0, 8'h04, 64'd1, NO_REGISTER, value);
-    ring_expect(1'b1, 1'b0, 8'h40, 64'd1, NO_REGISTER, value);
-    check_register(CONTROL, 64'd0);
+    for (int step = 0; step < 13; step++) begin
+      write = step < 3 || step == 10 || step == 11;
+      case (step)
+        0: begin address = STATUS; word = 64'hFFFF_FFFF_FFFF_FFFF; end
+        1: begin address = RESULT_COUNT; word = 64'h1234; end
+        2: begin address = FRAMING_ERRORS; word = 64'h5678; end
+        3: begin address = STATUS; word = status_word(1'b1, 1'b1, 1'b0, 1'b0, 0); end
+        4: begin address = RESULT_COUNT; word = 64'd0; end
+        5: begin address = FRAMING_ERRORS; word = 64'd0; end
+        6: begin address = 8'h04; word = 64'd0; end
+        7: begin address = 8'h11; word = 64'd0; end
+        8: begin address = 8'h80; word = 64'd0; end
+        9: begin address = 8'hFF; word = 64'd0; end
+        10: begin address = 8'h04; word = 64'd1; end
+        11: begin address = 8'h40; word = 64'd1; end
+        default: begin address = CONTROL; word = 64'd0; end
+      endcase
+      if (step >= 3 && step <= 5 || step == 12) ring_check(1'b0, 1'b0, address, word);
+      else ring_expect(write, 1'b0, address, word, NO_REGISTER, value);
+    end
 
     // frames for other nodes pass with the hop count decremented, responses unchanged
-    check_pass_through(request_bytes(7'd1, 1'b0, 1'b0, STATUS, 64'd0), 3);
-    check_pass_through(request_bytes(7'd2, 1'b1, 1'b0, CONTROL, 64'd1), 11);
-    check_pass_through(request_bytes(7'd127, 1'b1, 1'b1, SPARE_WORD, 64'hDEAD_BEEF_0123_4567), 11);
-    check_pass_through(request_bytes(7'd64, 1'b0, 1'b1, 8'd3, 64'd0), 3);
-    check_pass_through({104'd0, 8'h00, 8'h00, 8'h80}, 3);
-    check_pass_through({40'd0, 64'h0123_4567_89AB_CDEF, 8'h01, 8'h40, 8'h83}, 11);
-    check_pass_through({40'd0, $urandom, $urandom, 8'h00, 8'h80, 8'h81}, 11);
+    for (int step = 0; step < 7; step++) begin
+      case (step)
+        0: bytes = request_bytes(7'd1, 1'b0, 1'b0, STATUS, 64'd0);
+        1: bytes = request_bytes(7'd2, 1'b1, 1'b0, CONTROL, 64'd1);
+        2: bytes = request_bytes(7'd127, 1'b1, 1'b1, SPARE_WORD, 64'hDEAD_BEEF_0123_4567);
+        3: bytes = request_bytes(7'd64, 1'b0, 1'b1, 8'd3, 64'd0);
+        4: bytes = {104'd0, 8'h00, 8'h00, 8'h80};
+        5: bytes = {40'd0, 64'h0123_4567_89AB_CDEF, 8'h01, 8'h40, 8'h83};
+        default: bytes = {40'd0, $urandom, $urandom, 8'h00, 8'h80, 8'h81};
+      endcase
+      check_pass_through(bytes, (step == 0 || step == 3 || step == 4) ? 3 : 11);
+    end
     check_register(CONTROL, 64'd0);
     check_table(SPARE_WORD, 64'd0);
     test_ring_frames();
@@ -1209,6 +1257,7 @@ module polar_decoder_tb;
   endtask
 
   task automatic test_resets();
+    logic [7:0] address;
     logic [63:0] value;
     logic [1:0] status;
     bit answered;
@@ -1255,8 +1304,7 @@ module polar_decoder_tb;
     set_enable(1'b1);
     send_candidates(0, 1, GAPS_NONE);
     wait_drained(PACE_CYCLES * 6);
-    check_register(RESULT_COUNT, 64'd3);
-    check_register(FRAMING_ERRORS, 64'd0);
+    for (int step = 0; step < 2; step++) check_register((step == 0) ? RESULT_COUNT : FRAMING_ERRORS, (step == 0) ? 64'd3 : 64'd0);
 
     // core reset with candidates queued behind a stalled output and the loader idle, then a read in
     // the first ring cycle after it
@@ -1271,9 +1319,14 @@ module polar_decoder_tb;
     if (answered && status == DONE) begin
       if (value !== 64'h3) fail($sformatf("STATUS %016h in the first cycle after a core reset", value));
     end
-    check_register(STATUS, 64'h3);
-    check_register(CONTROL, 64'd0);
-    check_register(RESULT_COUNT, 64'd0);
+    for (int step = 0; step < 3; step++) begin
+      case (step)
+        0: address = STATUS;
+        1: address = CONTROL;
+        default: address = RESULT_COUNT;
+      endcase
+      check_register(address, (step == 0) ? 64'h3 : 64'd0);
+    end
     load_configuration();
     check_register(STATUS, status_word(1'b1, 1'b1, 1'b0, 1'b0, 0));
     set_enable(1'b1);
@@ -1861,7 +1914,10 @@ module polar_decoder_tb;
   endtask
 
   // MAIN
+  bit plain_decode = 1'b0;          // one call of decode_case serves the sizes, shapes, early and ties runs
+
   initial begin
+    bit sizes;
     if (!$value$plusargs("test=%s", test_name)) test_name = "";
     foreach (table_shadow[i]) table_shadow[i] = '0;
     idle_input();
@@ -1880,10 +1936,8 @@ module polar_decoder_tb;
       "full_load": begin watchdog_ns = 200.0e3; test_full_load(); end
       "partial_load": begin watchdog_ns = 200.0e3; test_partial_load(); end
       "idle": begin watchdog_ns = 150.0e3; test_idle(); end
-      "sizes": begin watchdog_ns = 400.0e3; decode_case("sizes", GAPS_RANDOM, READY_RANDOM, 60); end
-      "shapes": begin watchdog_ns = 200.0e3; decode_case("shapes", GAPS_NONE, READY_HIGH, 100); end
-      "early": begin watchdog_ns = 200.0e3; decode_case("early", GAPS_NONE, READY_HIGH, 100); end
-      "ties": begin watchdog_ns = 200.0e3; decode_case("ties", GAPS_NONE, READY_HIGH, 100); end
+      "sizes": begin watchdog_ns = 400.0e3; plain_decode = 1'b1; end
+      "shapes", "early", "ties": begin watchdog_ns = 200.0e3; plain_decode = 1'b1; end
       "errors": begin watchdog_ns = 400.0e3; test_errors(); end
       "ring": begin watchdog_ns = 400.0e3; test_ring(); end
       "resets": begin watchdog_ns = 800.0e3; test_resets(); end
@@ -1891,6 +1945,10 @@ module polar_decoder_tb;
       "queue": begin watchdog_ns = 300.0e3; test_queue(); end
       default: fail($sformatf("unknown test '%s'", test_name));
     endcase
+    if (plain_decode) begin
+      sizes = test_name == "sizes";
+      decode_case(test_name, sizes ? GAPS_RANDOM : GAPS_NONE, sizes ? READY_RANDOM : READY_HIGH, sizes ? 60 : 100);
+    end
 
     core_wait(10);
     if (failures == 0) $display("BENCH PASS");
