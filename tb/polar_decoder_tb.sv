@@ -913,6 +913,7 @@ module polar_decoder_tb;
   // decode as usual. Words 0 to 3, 84, 164 and 168 are put back afterwards.
   localparam logic [23:0] CRC_POLYNOMIAL = 24'hB2_B117;
   localparam logic [7:0] SMALL_MASK_WORD = 8'd84;
+  logic [63:0] loaded_order [0:20];        // size 0's K = 164 order as loaded
   localparam logic [7:0] SMALL_CODE_WORDS [7] = '{8'd164, 8'd168, SMALL_MASK_WORD, 8'd0, 8'd1, 8'd2, 8'd3};
   localparam int SMALL_PAYLOAD_BITS [3] = '{8, 1, 1};
   localparam int SMALL_MASK_BITS [3] = '{32, 25, 32};
@@ -939,7 +940,7 @@ module polar_decoder_tb;
     packed_word = '0;
     kept = 0;
     for (int j = 0; j < 164; j++) begin
-      position = table_shadow[j / 8][8 * (j % 8) +: 8];
+      position = loaded_order[j / 8][8 * (j % 8) +: 8];
       if (position >= 164 - information_bits) begin
         if (kept / 8 == word) packed_word[8 * (kept % 8) +: 8] = position - 8'(164 - information_bits);
         kept++;
@@ -961,7 +962,6 @@ module polar_decoder_tb;
     int information_bits;
     int waited;
 
-    // Each order word is cut from the table shadow as it stands after the writes ahead of it.
     information_bits = payload_bits + 24;
     for (int step = 0; step < 8; step++) begin
       case (step)
@@ -1045,6 +1045,7 @@ module polar_decoder_tb;
       fail($sformatf("initial syndrome %06h for A %0d disagrees with word 164 (%016h)",
                      initial_syndrome(int'(table_shadow[164][7:0])), table_shadow[164][7:0], table_shadow[164]));
     foreach (saved[i]) saved[i] = table_shadow[i];
+    foreach (loaded_order[i]) loaded_order[i] = table_shadow[i];
 
     for (int run = 0; run < 3; run++)
       reject_small_code(SMALL_PAYLOAD_BITS[run], SMALL_MASK_BITS[run], follower, 16'hC500 + 16'(run));
