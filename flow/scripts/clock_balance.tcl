@@ -409,11 +409,8 @@ foreach name {clkbuf_tap_gates clkbuf_tap_registers} {
 # sinks, up to 100 um from the hub, and the hub then drove 84 fF with 141 ps of
 # slew at the gates (trial T13f, placement estimates). They go back beside the
 # hubs, two rows above or below them as clock_trunk.tcl placed them, and each drives
-# the wire to its own tree. Only the gates that the hub drives itself move: in
-# run R7 the builder's wire repair had put a repeater ahead of three of them,
-# which stay where the builder left them. Putting those back on the hub's net
-# as well (trial T15 of run E8) raised the balancing target from 373.1 to
-# 378.6 ps, so the repeater stays.
+# the wire to its own tree. The builder runs without its wire repair, so every
+# unit gate is still on its hub's net here.
 # The north hub's gates take the north row and the south hub's the south row.
 set hub [$block findInst clkbuf_trunk_hub]
 set hub_south [$block findInst clkbuf_trunk_hub_south]
@@ -442,6 +439,16 @@ foreach row $rows first [list 0 $columns] {
   }
 }
 utl::info FLW 975 "Unit gates placed beside the hubs: $placed ([llength [lindex $rows 0]] north, [llength [lindex $rows 1]] south)."
+if {$placed != 12} {
+  utl::error FLW 986 "Expected 12 unit gates on the hubs' nets, found $placed."
+}
+
+# WIRE REPAIR
+# The builder's wire repair, after the unit gates are back beside the hubs. On
+# R11's placement the balancing target fell from 366.3 to 340.3 ps (trial T31,
+# placement estimates).
+estimate_parasitics -placement
+repair_clock_nets
 
 # BRANCHES
 set tops {}

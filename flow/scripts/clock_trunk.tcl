@@ -182,6 +182,11 @@ foreach inst [$block getInsts] {
     }
   }
 }
-# CTS_ARGS replaces the flow's own arguments, so they are repeated here.
-set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets \
+# CTS_ARGS replaces the flow's own arguments, so they are repeated here, all
+# but the wire repair. The builder moves the unit gates up to 100 um from the
+# hubs, and its wire repair then put three buffers on the north hub's net ahead
+# of all six of its gates, which kept them from going back beside the hub
+# (balancing target 366.3 ps in R11's first tree stage). The wire repair runs
+# after the gates are back (clock_balance.tcl).
+set ::env(CTS_ARGS) [list -sink_clustering_enable \
   -buf_list $::env(CTS_BUF_LIST) -clk_nets [join $tree_nets " "] {*}$::env(CTS_TREE_ARGS)]

@@ -11,6 +11,8 @@
 #                router then runs its passes one at a time, and ITER is unused
 #   env ADJ_M2 ADJ_M3 ADJ_M4  optional global-route adjustments in place of
 #                the flow's 0.70, 0.55 and 0.35
+#   env CLOCK_LAYERS  optional layer range of clock nets in place of M2-M7
+#                (the flow's is M4-M7)
 read_db $::env(CLIP)
 if {[info exists ::env(PREP)]} {
   source $::env(PREP)
@@ -19,7 +21,11 @@ set_thread_count $::env(THREADS)
 foreach net [[ord::get_db_block] getNets] {
   $net clearGuides
 }
-set_routing_layers -signal M2-M7 -clock M2-M7
+set clock_layers M2-M7
+if {[info exists ::env(CLOCK_LAYERS)]} {
+  set clock_layers $::env(CLOCK_LAYERS)
+}
+set_routing_layers -signal M2-M7 -clock $clock_layers
 foreach {layer adjustment} {M2 0.70 M3 0.55 M4 0.35} {
   if {[info exists ::env(ADJ_$layer)]} {
     set adjustment $::env(ADJ_$layer)
