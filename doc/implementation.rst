@@ -83,8 +83,14 @@ gives a core of 238.626 x 190.890 um (54.04 %) in a die of 240.786 x
 ``flow/scripts/outline.tcl``. Run R1 itself was placed on the earlier
 outline of the trial netlist, 237.276 x 189.810 um, where the same cells
 fill 54.7 %. With the unit clock gates added after freeze, the same outline
-holds 53.82 % at the floorplan and 55.16 % placed (run R6). The macros take
-10,273 um2:
+holds 53.82 % at the floorplan and 55.16 % placed (run R6).
+
+The cells grew after freeze, mostly because synthesis leaves out six
+access-hostile cell families (run E10), to about 14,850 um2 with the mended
+RTL of commit adccc34, which filled 55.16 % of the frozen core. The die area
+is held by the limits, so the core now reaches two rows (0.54 um) from the die
+edge instead of four: 239.706 x 191.970 um, 1.249:1, where the same cells fill
+54.60 % at the floorplan (commit 3e766b7). The macros take 10,273 um2:
 
 .. list-table::
    :header-rows: 1
@@ -285,6 +291,15 @@ run R9's record) the hub drove 71 fF of gate pins with 57.6 ps of slew and
 took 46.6 ps, against 35.1 and 40.1 ps for six gates in R9, and the
 balancing target was 336.4 ps; with two hubs (trial T30) it was 329.5 ps,
 against R9's 319.2 ps (placement estimates at SS). No run has routed it yet.
+
+The tree builder moves the unit gates to the centres of their trees' sinks,
+and the balancing hook moves them back, but only gates still on a hub's net.
+On R11's placement the builder's wire repair had put three buffers ahead of
+all six north gates, and the target rose to 366.3 ps. Since commit 821a31e the
+builder runs without its wire repair, the hook stops on fewer than twelve
+gates on the hubs' nets (FLW 986), and ``repair_clock_nets`` runs once the
+gates are back. On the same placement the target is 340.3 ps (trial T31 and
+R11's tree stage).
 
 The insertion budget at SS is 260 ps for the trunk and leaf buffers, 35 ps for
 a unit gate, 45 ps for the group gate and 10 ps of margin, within the 350 ps

@@ -16,11 +16,12 @@ report, 758 um and 2,982 vias). The trial schedule (same file) keeps pass 0,
 then runs the stock fourth pass's parameters with window offsets 0 to -6 and
 doubles the costs after each round.
 
-The clip is the window x 170 to 210 um, y 70 to 110 um of R11's placed
-database (``flow/trials/clip.tcl``: 5,837 cells and 6,582 nets), routed by
+The clip is the window x 170 to 210 um, y 70 to 110 um of the placed
+database of R11's first start (RTL of commit adccc34 on the frozen core,
+``flow/trials/clip.tcl``: 5,837 cells and 6,582 nets), routed by
 ``flow/trials/route_clip.tcl`` at 3 threads, both trials side by side while
-R11's tree stage ran. The placed database has no clock tree and no hold
-buffers.
+that start's tree stage ran. The placed database has no clock tree and no
+hold buffers.
 
 .. list-table::
    :header-rows: 1
@@ -53,8 +54,36 @@ is now the project's own (``flow/scripts/route.tcl``) and runs the stock
 schedule, as the flow's step did.
 
 The clip's first pass left 681 violations for 5.7 % of the cells. R7's
-global-routed clip of the same window left 2,060 (run E9), and the whole block
-about 31,000 since R8. The clock tree, the hold buffers and the global-route
-stage's repair come between the two databases, and a clip of R11's
-global-routed database would show which of them the extra violations follow.
-Not done here.
+global-routed clip of the same window left 2,060 (run E9, before synthesis
+left out the six access-hostile cell families), and the whole block about
+31,000 since R8. Clips of the same window of R11's own databases (3e766b7's
+core, first pass only, 3 threads) gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clip
+     - Cells
+     - Clock layers
+     - Violations after the first pass
+   * - placed database
+     - 5,812
+     - M2 to M7
+     - 762
+   * - tree database (821a31e)
+     - 5,842
+     - M2 to M7
+     - 742
+   * - tree database (821a31e)
+     - 5,842
+     - M4 to M7, as in the flow
+     - 723
+
+The tree and its hold buffers add no violations in this window, and the clock
+nets' lowest layer makes no difference here. Every clip is routed globally
+again on its own, with the rest of the die empty, so its guides are far less
+crowded than the whole block's. Scaled by cells, the clips give about 13,000
+violations against the whole block's 31,000, and the clips cannot show where
+the rest come from. The router's own report after its first pass on the whole
+block would, but the stock router writes no report for that pass. Not done
+here.

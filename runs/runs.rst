@@ -181,6 +181,13 @@ is an estimate, since the macros are models.
      - T22: +8.1 after the new hook; T25: +7.9 as the stage left it (R8's stage database: -43.3 at FF)
      - not counted
      - register clock pins over 60 ps at TT on the stage's own routes: 128 (R8) to 5 (T22) and 0 (T25); core clock arrival at SS on T25's global-route database 290 to 356.5 ps (T24's tree: 278.5 to 458.0); before the stage's repair setup -176.6 ps on T25's routes from 71 ps of skew between the list unit and the stage memory; balancing on global routes stopped the router with GRT-0183 (T26) or, rerouting whole, made the tree later (T27: 292.8 to 418.4 ps) and the stage 34 min longer; not detailed-routed (``runs/e12_clock_leaves.rst``)
+   * - E13, clips A and B
+     - adccc34 (a 40 x 40 um window of the placed database of R11's first start, on the frozen core)
+     - router to convergence on the clip, stock schedule (A) and a schedule whose later passes reroute only around violations (B)
+     - not read
+     - not read
+     - not counted
+     - A: 681, 18, 4, 0 violations in 292 s; B: 681, 40, 0 in 468 s at 8.4 GB; the stock schedule stays, in the project's own routing step (``runs/e13_router_schedule.rst``)
 
 .. list-table:: First full pass
    :header-rows: 1

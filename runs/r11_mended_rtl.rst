@@ -1,0 +1,85 @@
+R11: mended RTL on the two-row core margin
+==========================================
+
+R11 is ``make signoff FLOW_CORES=15 SIGNOFF_ARGS=--record`` from a clean
+clone of commit 3e766b7 and an empty build folder, started at 07:25 UTC on
+27 December. It is the first run of the mended RTL (commit adccc34: every
+N = 32 candidate rejected with code 5, a table write and its acknowledge
+kept together across a core reset) and of the core that reaches two rows
+from the die edge (commit 3e766b7). Two earlier starts were stopped and are
+described below.
+
+Starts that were stopped
+------------------------
+
+* The first start (06:09 UTC, commit adccc34, then 30932ae from global
+  placement) floorplanned the mended RTL at 55.16 % of the frozen core, over
+  the floorplan check's 54 +-1 %. Seven functionally equivalent forms of the
+  mend gave 55.08 to 55.11 %, against 54.97 % for the RTL before it
+  (synthesis and floorplan of scratch clones at 2 to 4 threads). The growth
+  lies in modules that the mend does not touch (the element array's mapping
+  moved by 61 um2 with the same RTL), so the core margin was cut from four
+  rows to two inside the same die (commit 3e766b7). Its placed database gave
+  the clip of run E13.
+* R11's own tree stage (07:46 to 08:18 UTC) left all six unit gates of the
+  north hub behind three buffers of the tree builder's wire repair, so the
+  balancing hook did not bring them back beside the hub::
+
+    [INFO FLW-0975] Unit gates placed beside the hubs: 6 (0 north, 6 south).
+    [INFO FLW-0970] Clock balance: the latest branch, u_core.u_stages/u_unit_gate.u_icg, sets the target.
+    [INFO FLW-0971] Clock balance pass 0: target 366.3 ps, 117 delay buffers added.
+
+  The stage's repair then left setup at -10.1 ps (TNS -757.9 ps) and hold
+  at +7.4 ps, with 2,788 and 412 hold buffers (R10 after its tree: +13.2 ps
+  and +7.7 ps). Trial T31 ran the tree stage to the balancing on the same
+  placement (4 threads, ``make cts`` with a hook that reports the hubs'
+  loads and the latest register clock and stops): without the builder's
+  wire repair, and with ``repair_clock_nets`` after the unit gates are back,
+  all twelve gates stood beside the hubs, the target fell to 340.3 ps and
+  the latest register clock pin to 345.8 ps (368.5 ps as the stage ran).
+  That change is commit 821a31e. R11 was stopped in its global routing,
+  pulled to 821a31e, and started again from the tree stage at 08:28 UTC on
+  the same placement.
+
+Stages before the router
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time
+     - R10
+   * - synthesis
+     - 2 min 32 s (101,599 cells)
+     - 5 min 06 s
+   * - floorplan
+     - 1 min
+     - 1 min 51 s
+   * - placement
+     - 17 min 23 s (global placement 14 min 05 s)
+     - 35 min 17 s (28 min 44 s)
+   * - tree (from 08:28 UTC)
+     - 26 min 34 s (setup and hold repair 21 min)
+     - 49 min 56 s (38 min)
+
+Tree (placement estimates, SS): 12 unit gates beside the two hubs, 8 group
+gates and 154 registers on the taps; 1,340 leaves read and 162 split with 194
+buffers. The wire repair after the gates went back added one buffer. The
+latest branch, below ``u_core.u_stages/g_stage1[1].u_gate.u_icg``, set a
+balancing target of 340.3 ps (R10: 329.5 ps), met with 342 delay buffers in
+three passes. The ring clock's latest sink came at 295.0 ps with 10 delay
+buffers, its chain at (177.5, 182.5) um. The repair found 7,272 setup
+endpoints under its 25 ps margin and 1,618 hold endpoints, added 2,832 hold
+buffers in func mode and 317 in shift mode, and left::
+
+  worst slack max -23.72
+  worst slack min 6.26
+  tns max -6218.68
+
+Setup after the tree is thus 37 ps worse than R10's (+13.2 ps) and 14 ps
+worse than R11's own first tree stage (-10.1 ps, TNS -757.9 ps), whose late
+stage-register branch had given the paths into the stage registers about
+26 ps of useful skew. The worst endpoints are stage registers, fed from the
+element array, whose mapping moved by 61 um2 with the mended RTL (see above);
+we have not traced which of the two causes the paths that R10 met.
