@@ -83,3 +83,46 @@ stage-register branch had given the paths into the stage registers about
 26 ps of useful skew. The worst endpoints are stage registers, fed from the
 element array, whose mapping moved by 61 um2 with the mended RTL (see above);
 we have not traced which of the two causes the paths that R10 met.
+
+Global routing (24 min 03 s; R10: 1 h 07 min): no overflow after extra
+iterations, 1,353,918 um (R10: 1,357,022 um). Repair: 68 slew violations (103
+buffers in 61 nets, 24 resized cells), setup from 5,962 endpoints (1,384
+resized cells, 1,253 of them threshold-voltage swaps, 41 buffers) and 217 hold
+buffers. The stage's hook then read its database again::
+
+  [INFO FLW-0990] Global-route database as the stage left it: setup -0.1 ps, hold 4.8 ps, 0 slew and 0 capacitance violations.
+  [INFO FLW-0990] Global-route database after pass 1: setup 6.0 ps, hold 4.8 ps, 0 slew and 0 capacitance violations.
+  [INFO FLW-0985] Global-route database, shift mode before hold repair: hold 3.3 ps.
+  [INFO FLW-0985] Global-route database, shift mode after hold repair: hold 8.0 ps.
+  [INFO FLW-0990] Global-route database after the shift-mode hold repair: setup 6.0 ps, hold 8.0 ps, 0 slew and 0 capacitance violations.
+
+The global-route stage's repair brought setup from -23.7 ps after the tree
+to +6.0 ps on global routes (R10: +12.0 ps), with hold +8.0 ps in both
+modes. The router started at 09:19 UTC, 51 min after the tree stage's start.
+A clean run of these files would reach it after about 1 h 15 min (synthesis
+to placement 21 min, tree 27 min, global routing 24 min, and the gaps between
+stages), against R9's 1 h 31 min and R10's 2 h 40 min.
+
+Detailed routing
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - Time
+     - Violations after it
+     - R10
+   * - pin access
+     - 1 min 30 s
+     -
+     - 2 min 26 s
+   * - first
+     - 25 min 38 s (CPU 6 h 03 min), peak 40.1 GB
+     - 31,668
+     - 49 min 25 s, 39.9 GB, 31,336
+
+The first pass left as many violations as R10's and R9's, in half their
+time. R10's CPU time was not recorded. With the same count of violations, the
+shorter time points to a faster machine rather than to less work, and global
+placement (14 min 05 s against R9's 18 min 49 s) points the same way.
