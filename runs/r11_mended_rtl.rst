@@ -121,8 +121,38 @@ Detailed routing
      - 25 min 38 s (CPU 6 h 03 min), peak 40.1 GB
      - 31,668
      - 49 min 25 s, 39.9 GB, 31,336
+   * - second
+     - 37 min 52 s (CPU 8 h 59 min), peak 45.5 GB
+     - 3,041
+     - not finished
+   * - third
+     - 26 min 59 s (CPU 6 h 25 min)
+     - 1,660
+     - not finished
+   * - fourth
+     - 13 min 34 s
+     - 33
+     - not finished
+   * - fifth and sixth
+     - 1 min 15 s and under a second
+     - 4 and 4
+     - not finished
+   * - seventh
+     - 9 min 00 s
+     - 0
+     - not finished
+   * - all passes
+     - 1 h 54 min 24 s (CPU 26 h 45 min), peak 45.5 GB
+     - 0
+     - R9: 4 h 16 min, 47.2 GB (stage)
 
 The first pass left as many violations as R10's and R9's, in half their
 time. R10's CPU time was not recorded. With the same count of violations, the
 shorter time points to a faster machine rather than to less work, and global
 placement (14 min 05 s against R9's 18 min 49 s) points the same way.
+
+The router converged with no violation after seven passes, at 11:14 UTC:
+1,108,423 um of wire and 1,325,957 vias, no antenna violation. Counting the
+tree stage from its restart, the routed database came 2 h 47 min after 08:28;
+a clean run of these files would have it after about 3 h 10 min (R9: 5 h 53
+min).

@@ -322,8 +322,16 @@ is an estimate, since the macros are models.
      - 0
      - not finished
      - not counted
+   * - R11
+     - adccc34's RTL at 3e766b7 (clean clone, 15 threads); from the tree stage at 821a31e on the same placement
+     - mended RTL on the two-row core margin; first start stopped at the floorplan check (55.16 %), first tree stage stopped (north unit gates behind the builder's wire repair, target 366.3 ps); second tree stage target 340.3 ps, setup -23.7 ps after its repair; global-route stage setup +6.0 ps, hold +8.0 ps in both modes; router started 51 min after the tree stage and converged with no violation after seven passes in 1 h 54 min (31,668, 3,041, 1,660, 33, 4, 4, 0; peak 45.5 GB), routed database 2 h 47 min after the tree stage's restart
+     - +6.0 (global routes)
+     - +8.0 (global routes, func and shift)
+     - 0
+     - router's count 0
+     - not counted
 
-R10's record is ``runs/r10_unit_gates.rst``. R9's record is ``runs/r9_tree_routed.rst``. R7's record is ``runs/r7_padded_routing.rst``, R7b's ``runs/r7b_router_restart.rst``. R8's is ``runs/r8_access_cells.rst``. R7c's is ``runs/r7c_eco_step.rst``. R6's record is
+R11's record is ``runs/r11_mended_rtl.rst``. R10's record is ``runs/r10_unit_gates.rst``. R9's record is ``runs/r9_tree_routed.rst``. R7's record is ``runs/r7_padded_routing.rst``, R7b's ``runs/r7b_router_restart.rst``. R8's is ``runs/r8_access_cells.rst``. R7c's is ``runs/r7c_eco_step.rst``. R6's record is
 ``runs/r6_two_level_tree.rst``, and ``runs/signoff.csv`` now holds the figures of its ``signoff run --record``.
 
 R5's slack is sign-off's, on extracted parasitics; its verdict and misses are
