@@ -156,3 +156,42 @@ The router converged with no violation after seven passes, at 11:14 UTC:
 tree stage from its restart, the routed database came 2 h 47 min after 08:28;
 a clean run of these files would have it after about 3 h 10 min (R9: 5 h 53
 min).
+
+Sign-off on the routed database
+-------------------------------
+
+The session's time did not allow the whole ``make signoff``. Once the flow
+had written ``base/6_final.odb`` (11:16 UTC), ``signoff run --only
+parasitics,slack,clocks,electrical,routing -j 10`` ran on it, beside the ECO
+step, with an uncommitted copy of the configuration whose ``odb`` and ``gds``
+name ``base/6_final`` instead of the ECO step's ``eco/6_final``::
+
+  PASS  electrical   13 of 13 items passed, 380 s
+  PASS  parasitics   3 of 3 items passed, 384 s
+  FAIL  slack        33 of 36 items passed, 384 s
+        fail setup/func/SS: -0.003442 ns (at least 0), u_core.u_list/g_copy[1].parent_copy[17]$_DFF_P_/QN to u_core.u_sums/prepared[20]$_SDFF_PP0_/D; 1 of 31888 endpoints miss, by 0.003442 ns in all
+        fail hold/func/FF: -0.006561 ns (at least 0), u_core.u_controller/saved_read_address[3]$_SDFF_PP0_/QN to u_core.u_sums/u_psum/u_macro/raddr_in[3]; 2 of 31883 endpoints miss, by 0.01002 ns in all
+        fail hold/shift/FF: -0.006561 ns (at least 0), u_core.u_controller/saved_read_address[3]$_SDFF_PP0_/QN to u_core.u_sums/u_psum/u_macro/raddr_in[3]; 2 of 31886 endpoints miss, by 0.01002 ns in all
+
+* Setup misses by 3.4 ps at SS on one endpoint of 31,888 (R9: +2.5 ps).
+* Hold misses by 6.6 ps at FF on two address inputs of the partial-sum
+  register file, in both modes; the same macro paths are the shift-mode
+  misses. R9's shift-mode miss from ``scan_in[0]`` into the ring node
+  (-27.0 ps) is gone.
+* Slew and capacitance pass at every corner, and routing passes (6 of 6
+  items, 793 s).
+* The paths through the macros rest on their typical-only views and are
+  estimates.
+
+The clocks check passed (16 of 16 items, 1,017 s): clock skew 50.1 ps, port
+skew 22.5 ps, clock slew 59.0 ps against its 60 ps limit. The other slack
+figures: setup +192.8 ps at TT and +270.7 ps at FF, hold +4.0 ps at SS and
++5.9 ps at TT, shift setup +1,134.8 ps at SS. The run's line::
+
+  SIGNOFF FAIL r11_base (not signed off): 4 passed; failed: slack; not run: lock, design, bench, ...
+
+Not run or not finished in this session: the ECO step (started at 11:17
+UTC, reporting only), the rest of the sign-off groups (function, DRC, LVS,
+power, IR and the others), the hand-off views, the own checks (clock tree,
+power ratios, scan shift and the rest), and so the exit status of ``make
+signoff`` that the record is to state. The session's stop ends them.

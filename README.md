@@ -7,14 +7,52 @@ eight SRAM macros, OpenROAD-flow-scripts and the project's own floorplan, power-
 
 ![Routed block](runs/routed.png)
 
-The picture is run R9's routed database after its ECO step (`make picture-routed RUN=R9` in R9's
-checkout): the macros, a heat map of the standard-cell area, and the M5 to M7 signal wiring over
-faint M8 and M9 straps. R9's router ended with no marker, so `runs/routed_markers.png` shows none.
+The picture is run R11's routed database before its ECO step (`base/6_final.odb`, drawn by
+`scripts/layout_picture.py` in R11's checkout): the macros, a heat map of the standard-cell area,
+and the M5 to M7 signal wiring over faint M8 and M9 straps. R11's router ended with no marker, so
+`runs/routed_markers.png` shows none.
 `runs/placed.png` is the placed view of run R1.
 
 ## Status
 
-The block is **not signed off**. Run R9 (`runs/r9_tree_routed.rst`) is `make signoff
+The block is **not signed off**, and no whole run of the present files has a verdict. Three
+changes came after the last verdict (R9):
+
+- RTL (commit adccc34). The loader rejects every N = 32 candidate with error code 5. Before, an
+  N = 32 shape whose size had K <= 32 was queued, and the decode controller, which has no mask
+  word to check at N = 32, never left its check state. A table write is now done at the edge
+  that raises the acknowledge, a core reset that applies at that edge blocks both, and the
+  acknowledge and its answer are held through a core reset until the ring drops the request.
+  Before, a core reset near the write edge gave status 1 for a word that was written. The
+  `errors` and `resets` bench runs check both, and both fail on the RTL before the change
+  (commit fb119fb).
+- Floorplan (commit 3e766b7). The mended RTL filled 55.16 % of the frozen core, over the
+  floorplan check's 54 +-1 %. The die area is held by the limits, so the core margin is now two
+  rows instead of four: core 239.706 x 191.970 um, 54.60 % at the floorplan.
+- `make signoff` exits non-zero when `signoff run` does, after the hand-off views and own checks
+  (before, a leading dash in the recipe discarded the verdict's exit status).
+
+Run R11 (`runs/r11_mended_rtl.rst`) is `make signoff FLOW_CORES=15 SIGNOFF_ARGS=--record` from a
+clean clone of commit 3e766b7, restarted from its tree stage at commit 821a31e. Its first tree
+stage left the north hub's six unit gates behind three buffers of the tree builder's wire repair,
+so the balancing target rose to 366.3 ps; since commit 821a31e that repair runs after the gates
+are back beside the hubs, and the target is 340.3 ps at SS on placement estimates (R10: 329.5 ps).
+The global-route stage left setup +6.0 ps, hold +8.0 ps in both modes, no slew violation and no
+overflow. The router started 51 min after the tree stage; a clean run of these files would reach
+it after about 1 h 15 min (R9: 1 h 31 min). The router converged with no violation after seven
+passes in 1 h 54 min (R9: 4 h 16 min; the first pass took half of R10's time for the same count
+of violations, which points to a faster machine), so a clean run would have a routed database
+after about 3 h 10 min. A partial `signoff run --only
+parasitics,slack,clocks,electrical,routing` on the routed database before its ECO step (an
+uncommitted copy of the configuration that names `base/6_final`) read setup -3.4 ps at SS on one
+endpoint of 31,888 and hold -6.6 ps at FF on two address inputs of the partial-sum register file,
+in both modes. R9's shift-mode miss from `scan_in[0]` is gone. Slew, capacitance, extraction and
+routing pass, and the clocks check passes (clock skew 50.1 ps, port skew 22.5 ps, clock slew 59.0 ps against 60 ps). The session ended before the ECO step, the whole verdict, the hand-off
+views and the own checks, so R11 has no verdict.
+
+The figures below are R9's, on the RTL and floorplan before these changes, where they do not name R11.
+
+Run R9 (`runs/r9_tree_routed.rst`) is `make signoff
 FLOW_CORES=15` from a clean clone of commit dcafd16, resumed once after the router in the same
 checkout. Its router converged with no violation, and its sign-off leaves **one endpoint open**:
 shift-mode hold from `scan_in[0]` into a ring register, -27.0 ps at SS. Beside it, idle power
@@ -45,7 +83,7 @@ the functional maximum delays (commit 6b5b6ff), the tree stage's leaf split, tru
 gates and held clock cells (commit 41da766), and the global-route stage's repeated repair (commit
 5f35dc2). The one shift-mode miss comes from a path that no stage after the tree timed in shift
 mode, while the ring tree came 57 ps later on the routed block than its placement estimate; the
-global-route stage now repairs shift-mode hold too (commit bd72fd9, not yet run).
+global-route stage now repairs shift-mode hold too (commit bd72fd9, run to global routing in R10 and R11).
 
 Run R10, `make signoff FLOW_CORES=15` from a clean clone of commit bd72fd9, is the first whole run
 of the twelve unit gates (commit 7bc88b6) and of that commit's tree and global-route changes.
@@ -63,17 +101,19 @@ ECO step's router ran out of the machine's memory, and the ECO step has only rep
 violators since (commit 969e8f4; `ECO_ADD_CELLS=1` runs its repairs). Run R6 (commit 57d6016) is
 recorded in `runs/r6_two_level_tree.rst`.
 
-RTL freeze: the RTL of commit 5519c1c was frozen. Two changes have been made since, each with its
-reason from a report. The first put six unit clock gates above the register-group gates (merged
+RTL freeze: the RTL of commit 5519c1c was frozen. Three changes have been made since, each with its
+reason from a report or a failing test. The first put six unit clock gates above the register-group gates (merged
 from branch `unit-gates`, run E5), because R5's idle power was 24.7 % of full load against 15 %
 (`scripts/power_ratio.py` on R5's final netlist). The second gave unit gates to the six units
 whose 65 group gates still sat on the root clock (partial sums, decode controller, information
 queue, path pointers, CRC syndromes, channel buffer), because R8 read 17.7 % and those gates and
 the tree that feeds them toggled at every idle edge (0.420 mW of the tree alone, run E12,
-estimate). R9 ran the RTL before the second change; R10 is the first run of it. At freeze the
-floorplan step counted 14,344 um2 of scan-inserted standard cells and 10,273 um2 of macros, which
-gives a core of 238.626 x 190.890 um at 54 % and 1.25:1 (`flow/outline.mk`). Run R1 was placed on
-the earlier outline, 237.276 x 189.810 um.
+estimate). R9 ran the RTL before the second change; R10 is the first run of it. The third is the
+mend of the N = 32 hang and of the table-write answer across a core reset (commit adccc34, above),
+first run in R11. At freeze the floorplan step counted 14,344 um2 of scan-inserted standard cells
+and 10,273 um2 of macros, which gave a core of 238.626 x 190.890 um at 54 % and 1.25:1 in a die of
+240.786 x 193.050 um. The die is kept, and since commit 3e766b7 the core is 239.706 x 191.970 um
+(`flow/outline.mk`). Run R1 was placed on the earlier outline, 237.276 x 189.810 um.
 
 Known gaps:
 
@@ -81,7 +121,12 @@ Known gaps:
   `scan_in[0]` to the scan input of `u_ring/core_data_high[8]` (R9). The ECO step cannot add a
   buffer (below), and the buffer on the path is already in LVT, the slower of the two threshold
   voltages whose cells the block's database holds. Commit bd72fd9 repairs shift-mode hold at the
-  global-route stage; not yet run.
+  global-route stage: R10 and R11 left +8.1 and +8.0 ps on global routes, and neither has been
+  routed and extracted.
+- Insertion delay on R11's placement: the balancing target is 340.3 ps at SS on placement
+  estimates. R9's extracted insertion came 14 ps over its estimate (333.6 against 319.2 ps), which
+  would put R11 near the 350 ps limit. Setup after R11's tree was -23.7 ps, on paths into the stage
+  registers, and the global-route stage's repair brought it to +6.0 ps.
 - The ring clock's tree came 57 ps later on R9's routed block than on placement estimates
   (latest sink 330.2 against 272.8 ps at SS), the core clock's 11 ps. Its three top nets were
   routed round the table macro at about three times their half perimeter, because the point
@@ -100,7 +145,10 @@ Known gaps:
   7 h 40 min in all. R9's guide-tile passes ran four times slower than R8's (18 against 4 min for
   the fifth), for a cause not read. R10, with the twelve unit gates, reached the router only after
   2 h 40 min: its tree stage's setup repair took 38 min (R9: 9 min) and its global-route stage
-  67 min (R9: 40 min).
+  67 min (R9: 40 min). A router schedule whose later passes reroute only around violations took
+  60 % longer than the stock one on a clip of the placed block (run E13), so the stock schedule
+  stays. The stock second and third passes work only on windows that hold violations, and the
+  whole block's first pass leaves about 31,000 of them (R9, R10).
 - Router memory: R9's routing stage peaked at 47,150,736 KB of resident memory on the 48.3 GB
   machine (R8: 45.4 GB in the router's own count), so nothing large can run beside it.
 - ECO routing. The router on R8's routed block grew to 49.0 GB in the first fifth of its first
@@ -146,12 +194,14 @@ All figures come from the run named beside them (runs are recorded in `runs/`). 
 `make signoff` of commit dcafd16's files from a clean clone, at 15 threads, resumed once after
 the router. Its slack, clock and electrical figures are sign-off's, on extracted parasitics, from
 the `signoff run` inside that `make signoff`; insertion, skew and the other own checks ran on the
-same database and extraction. Figures that rest on the SRAM models are estimates.
+same database and extraction. R11 is the `make signoff` of commit 3e766b7 from a clean clone,
+restarted from its tree stage at 821a31e, with the mended RTL; only part of its sign-off ran, on
+its routed database before the ECO step. Figures that rest on the SRAM models are estimates.
 
 | Target | Requirement | Measured | Source | Status |
 |---|---|---|---|---|
-| Setup at SS, 850 MHz, OCV | slack >= 0 | func +2.5 ps at SS (+193.7 ps at TT, +270.9 ps at FF); shift +1,133.6 ps | R9, `signoff run` | met |
-| Hold at SS and FF | slack >= 0 | func +13.9 ps at SS, +0.5 ps at FF; shift -27.0 ps at SS, -16.2 ps at FF on 1 endpoint (`scan_in[0]` to a ring register) | R9, `signoff run` | missed in shift mode |
+| Setup at SS, 850 MHz, OCV | slack >= 0 | func +2.5 ps at SS (+193.7 ps at TT, +270.9 ps at FF); shift +1,133.6 ps; R11 before its ECO step: -3.4 ps at SS on 1 endpoint | R9, `signoff run`; R11, `signoff run --only` | met (R9); missed by 3.4 ps (R11) |
+| Hold at SS and FF | slack >= 0 | func +13.9 ps at SS, +0.5 ps at FF; shift -27.0 ps at SS, -16.2 ps at FF on 1 endpoint (`scan_in[0]` to a ring register); R11 before its ECO step: -6.6 ps at FF on 2 register-file address inputs in both modes, no other miss | R9, `signoff run`; R11, `signoff run --only` | missed in shift mode (R9); missed by 6.6 ps at FF (R11) |
 | Candidate cycles, N = 512 | <= 2,000 | 1,734 | R9, `signoff run` bench `test=full_load` | met |
 | Core insertion delay | <= 350 ps | 333.6 ps at SS, 272.9 ps at TT, 242.2 ps at FF (extracted) | R9, `scripts/clock_tree.sh` | met |
 | Core skew | <= 80 ps | 59.9 ps at SS, 53.1 ps at TT, 50.3 ps at FF (extracted); sign-off's clock skew figure 59.7 ps | R9, `scripts/clock_tree.sh` | met |
@@ -163,12 +213,12 @@ same database and extraction. Figures that rest on the SRAM models are estimates
 | Idle power / full load | <= 15 % | 17.8 % (estimate) | R9, `scripts/power_ratio.py` | missed |
 | Partial-load power / full load | <= 45 % | 43.4 % (estimate) | R9, `scripts/power_ratio.py` | met |
 | Full-load power | reported | 62.67 mW, 49.71 mW of it the macros' stated power (estimate) | R9, `signoff run` | reported |
-| Utilization | 54 % | 54.94 % at the floorplan, 56.64 % placed | R9, `scripts/floorplan_check.py` | met |
-| Outline | 1.25:1 | core 238.626 x 190.890 um | `flow/outline.mk` | fixed |
+| Utilization | 54 % | 54.60 % at the floorplan, 54.35 % after global placement (R9 on the frozen core: 54.94 % and 56.64 % placed) | R11, `scripts/floorplan_check.py` | met |
+| Outline | 1.25:1 | die 240.786 x 193.050 um, core 239.706 x 191.970 um (1.249:1) since commit 3e766b7 | `flow/outline.mk` | fixed |
 | Static IR drop | <= 3 % per rail | 1.31 % (estimate, macro powers as specified) | R9, `signoff run` | met |
-| Routing layers | M1 to M7, M8 and M9 for power | detailed routing on M2 to M7 converged with no violation after seven passes (4 h 16 min at 15 threads); sign-off's routing check passes | R9, router's count and `signoff run` | met |
+| Routing layers | M1 to M7, M8 and M9 for power | detailed routing on M2 to M7 converged with no violation after seven passes (R9: 4 h 16 min at 15 threads; R11: 1 h 54 min); sign-off's routing check passes (R9) | R9, R11, router's count and `signoff run` | met |
 | DRC and LVS | clean | LVS passes; DRC no judged marker on 100 of 500 windows | R9, `signoff run` | met |
-| Run time | `make signoff` within 6 h | about 7 h 40 min: a routed database after 5 h 53 min | R9 | missed after three attempts |
+| Run time | `make signoff` within 6 h | R9: about 7 h 40 min, a routed database after 5 h 53 min. R11: a routed database 2 h 47 min after its tree stage's restart (about 3 h 10 min for a clean run), router 1 h 54 min; not run to its verdict | R9, R11 | not shown |
 | Scan | 16 balanced chains at 100 MHz | 16 chains of 938 to 939 flops, shift simulation passes on the final netlist | R9, `scripts/scan_shift.py` | met |
 | Reset | no control output unknown after reset | passes | R9, `make reset-four-state` | met |
 | Cells | about 50,000 (ceiling 100,000) | 100,920 at synthesis, 104,382 placed and routed | R9 | over the estimate |
@@ -190,7 +240,7 @@ same database and extraction. Figures that rest on the SRAM models are estimates
 | `make flow-report` | slack by corner, cells by unit, utilization of the placed design |
 | `make early` | `signoff run --early` on the globally placed database |
 | `make check-floorplan` | holds the placed design and flow settings to the floorplan and scan targets |
-| `make signoff` | the block to GDS, the ECO step, the whole `signoff run`, the hand-off views, then the project's own checks (`make own-checks`) |
+| `make signoff` | the block to GDS, the ECO step, the whole `signoff run`, the hand-off views, then the project's own checks (`make own-checks`); it exits non-zero when `signoff run` or a later step does |
 | `make eco` | the ECO step on the routed block (`flow/scripts/eco.tcl`), rerun when its inputs' content changes |
 | `make handoff`, `make handoff-check` | the hand-off views in `build/handoff/`, and a reading check of the LEF and Liberty on a wrapper |
 | `make power-summary RUN=NAME` | regenerates the tables of `doc/power.rst` from the power-ratio check |
