@@ -410,23 +410,38 @@ extracted slew was 1.24 times the estimate at the median, 1.77 times at the
 after routing.
 
 The ECO step (``make eco``, inside ``make signoff``) reads the final report's
-extraction of the routed block, which sign-off also reads, and reports its
-setup, hold and slew violators in both modes. Its repairs (slew, then hold in
-both modes, then setup by threshold-voltage swaps, with margins of 2 ps and
-5 %) run only with ``ECO_ADD_CELLS=1``, because none of them lands on this
-machine. Slew and hold repairs add cells, and the router then works over the
-whole block: alone in its own process (``eco_route.tcl``) it grew to 49.0 GB
-a fifth of the way through its first pass on R8's block (run R8). A
-threshold-voltage swap keeps the cell's pins, but inside the global router's
-incremental mode it took the wires off the cell's nets, and outside it the
-tool stopped at the first swap. Slew and hold must therefore close before
-detailed routing, with margins that cover the extraction. In run R8 they
-did not (hold -38.8 ps at FF and 101 slew violators at SS on the routed
-block). In run R9, with the global-route stage repairing its own database
-again, functional hold came to +0.5 ps at FF with no slew or capacitance
-violator, and one shift-mode hold endpoint was left at -27.0 ps at SS, a
-path that only the tree stage had timed in shift mode; the global-route
-stage repairs shift-mode hold too since commit bd72fd9 (not yet run).
+extraction of the routed block, which sign-off also reads, and repairs setup
+and hold in both modes by threshold-voltage swaps alone
+(``flow/scripts/eco_vt.tcl``). The kit's RVT, LVT and SLVT forms of a cell
+share footprint, pins and wires, so a swap through the timer's
+``replace_cell`` keeps every wire and the block needs no router run. A setup
+miss gets SLVT cells on its worst path and a hold miss RVT ones; each swap is
+the one of the worst path's data cells that most raises the worst slack of
+its side, and is kept only if the other side's worst slack stays at its
+margin (2 ps) or where it was, and no slew or capacitance violator is added.
+The step fails if a side is still negative. The flow places and repairs with
+LVT and SLVT only, so RVT's Liberty, LEF and GDS are listed for the ECO step
+alone (``ECO_VT`` in ``flow/flow.mk``), and the filler placer fills beside an
+RVT cell with RVT fill.
+
+The repairs that add cells (slew, then hold in both modes, then setup by the
+resizer's swaps) run only with ``ECO_ADD_CELLS=1``, because they do not land
+on this machine. Slew and hold repairs add cells, and the router then works
+over the whole block: alone in its own process (``eco_route.tcl``) it grew
+to 49.0 GB a fifth of the way through its first pass on R8's block (run R8).
+The resizer's own threshold-voltage swap, inside the global router's
+incremental mode, took the wires off the cell's nets, and outside it the tool
+stopped at the first swap. Slew, and hold misses that a swap cannot mend, must
+therefore close before detailed routing, with margins that cover the
+extraction. In run R8 they did not (hold -38.8 ps at FF and 101 slew
+violators at SS on the routed block). In run R9, with the global-route stage
+repairing its own database again, functional hold came to +0.5 ps at FF with
+no slew or capacitance violator, and one shift-mode hold endpoint was left at
+-27.0 ps at SS, a path that only the tree stage had timed in shift mode; the
+global-route stage has repaired shift-mode hold too since commit bd72fd9. On
+R11's routed block the ECO step's swaps took setup from -3.4 to +2.2 ps and
+hold from -6.6 to +1.6 ps, with one SLVT and eight RVT swaps
+(``runs/r11_mended_rtl.rst``).
 
 The project's ``scripts/clock_tree.sh`` reports insertion and skew over every register and macro clock pin, one
 corner to a session. After the tree step of run R6 (placement estimates) the

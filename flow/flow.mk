@@ -81,11 +81,15 @@ flow-report:
 # its inputs changes.
 ECO_RESULTS = $(FLOW_WORK)/results/asap7/polar_decoder/eco
 ECO_INPUTS  = $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.sdc $(FLOW_RESULTS)/6_final.spef \
-  $(FLOW_ROOT)/scripts/eco.tcl \
+  $(FLOW_ROOT)/scripts/eco.tcl $(FLOW_ROOT)/scripts/eco_vt.tcl $(FLOW_ROOT)/flow.mk \
   $(FLOW_ROOT)/scripts/eco_common.tcl $(FLOW_ROOT)/scripts/eco_route.tcl $(FLOW_ROOT)/scripts/eco_finish.tcl \
   $(FLOW_ROOT)/scripts/layer_rc.tcl $(FLOW_ROOT)/constraints/func.sdc $(FLOW_ROOT)/constraints/shift.sdc \
   $(FLOW_ROOT)/config.mk
-ECO = $(ORFS) DONT_USE_CELLS='$(FLOW_DONT_USE)' FLOW_VARIANT=eco
+# The step's hold swaps take cells to RVT, so its corner lists, LEF list and
+# GDS list carry RVT besides the flow's LVT and SLVT. The resizer of
+# ECO_ADD_CELLS=1 keeps to the flow's cells.
+ECO_VT = LVT SLVT RVT
+ECO = $(ORFS) DONT_USE_CELLS='$(FLOW_DONT_USE) *_ASAP7_75t_R' ASAP7_USE_VT='$(ECO_VT)' FLOW_VARIANT=eco
 
 .PHONY: eco eco-inputs
 eco: finish

@@ -26,7 +26,7 @@ switch -- $corner {
 }
 set lib_dir $::env(PLATFORM_DIR)/lib/NLDM
 set lib_files {}
-foreach vt {L SL} {
+foreach vt {L SL R} {
   lappend lib_files \
     $lib_dir/asap7sc7p5t_AO_${vt}VT_${process}_nldm_211120.lib.gz \
     $lib_dir/asap7sc7p5t_INVBUF_${vt}VT_${process}_nldm_220122.lib.gz \

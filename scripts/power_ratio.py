@@ -26,7 +26,7 @@ STDCELL_LIBS = [
     "asap7sc7p5t_SEQ_{vt}_TT_nldm_220123.lib",
     "asap7sc7p5t_SIMPLE_{vt}_TT_nldm_211120.lib.gz",
 ]
-THRESHOLD_TYPES = ["LVT", "SLVT"]
+THRESHOLD_TYPES = ["LVT", "SLVT", "RVT"]
 
 IDLE_LIMIT_PCT = 15.0
 PARTIAL_LIMIT_PCT = 45.0

@@ -17,7 +17,7 @@ set reset_ports {core_rst_n ring_rst_n}
 set flow_home [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow"}]
 set lib_dir $flow_home/platforms/asap7/lib/NLDM
 set lib_files {}
-foreach vt {LVT SLVT} {
+foreach vt {LVT SLVT RVT} {
   foreach group {AO INVBUF OA SEQ SIMPLE} {
     set found [glob -nocomplain $lib_dir/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib*]
     if {[llength $found] != 1} {

@@ -4,6 +4,7 @@ load_design 6_0_eco_input.odb 6_0_eco_input.sdc
 set block [ord::get_db_block]
 
 source [file join [file dirname [info script]] eco_common.tcl]
+source [file join [file dirname [info script]] eco_vt.tcl]
 
 # MARGINS
 # The step reads the same extraction as sign-off, so its margins only cover
@@ -21,6 +22,12 @@ read_parasitics $::env(RESULTS_DIR)/6_0_eco_input.spef
 read_mode func
 slack_report "before repair, func mode"
 
+# At most this many threshold-voltage swaps for each side in each mode.
+set vt_steps 40
+if {[info exists ::env(ECO_VT_STEPS)]} {
+  set vt_steps $::env(ECO_VT_STEPS)
+}
+
 # SNAPSHOT
 # Unchanged cells stay locked during legalization, and the nets of every cell
 # that is new, resized or moved lose their wires before the router runs.
@@ -37,8 +44,10 @@ remove_fillers
 # 49.0 GB a fifth of the way through its first pass and was ended by the
 # kernel; with guides only on the changed nets, jemalloc or two glibc arenas
 # it still grew too fast or stalled (run R8). On this machine the step
-# therefore only reports the violators in both modes and refills the block.
-# ECO_ADD_CELLS=1 runs the repairs, for a machine with the memory.
+# therefore repairs setup and hold by threshold-voltage swaps alone
+# (eco_vt.tcl), which keep every wire, and refills the block.
+# ECO_ADD_CELLS=1 runs the repairs that add cells instead, for a machine with
+# the memory.
 set add_cells 0
 if {[info exists ::env(ECO_ADD_CELLS)]} {
   set add_cells $::env(ECO_ADD_CELLS)
@@ -48,6 +57,14 @@ if {[info exists ::env(ECO_ADD_CELLS)]} {
 # cell whose master changes, a threshold-voltage swap too (three nets of R8's
 # swapped cell were left open), so it runs only with the repairs, whose nets
 # the router connects again.
+if {!$add_cells} {
+  # SWAPS IN FUNC MODE
+  # Setup first, with hold kept at its margin or where it was, then hold
+  # with setup kept so.
+  eco_vt::load_rvt
+  eco_vt::repair max $::env(SETUP_SLACK_MARGIN) $::env(HOLD_SLACK_MARGIN) $vt_steps "setup, func mode"
+  eco_vt::repair min $::env(HOLD_SLACK_MARGIN) $::env(SETUP_SLACK_MARGIN) $vt_steps "hold, func mode"
+}
 if {$add_cells} {
   global_route -start_incremental
 
@@ -71,20 +88,27 @@ slack_report "shift mode before hold repair"
 if {$add_cells} {
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 } else {
-  utl::info FLW 995 "ECO: no design-rule or hold repair (ECO_ADD_CELLS is 0); the violators are those reported above."
+  utl::info FLW 995 "ECO: no design-rule repair and no cell added (ECO_ADD_CELLS is 0)."
+  eco_vt::repair min $::env(HOLD_SLACK_MARGIN) $::env(SETUP_SLACK_MARGIN) $vt_steps "hold, shift mode"
+  eco_vt::repair max $::env(SETUP_SLACK_MARGIN) $::env(HOLD_SLACK_MARGIN) $vt_steps "setup, shift mode"
 }
 read_mode func
 
 # SETUP
-# Only threshold-voltage swaps, which keep the cell's footprint and pins. They
-# run only with the repairs that add cells: inside the global router's
-# incremental mode a swap takes the wires off the cell's nets, and without it
-# the first swap stopped the tool (signal 11 in the global router's dirty-net
-# callback, R8's ECO step).
+# With the repairs that add cells, the resizer's threshold-voltage swaps run
+# inside the global router's incremental mode, which takes the wires off the
+# swapped cell's nets for the router to connect again; outside that mode the
+# resizer's first swap stopped the tool (signal 11 in the global router's
+# dirty-net callback, R8's ECO step). The step's own swaps (eco_vt.tcl) go
+# through the timer's replace_cell alone, which keeps the wires.
 if {$add_cells} {
   repair_timing_helper -setup -sequence vt_swap -skip_last_gasp
 } else {
-  utl::info FLW 996 "ECO: no setup repair (ECO_ADD_CELLS is 0); the step leaves the routed block as it is."
+  # The shift mode's swaps may have moved func mode's slack.
+  eco_vt::repair max $::env(SETUP_SLACK_MARGIN) $::env(HOLD_SLACK_MARGIN) $vt_steps "setup, func mode again"
+  eco_vt::repair min $::env(HOLD_SLACK_MARGIN) $::env(SETUP_SLACK_MARGIN) $vt_steps "hold, func mode again"
+  eco_vt::report
+  slack_report "after threshold-voltage repair, func mode"
 }
 
 # PLACEMENT

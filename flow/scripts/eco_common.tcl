@@ -37,6 +37,9 @@ proc read_parasitics {spef} {
 
 # FILL AND RESULT
 # Fill and the step's database, then the extraction for the slack report.
+# The filler placer fills beside each cell with fill of the cell's own
+# threshold voltage, so the list holds RVT fill too (flow.mk) when hold swaps
+# have made RVT cells.
 proc finish_eco {} {
   filler_placement $::env(FILL_CELLS)
   global_connect

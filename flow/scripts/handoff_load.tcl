@@ -17,7 +17,7 @@ if {$corner ni {SS TT FF}} {
 # Only this corner's cells are read, so that no arc comes from another corner.
 set lib_dir $::env(PLATFORM_DIR)/lib/NLDM
 set lib_files {}
-foreach vt {L SL} {
+foreach vt {L SL R} {
   lappend lib_files \
     $lib_dir/asap7sc7p5t_AO_${vt}VT_${corner}_nldm_211120.lib.gz \
     $lib_dir/asap7sc7p5t_INVBUF_${vt}VT_${corner}_nldm_220122.lib.gz \
