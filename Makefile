@@ -84,10 +84,13 @@ OWN = build/own
 PARASITICS = $(SIGNOFF_OUT)/parasitics
 OWN_CHECKS = reset-paths scan-shift reset-four-state utilization clock-tree slvt-share gated-flop-share power-ratio
 
-# The views and own checks run after any verdict, and the target then fails with the verdict.
+# The views and own checks run after any verdict. The target then fails unless
+# the verdict is SIGNOFF PASS: SIGNOFF OPEN and PARTIAL exit 0 from the command,
+# and neither is signed off.
 signoff: eco
 	verdict=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(FLOW_CORES) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || verdict=$$?; \
+	$(PYTHON) scripts/verdict.py $(SIGNOFF_OUT)/report.json || verdict=1; \
 	$(MAKE) -k handoff own-checks && exit $$verdict
 
 $(OWN)/final.v: $(FINAL_ODB)

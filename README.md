@@ -240,7 +240,7 @@ its routed database before the ECO step. Figures that rest on the SRAM models ar
 | `make flow-report` | slack by corner, cells by unit, utilization of the placed design |
 | `make early` | `signoff run --early` on the globally placed database |
 | `make check-floorplan` | holds the placed design and flow settings to the floorplan and scan targets |
-| `make signoff` | the block to GDS, the ECO step, the whole `signoff run`, the hand-off views, then the project's own checks (`make own-checks`); it exits non-zero when `signoff run` or a later step does |
+| `make signoff` | the block to GDS, the ECO step, the whole `signoff run`, the hand-off views, then the project's own checks (`make own-checks`); it exits non-zero unless the verdict is SIGNOFF PASS (`scripts/verdict.py`) and every later step passes |
 | `make eco` | the ECO step on the routed block (`flow/scripts/eco.tcl`), rerun when its inputs' content changes |
 | `make handoff`, `make handoff-check` | the hand-off views in `build/handoff/`, and a reading check of the LEF and Liberty on a wrapper |
 | `make power-summary RUN=NAME` | regenerates the tables of `doc/power.rst` from the power-ratio check |
