@@ -1,16 +1,8 @@
-"""Exits 0 only when a sign-off report's verdict is PASS.
-
-Usage: python3 scripts/verdict.py build/signoff/full/report.json
-
-The sign-off command exits 0 on SIGNOFF OPEN and SIGNOFF PARTIAL as well as on
-SIGNOFF PASS, and only PASS is signed off, so `make signoff` reads the verdict
-from the report. A missing or unreadable report, or one without a verdict,
-exits 1 too.
-"""
 import json
 import sys
 
 
+# Only SIGNOFF PASS is signed off, and the command exits 0 on OPEN and PARTIAL too.
 def main(argv):
     if len(argv) != 2:
         print("usage: verdict.py REPORT_JSON", file=sys.stderr)

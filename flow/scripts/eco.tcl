@@ -45,7 +45,8 @@ remove_fillers
 # kernel; with guides only on the changed nets, jemalloc or two glibc arenas
 # it still grew too fast or stalled (run R8). On this machine the step
 # therefore repairs setup and hold by threshold-voltage swaps alone
-# (eco_vt.tcl), which keep every wire, and refills the block.
+# (eco_vt.tcl). The kit's RVT, LVT and SLVT forms of a cell share footprint,
+# pins and wires, so a swap keeps the routing as it is.
 # ECO_ADD_CELLS=1 runs the repairs that add cells instead, for a machine with
 # the memory.
 set add_cells 0

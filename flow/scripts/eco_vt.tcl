@@ -1,27 +1,9 @@
-# Threshold-voltage repair of the ECO step (eco.tcl) on the routed block.
-#
-# The kit's three threshold-voltage variants of a cell (_R, _L and _SL) have
-# the same footprint, pins and wires and differ only in their implant layers,
-# so a swap between them leaves the routing as it is, and the block needs no
-# router run. A setup miss gets faster (SLVT) cells on its worst path and a
-# hold miss slower (RVT) ones. The flow places and repairs with LVT and SLVT
-# only (ASAP7_USE_VT in config.mk); RVT is loaded for this step alone
-# (ECO_VT in flow.mk), and its library is added to the database here.
-#
-# Each step tries every cell of the worst path's data part, from the cell
-# after the launching register to the cell before the capturing one, and
-# keeps the swap that most raises the worst slack of the side being repaired,
-# so long as the other side's worst slack stays at or above its margin (or
-# where it was, if it was below) and no slew or capacitance violator is added.
-# The step stops when the side meets its margin, when no swap helps, or after
-# ECO_VT_STEPS swaps, and fails if the side is still negative then.
-
+# SWAPS MADE
 namespace eval eco_vt {
   variable swaps {}
 }
 
-# Adds the RVT cells' LEF library to the database when it lacks them. Their
-# Liberty files come with the step's corner lists.
+# RVT LEF
 proc eco_vt::load_rvt {} {
   set db [ord::get_db]
   if {[$db findMaster BUFx2_ASAP7_75t_R] ne "NULL"} {
@@ -37,9 +19,7 @@ proc eco_vt::load_rvt {} {
   }
 }
 
-# The variant of an instance's cell at threshold voltage vt (R, L or SL), or
-# an empty string when the kit has none (macros, fillers, taps) or the cell is
-# already at vt.
+# Empty when the kit has no such cell or the cell is already at vt
 proc eco_vt::variant {inst vt} {
   set master [get_property $inst ref_name]
   if {![regsub {_ASAP7_75t_(L|SL|R)$} $master "_ASAP7_75t_$vt" name] || $name eq $master} {
@@ -59,8 +39,7 @@ proc eco_vt::violators {} {
   expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}
 }
 
-# The instances of the worst path's data part on side max or min, without
-# the launching and capturing registers and cells with no variant at vt.
+# Data cells of the worst path, registers left out
 proc eco_vt::candidates {side vt} {
   set ends [find_timing_paths -path_delay $side -group_path_count 1 -sort_by_slack]
   if {![llength $ends]} {
@@ -92,7 +71,9 @@ proc eco_vt::swap {inst name} {
   lappend swaps [list [get_full_name $inst] $was $name]
 }
 
-# Repairs side max (setup, to SL) or min (hold, to R) in the current mode.
+# Setup (max) goes to SLVT and hold (min) to RVT. Each step keeps the trial
+# swap that most raises the side's worst slack while the other side stays at
+# its margin, or where it was, and no slew or capacitance violator is added.
 proc eco_vt::repair {side margin other_margin steps title} {
   if {$side eq "max"} {
     set vt SL
