@@ -195,3 +195,132 @@ UTC, reporting only), the rest of the sign-off groups (function, DRC, LVS,
 power, IR and the others), the hand-off views, the own checks (clock tree,
 power ratios, scan shift and the rest), and so the exit status of ``make
 signoff`` that the record is to state. The session's stop ends them.
+
+Resumed at commit a815bdb
+-------------------------
+
+The next session found R11's build folder intact and ran ``make signoff
+FLOW_CORES=15 SIGNOFF_ARGS=--record`` in R11's checkout, updated to commit
+a815bdb, whose flow files are those of 821a31e. The flow found every stage
+up to the ECO step's database done, so the run (12:10 to 13:05 UTC) made
+the ECO step's GDS, the whole ``signoff run`` (26 min), the hand-off views
+and the own checks::
+
+  OPEN  slack        33 of 36 items passed, 673 s
+  SIGNOFF OPEN polar_decoder (not signed off): 27 passed; open: slack; not applicable: frozen, antenna, rebuilt, levels, faults, record
+  OWN CHECKS PASS
+  make signoff exit status 0
+
+The slack misses were those of the partial run above, and every other group
+passed, among them DRC, LVS, IR, power, gate-level simulation and mutants.
+The slack row of ``signoff/pending`` (written for R9) turned the misses into
+an open item, and the command exits 0 on SIGNOFF OPEN, so ``make signoff``
+exited 0 for a block that is not signed off. Since commit 7516f78 the target
+reads the verdict from the report (``scripts/verdict.py``) and exits 1
+unless it is SIGNOFF PASS.
+
+The own checks on this database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - R11
+     - R9
+   * - core clock insertion at SS (``scripts/clock_tree.sh``)
+     - 287.0 to 343.0 ps, skew 56.0 ps
+     - 273.7 to 333.6 ps, skew 59.9 ps
+   * - core clock insertion at FF
+     - 200.5 to 245.6 ps
+     - 191.9 to 242.2 ps
+   * - ring clock insertion at SS
+     - 285.7 to 301.4 ps, skew 15.7 ps
+     - 297.2 to 330.2 ps, skew 33.0 ps
+   * - idle power / full load (estimate)
+     - 14.5 % (1.886 of 13.036 mW)
+     - 17.8 %
+   * - partial load / full load (estimate)
+     - 41.2 %
+     - 43.4 %
+   * - SLVT share
+     - 4.8 % of 105,521 cells
+     - 5.1 %
+   * - scan shift, reset paths, four-state reset, utilization, gated flops
+     - pass
+     - pass
+
+Idle power is within 15 % for the first time; R11 is the first run with a
+power figure since the twelve unit gates (R10 was not routed). The ring
+clock's latest sink came 28.8 ps earlier than R9's, whose top nets detoured
+round the table macro; R11's ring clock nets were not read. The core clock's
+latest sink is 7 ps under the 350 ps limit.
+
+ECO step and verdict at commit eded2ba
+--------------------------------------
+
+Commit 378a76f lets the ECO step repair by threshold-voltage swaps
+(``flow/scripts/eco_vt.tcl``), since its router cannot run on this machine
+(R8). A trial on a copy of R11's routed database gave the same nine swaps as
+the run below. Its first attempt stopped in the fill (``[ERROR DPL-0050] No
+fillers found for RVTN``): the filler placer fills beside each cell with fill
+of its own threshold voltage, so the fill list keeps the RVT fill.
+
+``make signoff FLOW_CORES=15 SIGNOFF_ARGS=--record`` then ran again in R11's
+checkout at commit eded2ba, from 13:28 UTC. The content of the ECO step's
+inputs had changed, so it ran from the ECO step on the same routed database
+(11 min), then the final report and GDS (8 min), the whole ``signoff run``
+(27 min), the hand-off views and the own checks. The step's log
+(``6_0_eco.log``)::
+
+  [INFO FLW-0983] ECO setup, func mode: u_core.u_sums/_33453_ NOR2x1_ASAP7_75t_L to NOR2x1_ASAP7_75t_SL, worst slack -3.44 to 2.24 ps.
+  [INFO FLW-0983] ECO hold, func mode: u_core.u_sums/u_psum/hold26023 BUFx2_ASAP7_75t_L to BUFx2_ASAP7_75t_R, worst slack -6.56 to -3.46 ps.
+  [INFO FLW-0983] ECO hold, func mode: place21907 BUFx2_ASAP7_75t_L to BUFx2_ASAP7_75t_R, worst slack -3.46 to -3.29 ps.
+  [INFO FLW-0983] ECO hold, func mode: u_core.u_controller/hold27188 BUFx2_ASAP7_75t_L to BUFx2_ASAP7_75t_R, worst slack -3.29 to 0.83 ps.
+  ...
+  [WARNING FLW-0982] ECO hold, func mode: no threshold-voltage swap on the worst path raises its slack of 1.59 ps.
+  [INFO FLW-0986] ECO: 9 threshold-voltage swaps in all.
+  [INFO FLW-0990] ECO: 0 cells new, resized or moved, 9 swapped in threshold voltage only; wires of 0 of 0 touched nets removed.
+
+Five of the eight hold swaps each raised the worst slack by 0.1 to 0.3 ps
+on paths that were already met. The last worst path, from
+``u_core.u_controller/macro_write_address[0]`` straight to the register
+file's ``wmask_in[59]``, has no cell between register and macro, so hold
+stays at +1.59 ps, under the step's 2 ps margin. The shift mode found
+nothing to swap.
+
+.. list-table:: Sign-off on R11, before and after the ECO step
+   :header-rows: 1
+
+   * - Figure
+     - Before (a815bdb)
+     - After (eded2ba)
+   * - setup, func, SS
+     - -3.442 ps (1 endpoint)
+     - +2.243 ps
+   * - hold, func and shift, FF
+     - -6.561 ps (2 endpoints)
+     - +1.590 ps
+   * - hold, func and shift, SS and TT
+     - +4.036 and +5.892 ps
+     - +4.036 and +5.892 ps
+   * - slack check
+     - 33 of 36 items
+     - 36 of 36 items
+   * - verdict
+     - SIGNOFF OPEN, 27 passed
+     - SIGNOFF PASS, 28 passed
+
+The run's lines::
+
+  PASS  slack        36 of 36 items passed, 549 s
+  PASS  lvs          7 of 7 items passed, 412 s
+  PASS  drc          3 of 3 items passed, 935 s
+  PASS  routing      6 of 6 items passed, 1532 s
+  SIGNOFF PASS polar_decoder: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+  verdict: SIGNOFF PASS in build/signoff/full/report.json
+
+Clock skew 50.1 ps, port skew 22.5 ps, clock slew 59.0 ps (limit 60 ps),
+signal slew at most 0.3008 ns (limit 0.32 ns), static drop 1.31 % on VDD and
+1.18 % on VSS (estimate, stated macro powers), full-load power 62.77 mW at TT
+with 49.71 mW of stated macro power (estimate). The swapped cells keep their
+wires, and sign-off's LVS and its GDS comparison found nothing missing.

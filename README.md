@@ -7,99 +7,48 @@ eight SRAM macros, OpenROAD-flow-scripts and the project's own floorplan, power-
 
 ![Routed block](runs/routed.png)
 
-The picture is run R11's routed database before its ECO step (`base/6_final.odb`, drawn by
-`scripts/layout_picture.py` in R11's checkout): the macros, a heat map of the standard-cell area,
-and the M5 to M7 signal wiring over faint M8 and M9 straps. R11's router ended with no marker, so
-`runs/routed_markers.png` shows none.
-`runs/placed.png` is the placed view of run R1.
+The picture is run R11's final database after its ECO step (`eco/6_final.odb`, drawn by
+`make picture-routed RUN=R11`): the macros, a heat map of the standard-cell area, and the M5 to
+M7 signal wiring over faint M8 and M9 straps. R11's router ended with no marker, so
+`runs/routed_markers.png` shows none. `runs/placed.png` is the placed view of run R1.
 
 ## Status
 
-The block is **not signed off**, and no whole run of the present files has a verdict. Three
-changes came after the last verdict (R9):
+The block is **signed off**. Run R11's `make signoff FLOW_CORES=15 SIGNOFF_ARGS=--record` at
+commit eded2ba read `SIGNOFF PASS polar_decoder: 28 passed; not applicable: frozen, antenna,
+rebuilt, levels, faults, record`, and the project's own checks passed on the same database
+(`runs/r11_mended_rtl.rst`).
+The hand-off views were built from the same database, and `make handoff-check` passed. `make
+signoff` exited 0.
 
-- RTL (commit adccc34). The loader rejects every N = 32 candidate with error code 5. Before, an
-  N = 32 shape whose size had K <= 32 was queued, and the decode controller, which has no mask
-  word to check at N = 32, never left its check state. A table write is now done at the edge
-  that raises the acknowledge, a core reset that applies at that edge blocks both, and the
-  acknowledge and its answer are held through a core reset until the ring drops the request.
-  Before, a core reset near the write edge gave status 1 for a word that was written. The
-  `errors` and `resets` bench runs check both, and both fail on the RTL before the change
-  (commit fb119fb).
-- Floorplan (commit 3e766b7). The mended RTL filled 55.16 % of the frozen core, over the
-  floorplan check's 54 +-1 %. The die area is held by the limits, so the core margin is now two
-  rows instead of four: core 239.706 x 191.970 um, 54.60 % at the floorplan.
-- `make signoff` exits non-zero when `signoff run` does, after the hand-off views and own checks
-  (before, a leading dash in the recipe discarded the verdict's exit status).
+R11 started as a clean clone of commit 3e766b7 and was restarted from its tree stage at commit
+821a31e on the same placement. Its router converged with no violation after seven passes in
+1 h 54 min (peak 45.5 GB). The next session resumed it twice in its own checkout, each time from
+the first stage whose inputs had changed:
 
-Run R11 (`runs/r11_mended_rtl.rst`) is `make signoff FLOW_CORES=15 SIGNOFF_ARGS=--record` from a
-clean clone of commit 3e766b7, restarted from its tree stage at commit 821a31e. Its first tree
-stage left the north hub's six unit gates behind three buffers of the tree builder's wire repair,
-so the balancing target rose to 366.3 ps; since commit 821a31e that repair runs after the gates
-are back beside the hubs, and the target is 340.3 ps at SS on placement estimates (R10: 329.5 ps).
-The global-route stage left setup +6.0 ps, hold +8.0 ps in both modes, no slew violation and no
-overflow. The router started 51 min after the tree stage; a clean run of these files would reach
-it after about 1 h 15 min (R9: 1 h 31 min). The router converged with no violation after seven
-passes in 1 h 54 min (R9: 4 h 16 min; the first pass took half of R10's time for the same count
-of violations, which points to a faster machine), so a clean run would have a routed database
-after about 3 h 10 min. A partial `signoff run --only
-parasitics,slack,clocks,electrical,routing` on the routed database before its ECO step (an
-uncommitted copy of the configuration that names `base/6_final`) read setup -3.4 ps at SS on one
-endpoint of 31,888 and hold -6.6 ps at FF on two address inputs of the partial-sum register file,
-in both modes. R9's shift-mode miss from `scan_in[0]` is gone. Slew, capacitance, extraction and
-routing pass, and the clocks check passes (clock skew 50.1 ps, port skew 22.5 ps, clock slew 59.0 ps against 60 ps). The session ended before the ECO step, the whole verdict, the hand-off
-views and the own checks, so R11 has no verdict.
+- At commit a815bdb (the same flow files) the flow made the ECO step's GDS, and sign-off read
+  `SIGNOFF OPEN`, with slack the only open check: setup -3.4 ps at SS on one endpoint and hold
+  -6.6 ps at FF on two register-file inputs in both modes. `make signoff` exited 0, because the
+  command exits 0 on OPEN. Since commit 7516f78 the target exits 1 unless the verdict is SIGNOFF
+  PASS (`scripts/verdict.py`).
+- At commit eded2ba the ECO step repaired both by threshold-voltage swaps, which keep every wire
+  (`flow/scripts/eco_vt.tcl`, commit 378a76f): one cell to SLVT for setup (-3.44 to +2.24 ps)
+  and eight to RVT for hold (-6.56 to +1.59 ps).
 
-The figures below are R9's, on the RTL and floorplan before these changes, where they do not name R11.
+The RTL is that of commit adccc34. The loader rejects every N = 32 candidate with error code 5,
+where an N = 32 shape whose size had K <= 32 used to hang the decode controller in its check
+state. A table write is done at the edge that raises the acknowledge, a core reset that applies
+at that edge blocks both, and the acknowledge and its answer are held through a core reset until
+the ring drops the request, where a core reset near the write edge used to give status 1 for a
+word that was written. The `errors` and `resets` bench runs check both, and both fail on the RTL
+before the change (commit fb119fb). The mended RTL filled 55.16 % of the frozen core, over the
+floorplan check's 54 +-1 %, so the core margin is two rows instead of four inside the same die
+(commit 3e766b7): core 239.706 x 191.970 um, 54.60 % at the floorplan.
 
-Run R9 (`runs/r9_tree_routed.rst`) is `make signoff
-FLOW_CORES=15` from a clean clone of commit dcafd16, resumed once after the router in the same
-checkout. Its router converged with no violation, and its sign-off leaves **one endpoint open**:
-shift-mode hold from `scan_in[0]` into a ring register, -27.0 ps at SS. Beside it, idle power
-(17.8 % of full load against 15 %, estimate) and the run time miss their targets.
-
-`make signoff`'s own `signoff run` (with `--record`) on R9's database read `SIGNOFF FAIL
-polar_decoder (not signed off): 24 passed; failed: drc, clocks, electrical; open: slack`. Each of
-the three failures passed every item but `pending/*`: the pending rows for DRC, clock slew and
-signal slew, written for R8, had nothing left to fail, and the check asks for their removal. They
-are taken out of `signoff/pending` here. With that file, `signoff run --only
-drc,clocks,electrical,slack` on R9's database read `SIGNOFF PARTIAL polar_decoder (not signed off):
-3 passed; open: slack`; the whole verdict was not run again.
-
-What R9 changed against R8, on sign-off's extraction:
-
-- Setup at SS +2.5 ps (R8: -6.3 ps), functional hold met at every corner (worst +0.5 ps at FF;
-  R8: -38.8 ps).
-- Clock slew 52.9 ps at TT, with no pin over 60 ps (R8: 169.65 ps on 114 pins). Signal slew and
-  capacitance have no pin over at any corner (worst 0.3056 ns against 0.32 ns; R8: 101 pins over).
-- DRC: no judged marker on the 100 windows drawn (R8: one V1.S.2). Routing and LVS pass.
-- Core clock insertion 273.7 to 333.6 ps at SS, 219.8 to 272.9 ps at TT and 191.9 to 242.2 ps
-  at FF, skew 59.9, 53.1 and 50.3 ps (`scripts/clock_tree.sh`), within 350 and 80 ps at every
-  corner (R8: 431.2 ps and 121.2 ps at SS).
-- Shift-mode hold -27.0 ps at SS on one endpoint of 31,866 (R8: -96.7 ps on 46).
-
-R9's files differ from R8's by the ring clock's chain beside its loads and the shift view without
-the functional maximum delays (commit 6b5b6ff), the tree stage's leaf split, trunk rule, ICGx4 group
-gates and held clock cells (commit 41da766), and the global-route stage's repeated repair (commit
-5f35dc2). The one shift-mode miss comes from a path that no stage after the tree timed in shift
-mode, while the ring tree came 57 ps later on the routed block than its placement estimate; the
-global-route stage now repairs shift-mode hold too (commit bd72fd9, run to global routing in R10 and R11).
-
-Run R10, `make signoff FLOW_CORES=15` from a clean clone of commit bd72fd9, is the first whole run
-of the twelve unit gates (commit 7bc88b6) and of that commit's tree and global-route changes.
-Its record is `runs/r10_unit_gates.rst`. It reached the router 2 h 40 min after its start (R9:
-1 h 31 min): the tree stage's setup repair took 38 min against 9, and the global-route stage
-67 min against 40. Its balancing target was 329.5 ps (R9: 319.2 ps, placement estimates). The
-global-route stage's new shift-mode repair took shift hold from +0.9 to +8.1 ps on the global
-routes with two buffers, and left setup +12.0 ps, hold +8.1 ps and no slew violation. The
-router's first pass left 31,336 violations in 49 min (R9: 30,827). The session ended in the
-second pass, so R10 has no routed database and no verdict. Its build folder keeps every stage
-up to global routing, and `make signoff` in its checkout resumes with the router.
-
-Run R8 (`runs/r8_access_cells.rst`, commit 0d56465) was the first run whose router converged; its
-ECO step's router ran out of the machine's memory, and the ECO step has only reported its
-violators since (commit 969e8f4; `ECO_ADD_CELLS=1` runs its repairs). Run R6 (commit 57d6016) is
-recorded in `runs/r6_two_level_tree.rst`.
+Earlier runs are listed in `runs/runs.rst`. R9 (commit dcafd16) was the last verdict before the
+mended RTL: SIGNOFF FAIL, with one shift-mode hold endpoint at -27.0 ps and idle power at 17.8 %
+of full load. R10 (commit bd72fd9) was not routed. R8 (commit 0d56465) was the first run whose
+router converged, and its ECO step's router ran out of the machine's memory.
 
 RTL freeze: the RTL of commit 5519c1c was frozen. Three changes have been made since, each with its
 reason from a report or a failing test. The first put six unit clock gates above the register-group gates (merged
@@ -108,7 +57,7 @@ from branch `unit-gates`, run E5), because R5's idle power was 24.7 % of full lo
 whose 65 group gates still sat on the root clock (partial sums, decode controller, information
 queue, path pointers, CRC syndromes, channel buffer), because R8 read 17.7 % and those gates and
 the tree that feeds them toggled at every idle edge (0.420 mW of the tree alone, run E12,
-estimate). R9 ran the RTL before the second change; R10 is the first run of it. The third is the
+estimate). R10 is the first run of it, and R11 the first with a power figure. The third is the
 mend of the N = 32 hang and of the table-write answer across a core reset (commit adccc34, above),
 first run in R11. At freeze the floorplan step counted 14,344 um2 of scan-inserted standard cells
 and 10,273 um2 of macros, which gave a core of 238.626 x 190.890 um at 54 % and 1.25:1 in a die of
@@ -117,49 +66,23 @@ and 10,273 um2 of macros, which gave a core of 238.626 x 190.890 um at 54 % and 
 
 Known gaps:
 
-- Shift-mode hold: -27.0 ps at SS, -20.6 ps at TT and -16.2 ps at FF on one endpoint,
-  `scan_in[0]` to the scan input of `u_ring/core_data_high[8]` (R9). The ECO step cannot add a
-  buffer (below), and the buffer on the path is already in LVT, the slower of the two threshold
-  voltages whose cells the block's database holds. Commit bd72fd9 repairs shift-mode hold at the
-  global-route stage: R10 and R11 left +8.1 and +8.0 ps on global routes, and neither has been
-  routed and extracted.
-- Insertion delay on R11's placement: the balancing target is 340.3 ps at SS on placement
-  estimates. R9's extracted insertion came 14 ps over its estimate (333.6 against 319.2 ps), which
-  would put R11 near the 350 ps limit. Setup after R11's tree was -23.7 ps, on paths into the stage
-  registers, and the global-route stage's repair brought it to +6.0 ps.
-- The ring clock's tree came 57 ps later on R9's routed block than on placement estimates
-  (latest sink 330.2 against 272.8 ps at SS), the core clock's 11 ps. Its three top nets were
-  routed round the table macro at about three times their half perimeter, because the point
-  chosen for the ring's delay chain lay over the macro and the legalizer put the chain on the
-  macro's far side from the port (`runs/r9_tree_routed.rst`). The balancing's choice of a point
-  no longer tests macro crossings from a point over a macro (commit 0bba2c9): called on R9's
-  placed database with R9's centre and port, it returns (177.5, 187.5) um, east of the macro,
-  where it returned the centre before. No tree stage has run it. R10's chain stands east of
-  the macro anyway, at (177.5, 182.5) um, because its root loads' centre is not over it.
-- Run time (target: a whole `make signoff` within 6 h). Missed after three attempts: one site of
-  cell padding (trial T11c, run E7: first router pass 73 to 61 min), global-route adjustments kept
-  off M2 to M4 (run E8, in R7: first pass 60.5 min), and synthesis without the six access-hostile
-  cell families (run E10, in R8). R9 at 15 threads: 1 h 31 min to the router, which converged in
-  4 h 16 min, a routed database after 5 h 53 min, then about 12 min to the GDS, 25 min of ECO step
-  (reporting only), 35 min of sign-off and about 35 min of hand-off views and own checks: about
-  7 h 40 min in all. R9's guide-tile passes ran four times slower than R8's (18 against 4 min for
-  the fifth), for a cause not read. R10, with the twelve unit gates, reached the router only after
-  2 h 40 min: its tree stage's setup repair took 38 min (R9: 9 min) and its global-route stage
-  67 min (R9: 40 min). A router schedule whose later passes reroute only around violations took
-  60 % longer than the stock one on a clip of the placed block (run E13), so the stock schedule
-  stays. The stock second and third passes work only on windows that hold violations, and the
-  whole block's first pass leaves about 31,000 of them (R9, R10).
-- Router memory: R9's routing stage peaked at 47,150,736 KB of resident memory on the 48.3 GB
-  machine (R8: 45.4 GB in the router's own count), so nothing large can run beside it.
+- Margins. Hold at FF is +1.59 ps, on `u_core.u_controller/macro_write_address[0]` straight to
+  the register file's `wmask_in[59]`, a path with no cell to swap. Setup at SS is +2.24 ps. The
+  core clock's latest sink is at 343.0 ps at SS against the 350 ps limit, and clock slew is
+  59.0 ps against 60 ps. These paths through the macros rest on their typical-only views and are
+  estimates.
 - ECO routing. The router on R8's routed block grew to 49.0 GB in the first fifth of its first
   pass and was ended by the kernel; with guides only on the changed nets, with jemalloc or with two
-  glibc arenas it still grew too fast or stalled (run R8). The ECO step therefore reports its
-  violators and changes nothing unless `ECO_ADD_CELLS=1`.
-- Idle power is 17.8 % of full load (R9, estimate; R8: 17.7 %), over 15 %; partial load,
-  43.4 %, meets 45 %. At idle the clock group is 1.628 of the 2.307 mW. R9 ran the RTL before
-  commit 7bc88b6, which puts 57 of the group gates that sat on the root clock behind six new
-  unit gates, whose enables are 0 in every cycle of the bench's idle window (RTL simulation);
-  R10 is the first run of it.
+  glibc arenas it still grew too fast or stalled (run R8). The ECO step therefore adds no cell
+  unless `ECO_ADD_CELLS=1`, and repairs by threshold-voltage swaps only, which cannot mend a path
+  without a cell between its registers.
+- Run time (target: a whole `make signoff` within 6 h). Not shown by one run from a clean clone.
+  R11's stages add up to about 4 h 30 min on this machine (about 1 h 15 min to the router, 1 h
+  54 min of routing, 8 min of fill and final report, 11 min of ECO step, 8 min of report and GDS,
+  27 min of sign-off and 24 to 29 min of hand-off views and own checks). R9, on a machine that
+  ran about half as fast, took about 7 h 40 min.
+- Router memory: R11's router peaked at 45.5 GB and R9's routing stage at 47,150,736 KB of
+  resident memory on the 48.3 GB machine, so nothing large can run beside it.
 - Only `ELEMENTS_PER_PATH = 4` is implemented, and any other value stops elaboration
   (`make parameter-check`, in CI).
 - The synthesized size, about 100,000 cells, is twice the requirements' estimate of 50,000
@@ -179,7 +102,8 @@ Known gaps:
   later at the earliest; it saves power only and is not seen at the ports with `scan_en` low. A
   hand-made copy of the mutant passed all 12 bench tests, its register differing from the
   original on up to 16,027 cycles of a test but never in a decision cycle (simulation outside the
-  sign-off draw).
+  sign-off draw). R11's draw left the same four survivors, set that fifth mutant aside, and found
+  one control mutant equivalent (27 of 30 and 19 of 20 caught).
 - The interface gives no output latency. The bench holds a rejected descriptor on an idle block to
   the RTL's own 8 cycles from input to status beat, and only this check sees a gate that opens a
   cycle late on the output path (the output unit's unit-gate enable term that survived in R6). Mutant
@@ -190,41 +114,41 @@ Known gaps:
 
 ## Targets
 
-All figures come from the run named beside them (runs are recorded in `runs/`). R9 is the
-`make signoff` of commit dcafd16's files from a clean clone, at 15 threads, resumed once after
-the router. Its slack, clock and electrical figures are sign-off's, on extracted parasitics, from
-the `signoff run` inside that `make signoff`; insertion, skew and the other own checks ran on the
-same database and extraction. R11 is the `make signoff` of commit 3e766b7 from a clean clone,
-restarted from its tree stage at 821a31e, with the mended RTL; only part of its sign-off ran, on
-its routed database before the ECO step. Figures that rest on the SRAM models are estimates.
+Every figure comes from run R11 (`runs/r11_mended_rtl.rst`): `make signoff FLOW_CORES=15
+SIGNOFF_ARGS=--record` at commit eded2ba in R11's checkout, from its ECO step on the routed
+database of commit 821a31e's flow files. Slack, clock, electrical, DRC, LVS, IR and power figures
+are sign-off's, on its own extraction, from the `signoff run` inside that `make signoff`.
+Insertion, skew and the other own checks ran on the same database and extraction. Figures that
+rest on the SRAM models are estimates.
 
 | Target | Requirement | Measured | Source | Status |
 |---|---|---|---|---|
-| Setup at SS, 850 MHz, OCV | slack >= 0 | func +2.5 ps at SS (+193.7 ps at TT, +270.9 ps at FF); shift +1,133.6 ps; R11 before its ECO step: -3.4 ps at SS on 1 endpoint | R9, `signoff run`; R11, `signoff run --only` | met (R9); missed by 3.4 ps (R11) |
-| Hold at SS and FF | slack >= 0 | func +13.9 ps at SS, +0.5 ps at FF; shift -27.0 ps at SS, -16.2 ps at FF on 1 endpoint (`scan_in[0]` to a ring register); R11 before its ECO step: -6.6 ps at FF on 2 register-file address inputs in both modes, no other miss | R9, `signoff run`; R11, `signoff run --only` | missed in shift mode (R9); missed by 6.6 ps at FF (R11) |
-| Candidate cycles, N = 512 | <= 2,000 | 1,734 | R9, `signoff run` bench `test=full_load` | met |
-| Core insertion delay | <= 350 ps | 333.6 ps at SS, 272.9 ps at TT, 242.2 ps at FF (extracted) | R9, `scripts/clock_tree.sh` | met |
-| Core skew | <= 80 ps | 59.9 ps at SS, 53.1 ps at TT, 50.3 ps at FF (extracted); sign-off's clock skew figure 59.7 ps | R9, `scripts/clock_tree.sh` | met |
-| Clock slew | <= 60 ps | 52.9 ps at TT, 0 of 15,025 clock pins over | R9, `signoff run` | met |
-| Signal slew | <= 0.32 ns | 0 pins over at any corner; worst 0.3056 ns at SS | R9, `signoff run` | met |
-| Clock gate levels | two (unit and group) | 6 unit gates, 281 group gates (12 unit gates in the RTL since commit 7bc88b6, first run in R10) | R9 | built |
-| SLVT share | <= 35 % | 5.1 % of cells | R9, `scripts/slvt_share.tcl` | met |
-| Flops behind clock gates | >= 90 % | 98.8 % | R9, `scripts/gated_flop_share.tcl` | met |
-| Idle power / full load | <= 15 % | 17.8 % (estimate) | R9, `scripts/power_ratio.py` | missed |
-| Partial-load power / full load | <= 45 % | 43.4 % (estimate) | R9, `scripts/power_ratio.py` | met |
-| Full-load power | reported | 62.67 mW, 49.71 mW of it the macros' stated power (estimate) | R9, `signoff run` | reported |
-| Utilization | 54 % | 54.60 % at the floorplan, 54.35 % after global placement (R9 on the frozen core: 54.94 % and 56.64 % placed) | R11, `scripts/floorplan_check.py` | met |
+| Setup at SS, 850 MHz, OCV | slack >= 0 | func +2.2 ps at SS (+192.8 ps at TT, +270.7 ps at FF); shift +1,134.8 ps | `signoff run` | met |
+| Hold at SS and FF | slack >= 0 | +4.0 ps at SS, +5.9 ps at TT, +1.6 ps at FF, in func and shift mode | `signoff run` | met |
+| Candidate cycles, N = 512 | <= 2,000 | 1,734 | `signoff run` bench `test=full_load` | met |
+| Core insertion delay | <= 350 ps | 343.0 ps at SS, 278.1 ps at TT, 245.6 ps at FF (latest sink) | `scripts/clock_tree.sh` | met |
+| Core skew | <= 80 ps | 56.0 ps at SS, 48.5 ps at TT, 45.1 ps at FF; sign-off's clock skew figure 50.1 ps | `scripts/clock_tree.sh`, `signoff run` | met |
+| Clock slew | <= 60 ps | 59.0 ps at TT, 0 of 15,032 clock pins over | `signoff run` | met |
+| Signal slew | <= 0.32 ns | 0 pins over at any corner; worst 0.3008 ns at SS | `signoff run` | met |
+| Clock gate levels | two (unit and group) | 12 unit gates (ICGx8DC), 281 group gates (ICGx4) | final netlist | built |
+| SLVT share | <= 35 % | 4.8 % of 105,521 cells | `scripts/slvt_share.tcl` | met |
+| Flops behind clock gates | >= 90 % | 98.7 % (14,843 of 15,031) | `scripts/gated_flop_share.tcl` | met |
+| Idle power / full load | <= 15 % | 14.5 % at TT (estimate) | `scripts/power_ratio.py` | met |
+| Partial-load power / full load | <= 45 % | 41.2 % at TT (estimate) | `scripts/power_ratio.py` | met |
+| Full-load power | reported | 62.77 mW at TT, 49.71 mW of it the macros' stated power (estimate) | `signoff run` | reported |
+| Utilization | 54 % | 54.60 % at the floorplan, 56.34 % placed | `scripts/floorplan_check.py` | met |
 | Outline | 1.25:1 | die 240.786 x 193.050 um, core 239.706 x 191.970 um (1.249:1) since commit 3e766b7 | `flow/outline.mk` | fixed |
-| Static IR drop | <= 3 % per rail | 1.31 % (estimate, macro powers as specified) | R9, `signoff run` | met |
-| Routing layers | M1 to M7, M8 and M9 for power | detailed routing on M2 to M7 converged with no violation after seven passes (R9: 4 h 16 min at 15 threads; R11: 1 h 54 min); sign-off's routing check passes (R9) | R9, R11, router's count and `signoff run` | met |
-| DRC and LVS | clean | LVS passes; DRC no judged marker on 100 of 500 windows | R9, `signoff run` | met |
-| Run time | `make signoff` within 6 h | R9: about 7 h 40 min, a routed database after 5 h 53 min. R11: a routed database 2 h 47 min after its tree stage's restart (about 3 h 10 min for a clean run), router 1 h 54 min; not run to its verdict | R9, R11 | not shown |
-| Scan | 16 balanced chains at 100 MHz | 16 chains of 938 to 939 flops, shift simulation passes on the final netlist | R9, `scripts/scan_shift.py` | met |
-| Reset | no control output unknown after reset | passes | R9, `make reset-four-state` | met |
-| Cells | about 50,000 (ceiling 100,000) | 100,920 at synthesis, 104,382 placed and routed | R9 | over the estimate |
-| Coverage | 90 % lines and branches | 99.9 % lines, 98.9 % branches | R9, `signoff run` coverage | met |
-| Mutants | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 by `make mutants` (commit 7bc88b6); 27 of 30, 18 of 20 in R9's draw | `make mutants`; R9, `signoff run` | met |
-| Bench | every run passes | 16 of 16 bench items; gate-level simulation 24 of 24 | R9, `signoff run` | met |
+| Static IR drop | <= 3 % per rail | 1.31 % on VDD, 1.18 % on VSS (estimate, macro powers as specified) | `signoff run` | met |
+| Routing layers | M1 to M7, M8 and M9 for power | detailed routing on M2 to M7 converged with no violation after seven passes (1 h 54 min at 15 threads); 0 nets above M7 | router's count, `signoff run` | met |
+| DRC and LVS | clean | DRC passes (258 rules), LVS passes, 0 of 106,356 nets open | `signoff run` | met |
+| Run time | `make signoff` within 6 h | about 4 h 30 min as the sum of R11's stages; not shown by one run from a clean clone | R11's stage times | not shown |
+| Scan | 16 balanced chains at 100 MHz | 16 chains of 939 to 940 flops, shift simulation passes on the final netlist | `scripts/scan_shift.py` | met |
+| Reset | no control output unknown after reset | passes | `make reset-four-state` | met |
+| Cells | about 50,000 (ceiling 100,000) | 101,591 at synthesis, 105,521 placed and routed | `signoff run` | over the estimate |
+| Coverage | 90 % lines and branches | 99.87 % lines, 98.99 % branches | `signoff run` coverage | met |
+| Mutants | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 in R11's draw; 27 of 30, 19 of 20 by `make mutants` (commit 7bc88b6) | `signoff run`; `make mutants` | met |
+| Bench | every run passes | 16 of 16 bench items; gate-level simulation 24 of 24 | `signoff run` | met |
+| `make signoff` exit status | 0 only on SIGNOFF PASS | 0 after SIGNOFF PASS and own checks PASS (at a815bdb, before commit 7516f78: 0 after SIGNOFF OPEN) | R11's log | met |
 
 ## Using it
 
