@@ -3,10 +3,10 @@ Implementation plan
 
 The block is hardened flat in ASAP7 with OpenROAD-flow-scripts and the
 project's own hooks under ``flow/``, at four processing elements per path.
-Figures measured by a run name that run in ``runs/``. The last whole run
-with a verdict is R9 (the files of commit dcafd16, resumed once after its
-router; sign-off leaves one shift-mode hold endpoint open). What chip integration needs from the block is collected
-in ``doc/integration.rst``.
+Figures measured by a run name that run in ``runs/``. The block is signed
+off on run R11 (the mended RTL of commit adccc34, routed with the flow files
+of commit 821a31e, ECO step and sign-off at commit eded2ba). What chip
+integration needs from the block is collected in ``doc/integration.rst``.
 
 Clocks and budgets
 ------------------
@@ -175,8 +175,8 @@ clock took every clock edge at idle, and so did the gate tap's tree of 15
 buffers that fed them, which alone took 0.420 mW of the 2.401 mW at idle
 (run E12, estimate). Six more unit gates now cover the units that had none:
 the partial sums, the decode controller, the information queue, the path
-pointers, the CRC syndromes and the channel buffer. No run has built them
-yet.
+pointers, the CRC syndromes and the channel buffer. Run R11, the first
+routed run with them, read 14.5 % (estimate).
 
 A unit gate's enable is a flop of its own on the root clock. Its input is the
 OR of the inputs of the group enables below, so it is set in every cycle in
@@ -290,7 +290,8 @@ buffer, each drive one row of six. With one hub for all twelve (trial T29 of
 run R9's record) the hub drove 71 fF of gate pins with 57.6 ps of slew and
 took 46.6 ps, against 35.1 and 40.1 ps for six gates in R9, and the
 balancing target was 336.4 ps; with two hubs (trial T30) it was 329.5 ps,
-against R9's 319.2 ps (placement estimates at SS). No run has routed it yet.
+against R9's 319.2 ps (placement estimates at SS). R11 routed it with a
+target of 340.3 ps.
 
 The tree builder moves the unit gates to the centres of their trees' sinks,
 and the balancing hook moves them back, but only gates still on a hub's net.
@@ -385,7 +386,7 @@ that sign-off failed). Run R8 ran this change (commit a688a84), but its shift
 view still held the functional 1,176 ps maximum delays between the clocks,
 against which the repair kept a -81.3 ps hold miss to protect a false setup
 miss; those maximum delays now go with the hold exceptions (commit 6b5b6ff,
-not yet routed). The functional SDC is read back afterwards.
+routed in R9 and later runs). The functional SDC is read back afterwards.
 
 At the end of the global-route stage, ``post_grt.tcl`` reads the stage's
 database again with fresh global-route parasitics and repairs setup (when
@@ -493,40 +494,46 @@ the tree stage 34 min longer (trial T27), so the balancing still reads
 placement estimates.
 
 
-Run R9, with the leaf split, the held clock cells and the ring chain beside
-its loads, read on sign-off's extraction (``scripts/clock_tree.sh``):
+Run R11, with the twelve unit gates at two hubs, read on sign-off's
+extraction (``scripts/clock_tree.sh``), with R9 beside it:
 
-.. list-table:: Clocks on the final database of run R9
+.. list-table:: Clocks on the final databases of runs R11 and R9
    :header-rows: 1
 
    * - Corner
-     - Core clock (ps)
-     - Core skew (ps)
-     - Ring clock (ps)
+     - Core clock, R11 (ps)
+     - Core skew, R11 (ps)
+     - Ring clock, R11 (ps)
+     - Core clock, R9 (ps)
+     - Ring clock, R9 (ps)
    * - SS
+     - 287.0 to 343.0
+     - 56.0
+     - 285.7 to 301.4
      - 273.7 to 333.6
-     - 59.9
      - 297.2 to 330.2
    * - TT
+     - 229.6 to 278.1
+     - 48.5
+     - 216.3 to 228.7
      - 219.8 to 272.9
-     - 53.1
      - 227.8 to 259.1
    * - FF
+     - 200.5 to 245.6
+     - 45.1
+     - 178.7 to 189.2
      - 191.9 to 242.2
-     - 50.3
      - 191.3 to 221.6
 
-The core clock meets 350 ps and 80 ps at every corner. Its latest sink at SS
-came 10.8 ps later than the latest register's placement estimate after the
-tree stage (322.8 ps; balancing target 319.2 ps).
-The ring clock's latest sink came 57 ps later than its estimate of 272.8 ps
-and sets R9's one shift-mode hold miss. The ring tree's three top nets were
-routed round the table macro at about three times their half perimeter: the
-point chosen for the ring's chain lay over the macro, from where every bin's
-line crosses it, so the chain kept that point and the legalizer put it on the
-macro's far side from the port (``runs/r9_tree_routed.rst``). From a point
-over a macro the crossing test is now left out, and the cost alone chooses
-the bin; no tree stage has run that change yet.
+The core clock meets 350 ps and 80 ps at every corner, with 7 ps to spare on
+insertion at SS. Its latest sink there is a stage register
+(``u_core.u_stages/g_read[1].candidate[245]``), against a balancing target of
+340.3 ps on placement estimates. In R9 the ring clock's three top nets were
+routed round the table macro at about three times their half perimeter,
+because the point chosen for the ring's chain lay over the macro
+(``runs/r9_tree_routed.rst``). From a point over a macro the crossing test is
+now left out, and the cost alone chooses the bin. R11's ring clock reaches
+its latest sink 28.8 ps earlier than R9's at SS; its nets were not read.
 
 Routing
 -------

@@ -8,25 +8,30 @@ instances. They are identical: the ring addresses a node by its hop count, so
 no strap or pin tells the instances apart, and each gets its own clocks,
 resets, LLR input, DCI output, ring segment and scan pins.
 
-The figures below come from run R9, the build of commit dcafd16's files
-recorded in ``runs/r9_tree_routed.rst``, read on its routed database after the
-ECO step, which only reported and left the routing as it was, unless a row
-names another run. R9 is not signed off (see Open items). Figures that rest on the SRAM
-models, whose timing view is typical only and whose power is stated rather
-than modelled, are estimates and are marked so. The figures that a new run
+The figures below come from run R11, read on its final database, unless a
+row names another run. The run record (R11: mended RTL on the two-row core
+margin) gives its history. The final database was written by the ECO step at
+commit eded2ba, which made nine threshold-voltage swaps on the routed block
+and kept every wire (one cell to SLVT for setup, eight to RVT for hold).
+``make signoff``'s ``signoff run`` on it read SIGNOFF PASS with 28 checks
+passed, so the block is signed off. Figures that rest on the SRAM models,
+whose timing view is typical only and whose power is stated rather than
+modelled, are estimates and are marked so. The figures that a new run
 can change are kept in tables, each with its run, so that they can be
 updated after the next run.
 
 Port behaviour, frame formats, registers and the table map are specified in
-``doc/interface.rst``. This page covers what the chip needs on top of it.
+the Interface of polar_decoder. This page covers what the chip needs on top
+of it.
 
 Outline and pins
 ----------------
 
-The die is 240.786 x 193.050 um and the core is inset by 1.08 um on every
-side. Signals route on M2 to M7 inside the block, and M8 and M9 carry its
-grid. Each signal pin is a 0.084 x 0.024 um shape on M4 on the west and east
-edges and a 0.024 x 0.084 um shape on M5 on the north and south edges.
+The die is 240.786 x 193.050 um and the core is inset by 0.54 um on every
+side (239.706 x 191.970 um since commit 3e766b7). Signals route on M2 to M7
+inside the block, and M8 and M9 carry its grid. Each signal pin is a
+0.084 x 0.024 um shape on M4 on the west and east edges and a
+0.024 x 0.084 um shape on M5 on the north and south edges.
 ``flow/scripts/pins.tcl`` gives each group a region derived from the placed
 macros. Within its region the pin placer chooses the positions, which can
 move from one run to the next.
@@ -39,35 +44,35 @@ move from one run to the next.
      - Ports
      - Count
      - Region (pins.tcl)
-     - Placed span in R6 (um)
+     - Placed span in R11 (um)
    * - west
      - M4
      - ``llr_in_valid``, ``llr_in_ready``, ``llr_in_first``,
        ``llr_in_data[95:0]``
      - 99
-     - between ``u_chan_hi`` and ``u_chan_lo``, y 47.904 to 145.152
-     - y 117.900 to 143.052
+     - between ``u_chan_hi`` and ``u_chan_lo``, y 47.376 to 145.680
+     - y 132.972 to 145.644
    * - east
      - M4
      - ``dci_out_valid``, ``dci_out_ready``, ``dci_out_first``,
        ``dci_out_last``, ``dci_out_data[63:0]``
      - 68
      - whole edge
-     - y 101.484 to 121.068
+     - y 171.468 to 187.980
    * - north
      - M5
      - ``ring_clk``, ``ring_rst_n``, ``ring_in_valid``,
        ``ring_in_data[7:0]``, ``ring_out_valid``, ``ring_out_data[7:0]``
      - 20
-     - east of ``u_table``, x 173.550 to 240.786
-     - x 173.580 to 175.404
+     - east of ``u_table``, x 173.010 to 240.786
+     - x 173.100 to 174.924
    * - north
      - M5
      - ``scan_en``, ``scan_in[15:0]``, ``scan_out[15:0]``
      - 33
-     - between the stage columns, x 75.580 to 115.580
-     - ``scan_out`` x 75.660 to 77.100, ``scan_in`` and ``scan_en`` x
-       113.964 to 115.500
+     - between the stage columns, x 75.040 to 115.040
+     - ``scan_out`` x 75.084 to 76.524, ``scan_in`` and ``scan_en`` x
+       113.484 to 115.020
    * - south
      - M5
      - ``core_clk``
@@ -83,20 +88,21 @@ move from one run to the next.
 
 The west and east pins face the demapper and the control processor, and the
 ring pins sit next to each other so that the ring segment in and out of the
-block stays short. The positions in the last column were read from the final
-DEF of run R6.
+block stays short. The regions are those that ``pins.tcl`` derived from the
+macros placed in run R11, and the pin centres in the last column were read
+from R11's final DEF.
 
 Supplies and IR drop
 --------------------
 
 The supply pins are the M9 straps of the block's grid (``flow/scripts/pdn.tcl``).
 Each net has 11 straps, 1.6 um wide on a 21.6 um pitch, running north to
-south over the core height (y 1.071 to 191.979 um). The parent's grid must
-feed every strap. M1 and M2 rails, straps on M5 to M7 and a mesh on M8 and M9
-make up the block's grid, and the macros join it through M5 straps over their
-M4 rails.
+south over the core height (y 0.531 to 192.519 um in R11). The parent's
+grid must feed every strap. M1 and M2 rails, straps on M5 to M7 and a mesh on
+M8 and M9 make up the block's grid, and the macros join it through M5 straps
+over their M4 rails.
 
-.. list-table:: Supply pins in R6
+.. list-table:: Supply pins in R11
    :header-rows: 1
 
    * - Net
@@ -106,16 +112,16 @@ M4 rails.
    * - VDD
      - M9
      - 11
-     - 6.28 + 21.6 k, k = 0 to 10 (last at 222.28)
+     - 5.74 + 21.6 k, k = 0 to 10 (last at 221.74)
    * - VSS
      - M9
      - 11
-     - 3.08 + 21.6 k, k = 0 to 10 (last at 219.08)
+     - 2.54 + 21.6 k, k = 0 to 10 (last at 218.54)
 
 The limits give each rail of the block a static drop of at most 3 %, counted
 from its M9 pins with ideal supplies there. Because the drops of the levels
 add, the chip grid from its supply to these straps must hold its own drop to
-the chip's total budget less the block's 3 %. R9 uses less than half of the
+the chip's total budget less the block's 3 %. R11 uses less than half of the
 block's share, but that figure rests on the stated macro powers, so the
 block's share should stay at 3 % until a sign-off run with modelled macro
 power.
@@ -130,29 +136,29 @@ power.
      - 3 % (specification's limits)
      -
    * - VDD drop
-     - 1.31 % (9.18 mV), worst at ``u_psum`` (estimate)
-     - R9, ``signoff run``
+     - 1.31 % (9.19 mV), worst at ``u_psum`` (estimate)
+     - R11, ``signoff run``
    * - VSS drop
      - 1.18 % (8.25 mV), worst at ``u_psum`` (estimate)
-     - R9, ``signoff run``
+     - R11, ``signoff run``
    * - macro powers used for the drop
      - 4.0 mW per 64 x 256, 2.5 mW for the 256 x 64, 1.5 mW for the
        64 x 64 (specification's limits)
      -
    * - power at full load, TT
-     - 62.67 mW, of which 49.71 mW the macros' stated power (estimate)
-     - R9, ``signoff run``
+     - 62.77 mW, of which 49.71 mW the macros' stated power (estimate)
+     - R11, ``signoff run``
    * - standard cells at full load, partial load and idle, TT
-     - 12.938, 5.617 and 2.307 mW (estimates)
-     - R9, ``scripts/power_ratio.py``
+     - 13.036, 5.366 and 1.886 mW (estimates)
+     - R11, ``scripts/power_ratio.py``
 
 Clocks and insertion delay
 --------------------------
 
 ``core_clk`` enters at the middle of the south edge and drives a trunk of its
-own to a hub at the core centre, the six unit clock gates beside it (twelve, at
-two hubs, since commit bd72fd9; not yet signed off) and the tree
-below them (``flow/scripts/clock_trunk.tcl``, ``clock_balance.tcl``).
+own to two hub buffers at the core centre, north and south, each with six of
+the twelve unit clock gates beside it, and the tree below them
+(``flow/scripts/clock_trunk.tcl``, ``clock_balance.tcl``).
 ``ring_clk`` enters on the north edge and drives a small tree for the ring
 node, with delay buffers at its root for shift mode. In functional mode the
 two clocks are asynchronous, and they meet only in the ring handshake. In
@@ -165,7 +171,7 @@ registers (see Port budgets), so that mean is the figure to balance
 against. The range gives the spread inside the block, which the chip's skew
 budget must hold.
 
-.. list-table:: Insertion delay from the clock pin, extracted parasitics, R9
+.. list-table:: Insertion delay from the clock pin, extracted parasitics, R11
    :header-rows: 1
 
    * - Clock
@@ -176,51 +182,53 @@ budget must hold.
      - Skew (ps)
    * - ``core_clk``
      - SS
-     - 273.7 to 333.6
-     - 296.7
-     - 273.6
-     - 59.9
+     - 287.0 to 343.0
+     - 315.3
+     - 290.5
+     - 56.0
    * - ``core_clk``
      - TT
-     - 219.8 to 272.9
-     - 238.4
-     - 220.1
-     - 53.1
+     - 229.6 to 278.1
+     - 252.8
+     - 233.2
+     - 48.5
    * - ``core_clk``
      - FF
-     - 191.9 to 242.2
-     - 208.7
-     - 192.9
-     - 50.3
+     - 200.5 to 245.6
+     - 220.9
+     - 204.0
+     - 45.1
    * - ``ring_clk``
      - SS
-     - 297.2 to 330.2
-     - 311.2
-     - 291.0
-     - 33.0
+     - 285.7 to 301.4
+     - 293.7
+     - 274.1
+     - 15.7
    * - ``ring_clk``
      - TT
-     - 227.8 to 259.1
-     - 240.8
-     - 225.4
-     - 31.3
+     - 216.3 to 228.7
+     - 222.4
+     - 207.9
+     - 12.4
    * - ``ring_clk``
      - FF
-     - 191.3 to 221.6
-     - 203.8
-     - 191.0
-     - 30.3
+     - 178.7 to 189.2
+     - 183.6
+     - 172.0
+     - 10.5
 
 The ranges and the own mean are ``scripts/clock_tree.sh`` over every register
-and macro clock pin, one corner to a session, on R9's final database with
+and macro clock pin, one corner to a session, on R11's final database with
 sign-off's parasitics of that corner. The mean arrival is the one that
-``signoff run`` reported for R9 and used for the port budgets. The core clock
-meets the 350 ps insertion target and the 80 ps skew target at every corner.
-The ring clock's sinks come up to 57 ps later than the tree step estimated,
-because its top nets were routed round the table macro (see the run record).
-The registers at the core ports are within 20.0 ps of the mean at SS
-(sign-off's port skew, limit 58.8 ps), and those at the ring ports within
-18.7 ps (limit 250 ps).
+``signoff run`` reported for R11 and used for the port budgets. In R11 the
+core clock meets the 350 ps insertion target and the 80 ps skew target at
+every corner, and its latest sink at SS is 7.0 ps under the target. R11's
+ring clock reaches its latest sink at SS at 301.4 ps, 6.4 ps after the tree
+step's placement estimate of 295.0 ps. The tree step of R11 put the ring
+clock's delay chain at (177.5, 182.5) um, east of the table macro and near the
+``ring_clk`` pin at (174.9, 193.0) um. In R11 the registers at the core ports
+are within 22.5 ps of the mean at SS (sign-off's port skew, limit 58.8 ps),
+and those at the ring ports within 6.9 ps (limit 250 ps).
 
 Port budgets and constraints
 ----------------------------
@@ -304,8 +312,8 @@ Resets
 Each clock domain has its own active-low reset pin, sampled by a two-stage
 synchronizer of that domain with no asynchronous clear. Assertion and release
 both take effect on clock edges, so both clocks must run while either reset
-is asserted. The behaviour during and after each reset is specified in
-``doc/interface.rst`` (Resets).
+is asserted. The behaviour during and after each reset is specified in the
+Interface of polar_decoder (Resets).
 
 .. list-table::
    :header-rows: 1
@@ -327,8 +335,9 @@ is asserted. The behaviour during and after each reset is specified in
 
 The two resets are independent and may be released in either order. The
 bench run ``reset_random`` asserts them with random lengths of 40 to 100 ns
-and random offsets, in mid-traffic, and passed in R6 on the RTL, the
-synthesized netlist and the final netlist. A bring-up after power-on runs:
+and random offsets, in mid-traffic, and passed in R11's ``signoff run`` on
+the RTL, the synthesized netlist and the final netlist. A bring-up after
+power-on runs:
 
 #. Start both clocks and hold both resets low for at least 40 ns.
 #. Release the resets in either order.
@@ -348,12 +357,12 @@ The ring master keeps at most one request outstanding on the whole ring. A
 request to a node carries the number of nodes that lie between the master's
 output and that node as its hop count, so the two instances differ only in
 where they sit on the ring. Every request is answered by a response frame
-with a status (``doc/interface.rst``, Register ring).
+with a status (Interface of polar_decoder, Register ring).
 
 The table image is data. The project's image, built by ``model/tables.py``,
 uses the polarization-weight reliability order and a decode order derived
 from the CRC generator in place of the NR sequence and interleaver
-(``doc/specification.rst``, Code tables), so a DCI encoded with the NR
+(Specification of polar_decoder, Code tables), so a DCI encoded with the NR
 sequence will not decode with it. The modem's software loads the NR tables
 into the same words, which needs no change to the block.
 
@@ -384,26 +393,34 @@ location (``flow/scripts/scan_stitch.tcl``, ``scan_restitch.tcl``), so the
 order of the flops in a chain follows the layout and comes from the final
 netlist.
 
-.. list-table:: Chains of R9, traced on the routed database
+.. list-table:: Chains of R11, traced on the final netlist
    :header-rows: 1
 
    * - Chains
      - Flops each
      - Content
+     - ``scan_out`` against ``scan_in``
    * - 0
-     - 939
-     - 178 ``ring_clk`` flops, the lockup latch ``scan_lockup_0``, then 761
+     - 940
+     - 178 ``ring_clk`` flops, the lockup latch ``scan_lockup_0``, then 762
        ``core_clk`` flops
-   * - 1 to 11
+     - non-inverting
+   * - 1 to 2
+     - 940
+     - ``core_clk`` flops
+     - non-inverting
+   * - 3 to 15
      - 939
      - ``core_clk`` flops
-   * - 12 to 15
-     - 938
-     - ``core_clk`` flops
+     - inverting
 
-Chain 0 is the only one that passes between the clocks. The stitch puts a
+The kit's scan flops have only an inverted output (QN), which feeds the next
+scan input, so a chain of an odd number of flops shifts out the complement
+of its input, as the last column gives (``scripts/scan_shift.py`` on R11's
+final netlist). Chain 0 is
+the only one that passes between the clocks. The stitch puts a
 DLLx1 lockup latch there, clocked from the leaf of the last ``ring_clk``
-flop. Placement repair resized it to DLLx2 in R6. The latch is open while
+flop, and it is a DLLx2 in R11's final netlist. The latch is open while
 ``ring_clk`` is low, so the first ``core_clk`` flop after it takes the ring
 flop's bit half a shift cycle after the ring edge, which covers the skew
 between the two trees on that link.
@@ -413,25 +430,28 @@ In shift mode ``scan_en`` is 1 and the tester drives ``core_clk`` and
 way. Every clock gate is open with ``scan_en`` high. The ring tree has delay
 at its root, so that its sinks come closer to the core tree's and the paths
 between the two clocks need fewer hold buffers. The scan shift simulation
-(``scripts/scan_shift.py``) passes through all 16 chains on R9's routed
-netlist. Sign-off's timing of the same netlist in shift mode still misses
-hold on one endpoint, with both clocks on the tester's edge, from
-``scan_in[0]`` into the first ring register of chain 0 (see Open items). In functional mode ``scan_en`` must
-be held at 0, ``scan_in`` should be tied, and ``scan_out`` toggles with the
-last flop of its chain. No test patterns are delivered with the block.
+(``scripts/scan_shift.py``) passes through all 16 chains on R11's final
+netlist. Sign-off's timing of the same database in shift mode, with both
+clocks on the tester's edge, meets setup and hold at every corner in R11.
+R11's worst shift-mode hold is 1.6 ps at FF, on the register file path of
+Open items, and 4.0 ps at SS, from ``scan_in[12]`` into a scan input of
+``u_core.u_list``. In functional mode ``scan_en`` must be held at 0,
+``scan_in`` should be tied, and ``scan_out`` toggles with the last flop of its
+chain. No test patterns are delivered with the block.
 
 Views
 -----
 
 ``make handoff`` writes the views of the final database into
-``build/handoff/``. None of them is committed. They were built from R9's
-final database, and ``make handoff-check`` read the LEF
-with each Liberty file on a wrapper that instantiates the block, without an
-error or a warning: 222 signal pins on the edges (99 on M4 west, 68 on M4
-east, 53 on M5 north, 2 on M5 south), the 11 M9 straps of each supply as its
-pins, and the same 222 pins in each Liberty file. On these views the arc from
-``core_clk`` to ``llr_in_ready`` at 4 fF is 489.3 ps at SS, 362.3 ps at TT
-and 293.3 ps at FF (R8: 560.5, 415.4 and 336.6 ps).
+``build/handoff/``. None of them is committed. They were built from R11's
+final database and sign-off's parasitics of it. R11's LEF has 222 signal pins
+on the edges (99 on M4 west, 68 on M4 east, 53 on M5 north, 2 on M5 south)
+and the 11 M9 straps of each supply as its pins, and each of R11's Liberty
+files has the same 222 pins. ``make handoff-check`` read R11's LEF with each
+Liberty file on a wrapper that instantiates the block and passed. It gave
+the setup of ``llr_in_valid`` as 172.5 ps at SS, 110.0 ps at TT and 78.0 ps
+at FF, and the arc from ``core_clk`` to ``llr_in_ready`` at 4 fF as 440.7 ps
+at SS, 336.8 ps at TT and 280.9 ps at FF (R9: 489.3, 362.3 and 293.3 ps).
 
 .. list-table::
    :header-rows: 1
@@ -472,40 +492,46 @@ and 293.3 ps at FF (R8: 560.5, 415.4 and 336.6 ps).
 Open items
 ----------
 
-The block is not signed off. ``make signoff``'s ``signoff run`` on R9's
-database read SIGNOFF FAIL: 24 checks passed, among them routing and LVS;
-DRC, clocks and electrical failed only on pending rows left from R8, which
-have been removed (with the new pending file, ``signoff run --only`` passes
-all three on the same database); slack is open. The items below stand in
-``signoff/pending`` or in the README's known gaps.
+The block is signed off. ``make signoff``'s ``signoff run`` on R11's final
+database read SIGNOFF PASS with 28 checks passed, among them slack, clocks,
+electrical, IR, power, DRC, LVS and routing. Six checks (frozen, antenna,
+rebuilt, levels, faults and record) do not apply, and ``signoff/pending`` is
+empty. The items below are among the README's known gaps.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Figure in R9
+     - Figure in R11
      - What it means for integration
-   * - hold in ``shift``
-     - -27.0 ps at SS, -20.6 ps at TT, -16.2 ps at FF on one endpoint,
-       ``scan_in[0]`` into the first ring register of chain 0
-     - a tester that drives ``scan_in[0]`` with no hold margin after the
-       shift edge can corrupt the first bit of chain 0; the shift simulation
-       passes
-   * - idle power
-     - 17.8 % of full load against 15 % (estimate)
-     - a larger idle share in the modem's power budget
+   * - hold at FF, ``func`` and ``shift``
+     - +1.59 ps from ``u_core.u_controller/macro_write_address[0]`` straight
+       to the register file's ``wmask_in[59]`` (estimate)
+     - the smallest margin in the block, inside it and not at a port. It
+       rests on the register file's typical-only view, and the path has no
+       cell that the ECO step could swap.
+   * - setup at SS, ``func``
+     - +2.24 ps from ``u_core.u_stages/choice[101]`` to
+       ``u_core.u_memories/write_word_128[49]``
+     - inside the block. The ports keep their budgets (output setup
+       +326.7 ps at SS).
    * - ECO step
-     - reports only; its buffers need more memory for the router than the
-       build machine has
-     - misses left after routing stay until a run repairs them before
-       routing
+     - nine threshold-voltage swaps, which keep every wire. The step adds no
+       cell, because its router needs more memory than the build machine
+       has (R8).
+     - a miss after routing that needs a new cell stays until a run repairs
+       it before routing.
 
-Setup (+2.5 ps at SS, output setup +295.2 ps), functional hold (+0.5 ps at
-FF), clock slew (52.9 ps at TT), signal slew (worst 0.3056 ns), DRC, core
-insertion delay and skew meet their limits in R9.
+In R11 setup at TT and FF (+192.8 and +270.7 ps), hold at SS and TT
+(+4.0 and +5.9 ps in both modes), shift setup (+1,134.8 ps at SS), clock
+slew (59.0 ps at TT against 60 ps), signal slew (worst 0.3008 ns against
+0.32 ns), idle power (14.5 % of full load against 15 %, estimate), DRC, LVS,
+core insertion delay (latest sink 343.0 ps at SS against 350 ps) and skew
+meet their limits. Paths through the macros rest on their typical-only
+views, so their slack is an estimate.
 
 The block is built with four processing elements per path only
-(``doc/implementation.rst``, Size), and it is about twice the requirement's
-estimate of 50,000 cells. In R9's sign-off draw, three of the 30 mutants and two of the
-20 control mutants survive, and six branch points are not covered, as the
-README lists.
+(Implementation plan, Size), and it is about twice the requirement's
+estimate of 50,000 cells. In R11's sign-off draw, three of the 30 mutants and
+one of the 20 control mutants survive, and six branch points are not
+covered, as the README lists.
