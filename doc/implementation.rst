@@ -5,7 +5,7 @@ The block is hardened flat in ASAP7 with OpenROAD-flow-scripts and the
 project's own hooks under ``flow/``, at four processing elements per path.
 Figures measured by a run name that run in ``runs/``. The block is signed
 off on run R11 (the mended RTL of commit adccc34, routed with the flow files
-of commit 821a31e, ECO step and sign-off at commit eded2ba). What chip
+of commit 821a31e, ECO step and sign-off at commits eded2ba and 5e20a11). What chip
 integration needs from the block is collected in ``doc/integration.rst``.
 
 Clocks and budgets

@@ -11,8 +11,9 @@ resets, LLR input, DCI output, ring segment and scan pins.
 The figures below come from run R11, read on its final database, unless a
 row names another run. The run record (R11: mended RTL on the two-row core
 margin) gives its history. The final database was written by the ECO step at
-commit eded2ba, which made nine threshold-voltage swaps on the routed block
-and kept every wire (one cell to SLVT for setup, eight to RVT for hold).
+commit 5e20a11 (as at eded2ba, whose pass gave the same figures), which made
+nine threshold-voltage swaps on the routed block and kept every wire (one
+cell to SLVT for setup, eight to RVT for hold).
 ``make signoff``'s ``signoff run`` on it read SIGNOFF PASS with 28 checks
 passed, so the block is signed off. Figures that rest on the SRAM models,
 whose timing view is typical only and whose power is stated rather than

@@ -324,3 +324,27 @@ signal slew at most 0.3008 ns (limit 0.32 ns), static drop 1.31 % on VDD and
 1.18 % on VSS (estimate, stated macro powers), full-load power 62.77 mW at TT
 with 49.71 mW of stated macro power (estimate). The swapped cells keep their
 wires, and sign-off's LVS and its GDS comparison found nothing missing.
+
+Again at commit 5e20a11
+-----------------------
+
+Commit 5e20a11 moved comments in the ECO step's scripts, which changed the
+content of its inputs, so ``make signoff FLOW_CORES=15
+SIGNOFF_ARGS=--record`` ran once more in R11's checkout (14:43 to 15:41 UTC):
+ECO step 10 min, final report and GDS 5 min, ``signoff run`` 23 min, hand-off
+views and own checks 20 min. The step made the same nine swaps, and every
+figure of sign-off's report and of the own checks came out as at eded2ba
+(only the RTL simulation's run time differs)::
+
+  SIGNOFF PASS polar_decoder: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+  verdict: SIGNOFF PASS in build/signoff/full/report.json
+  OWN CHECKS PASS
+  make signoff exit status 0
+
+``make handoff-check`` on the hand-off views of this pass read HANDOFF CHECK
+PASS, with the same arcs as before.
+
+Not run: a single ``make signoff`` from a clean clone of the final files.
+R11's tree stage was restarted once and its ECO step and sign-off ran in
+three passes of the same checkout, so the run-time target has no measured
+figure.

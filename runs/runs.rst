@@ -323,8 +323,8 @@ is an estimate, since the macros are models.
      - not finished
      - not counted
    * - R11
-     - adccc34's RTL at 3e766b7 (clean clone, 15 threads); from the tree stage at 821a31e on the same placement; resumed at a815bdb and from the ECO step at eded2ba in its build folder
-     - mended RTL on the two-row core margin; first start stopped at the floorplan check (55.16 %), first tree stage stopped (north unit gates behind the builder's wire repair, target 366.3 ps); second tree stage target 340.3 ps, setup -23.7 ps after its repair; global-route stage setup +6.0 ps, hold +8.0 ps in both modes; router started 51 min after the tree stage and converged with no violation after seven passes in 1 h 54 min (31,668, 3,041, 1,660, 33, 4, 4, 0; peak 45.5 GB), routed database 2 h 47 min after the tree stage's restart; at a815bdb SIGNOFF OPEN (slack only: -3.4 ps setup, -6.6 ps hold) with ``make signoff`` exiting 0; at eded2ba the ECO step's nine threshold-voltage swaps and SIGNOFF PASS, 28 passed
+     - adccc34's RTL at 3e766b7 (clean clone, 15 threads); from the tree stage at 821a31e on the same placement; resumed at a815bdb and from the ECO step at eded2ba and 5e20a11 in its build folder
+     - mended RTL on the two-row core margin; first start stopped at the floorplan check (55.16 %), first tree stage stopped (north unit gates behind the builder's wire repair, target 366.3 ps); second tree stage target 340.3 ps, setup -23.7 ps after its repair; global-route stage setup +6.0 ps, hold +8.0 ps in both modes; router started 51 min after the tree stage and converged with no violation after seven passes in 1 h 54 min (31,668, 3,041, 1,660, 33, 4, 4, 0; peak 45.5 GB), routed database 2 h 47 min after the tree stage's restart; at a815bdb SIGNOFF OPEN (slack only: -3.4 ps setup, -6.6 ps hold) with ``make signoff`` exiting 0; at eded2ba the ECO step's nine threshold-voltage swaps and SIGNOFF PASS, 28 passed; again at 5e20a11 (comments moved in the ECO scripts) with the same figures, own checks PASS and ``make signoff`` exit status 0
      - +2.2 (sign-off after the ECO step, extracted; -3.4 before it)
      - +1.6 at FF, func and shift (sign-off after the ECO step; -6.6 before it)
      - 0

@@ -15,11 +15,11 @@ M7 signal wiring over faint M8 and M9 straps. R11's router ended with no marker,
 ## Status
 
 The block is **signed off**. Run R11's `make signoff FLOW_CORES=15 SIGNOFF_ARGS=--record` at
-commit eded2ba read `SIGNOFF PASS polar_decoder: 28 passed; not applicable: frozen, antenna,
-rebuilt, levels, faults, record`, and the project's own checks passed on the same database
-(`runs/r11_mended_rtl.rst`).
-The hand-off views were built from the same database, and `make handoff-check` passed. `make
-signoff` exited 0.
+commit 5e20a11 read `SIGNOFF PASS polar_decoder: 28 passed; not applicable: frozen, antenna,
+rebuilt, levels, faults, record`, the project's own checks passed on the same database, and
+`make signoff` exited 0 (`runs/r11_mended_rtl.rst`). The hand-off views were built from the same
+database, and `make handoff-check` passed. The same target at commit eded2ba, whose flow files
+differ only in comments, gave the same figures.
 
 R11 started as a clean clone of commit 3e766b7 and was restarted from its tree stage at commit
 821a31e on the same placement. Its router converged with no violation after seven passes in
@@ -33,7 +33,8 @@ the first stage whose inputs had changed:
   PASS (`scripts/verdict.py`).
 - At commit eded2ba the ECO step repaired both by threshold-voltage swaps, which keep every wire
   (`flow/scripts/eco_vt.tcl`, commit 378a76f): one cell to SLVT for setup (-3.44 to +2.24 ps)
-  and eight to RVT for hold (-6.56 to +1.59 ps).
+  and eight to RVT for hold (-6.56 to +1.59 ps). At commit 5e20a11 the comments of the step's
+  scripts moved, and the step and sign-off ran once more with the same result.
 
 The RTL is that of commit adccc34. The loader rejects every N = 32 candidate with error code 5,
 where an N = 32 shape whose size had K <= 32 used to hang the decode controller in its check
@@ -115,8 +116,8 @@ Known gaps:
 ## Targets
 
 Every figure comes from run R11 (`runs/r11_mended_rtl.rst`): `make signoff FLOW_CORES=15
-SIGNOFF_ARGS=--record` at commit eded2ba in R11's checkout, from its ECO step on the routed
-database of commit 821a31e's flow files. Slack, clock, electrical, DRC, LVS, IR and power figures
+SIGNOFF_ARGS=--record` at commit 5e20a11 in R11's checkout, from its ECO step on the routed
+database of commit 821a31e's flow files (the pass at eded2ba gave the same figures). Slack, clock, electrical, DRC, LVS, IR and power figures
 are sign-off's, on its own extraction, from the `signoff run` inside that `make signoff`.
 Insertion, skew and the other own checks ran on the same database and extraction. Figures that
 rest on the SRAM models are estimates.
