@@ -199,9 +199,9 @@ signoff`` that the record is to state. The session's stop ends them.
 Resumed at commit a815bdb
 -------------------------
 
-The next session found R11's build folder intact and ran ``make signoff
-FLOW_CORES=15 SIGNOFF_ARGS=--record`` in R11's checkout, updated to commit
-a815bdb, whose flow files are those of 821a31e. The flow found every stage
+R11's build folder was kept, and ``make signoff
+FLOW_CORES=15 SIGNOFF_ARGS=--record`` ran in R11's checkout, updated to
+commit a815bdb, whose flow files are those of 821a31e. The flow found every stage
 up to the ECO step's database done, so the run (12:10 to 13:05 UTC) made
 the ECO step's GDS, the whole ``signoff run`` (26 min), the hand-off views
 and the own checks::

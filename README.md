@@ -23,7 +23,7 @@ differ only in comments, gave the same figures.
 
 R11 started as a clean clone of commit 3e766b7 and was restarted from its tree stage at commit
 821a31e on the same placement. Its router converged with no violation after seven passes in
-1 h 54 min (peak 45.5 GB). The next session resumed it twice in its own checkout, each time from
+1 h 54 min (peak 45.5 GB). It was then resumed three times in its own checkout, each time from
 the first stage whose inputs had changed:
 
 - At commit a815bdb (the same flow files) the flow made the ECO step's GDS, and sign-off read
